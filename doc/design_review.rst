@@ -1,0 +1,140 @@
+=====================================
+Lairg-TM design review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had the
+requirements and the plan only, and again later on the plan alone. Each row
+below gives a failing case that was shown, its severity, the fix, and the test
+or run that covers it. Rows C1 to C4 come from the second reading. Bench runs
+are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A beat followed by an idle cycle is repeated, because the stage's
+       valid sits behind the data's clock gate. A dropped beat resends the
+       previous one. Valids start unknown after reset.
+     - high
+     - Valid registers are ungated, clocked every cycle and reset. Only data
+       and enables are gated. Drops clear enables and never touch a valid.
+     - bench ``test=idle``, ``test=reset``; four-state reset check
+   * - R2
+     - A clear while one HopID is hit every cycle is lost, because the event
+       in E1 takes the old sum through the bypass.
+     - high
+     - A clear gives the E1 event a base of 0, invalidates the held write
+       data and the read data, and wins over the E2 write's valid bit
+       (specification 7.3).
+     - bench ``test=clear``
+   * - R3
+     - With one header per beat at line rate the readout never gets a read
+       port, and the old freeze control dropped events.
+     - high
+     - Events are steered to either engine, same-HopID headers merge, a lone
+       event avoids the engine that the readout takes. Freeze is removed.
+     - bench ``test=readout``
+   * - R4
+     - Two histograms of one SRAM that share a stop rule complete in the same
+       cycle, and one of them only counts overruns.
+     - medium
+     - Bins 0 to 4 are counted in flip-flops, higher bins pass through one
+       pending register per histogram on a five-cycle SRAM schedule, which
+       cannot overrun (specification 7.5). The overrun counter is removed.
+     - bench ``test=hist``
+   * - R5
+     - A header in word 3 with its payload word after an idle cycle never
+       matches a payload rule.
+     - medium
+     - The injector looks ahead up to three idle cycles. Histograms and
+       triggers decide the rule when the word arrives, however late. Late
+       words are counted.
+     - bench ``test=inject``
+   * - R6
+     - After one lost beat, pairing by count joins the wrong beats forever
+       at an apparent skew of 1, with no error.
+     - high
+     - The skew is measured after a common idle run and locked. A missing
+       partner is a deskew error that drops the lock.
+     - bench ``test=deskew``
+   * - R7
+     - An APB write across a short core reset answers PSLVERR and still
+       takes effect.
+     - medium
+     - The outcome is decided in the core domain, and the core half
+       acknowledges with a status bit (specification 8.2).
+     - bench ``test=bridge``
+   * - R8
+     - Rerunning the flow for the B stepping re-places cells and re-stitches
+       chains, so the two steppings differ in logic and test patterns.
+     - medium
+     - The A floorplan keeps the north strip empty. B is an ECO on the routed
+       A database that cuts the outline and moves the north pins straight
+       down.
+     - floorplan check (north strip empty); B sign-off with its frozen table
+   * - R9
+     - The top's share of the static drop is too small for 2.6 W/mm2 under
+       the partitions.
+     - high
+     - The share is 0.5% in the partition and 2.0% in the top, fed by a bump
+       array about 35 um apart with 1.6 um M8 and M9 straps.
+     - ``ir`` check of every level with the bump array as power sources
+   * - R10
+     - The top's lane ports join partition pins by wire alone, with no buffer.
+     - high
+     - A strip of four top rows under the partitions holds one buffer under
+       each lane pin.
+     - top ``electrical`` check; flat timing of the lane ports
+   * - R11
+     - A top balanced to partition views misses hold at the boundary, which
+       its own sign-off cannot see.
+     - medium
+     - Views are written from the routed partition, one corner per session,
+       without a driving cell. North ports carry a 30 ps hold budget. Hold is
+       repaired on flat timing.
+     - flat timing script at SS and FF in both modes
+   * - R12
+     - The core sized for 50% at first placement ends at 53 to 58% routed.
+     - medium
+     - Utilization is measured on the routed partition and the core is sized
+       for the routed figure.
+     - utilization check on the routed partition
+   * - C1
+     - Skew 2 with traffic every second cycle shows one-cycle common gaps.
+       Measuring there locks skew 0 and pairs the wrong beats with no error.
+       A reset released under traffic does the same.
+     - high
+     - The skew is measured only after two consecutive common idle cycles
+       outside reset. Shorter gaps keep the lock, and the partition is
+       unlocked after reset until such a run.
+     - bench ``test=deskew``
+   * - C2
+     - An APB access pending when the core reset starts hangs the bus until
+       the reset ends.
+     - high
+     - The core half of the bridge runs during core reset and answers every
+       request with an error acknowledge held until the request falls.
+     - bench ``test=bridge`` (long reset with an access pending)
+   * - C3
+     - A clear with events in E1 and E0 on one entry keeps or loses the E1
+       event depending on the E0 event's address.
+     - medium
+     - The E0 event keeps its bypass from the E1 event and only its read data
+       is zeroed. The E1 event is the first that counts.
+     - bench ``test=clear`` (same and different HopIDs)
+   * - C4
+     - Four histograms of one SRAM that share start and stop rules complete
+       twice within three cycles, and two completions are lost.
+     - medium
+     - Bins 0 to 4 in flip-flops take every completion. Higher bins need five
+       cycles between start and stop, which the schedule drains in time.
+     - bench ``test=hist``
