@@ -117,7 +117,7 @@ sweep is given in section 9 of the specification.
 
 The APB port follows APB3 with ``PSTRB``. Registers in the APB domain answer
 with no wait state. Registers in the core domain answer after the bridge's
-handshake, 8 to 20 cycles of ``apb_pclk`` while the core runs. An access to a
+handshake, with three to six wait states while the core runs. An access to a
 core register while the core is in reset completes with ``PSLVERR`` and has no
 effect (section 8 of the specification). Unmapped addresses read 0, ignore
 writes and answer without error. Byte strobes apply to every writable field.
@@ -246,8 +246,8 @@ Clear and a readout in flight              the readout returns a value from befo
 Successive reads of one counter            each event is in every read after it and in none before it
 Completions of four histograms in one      all counted; bins 0 to 4 in flip-flops, higher bins through
 cycle on one SRAM                          pending registers (specification 7.5)
-Register write during traffic              headers decided in the cycle after the write's cfg_req and
-                                           later use the new value; the one cycle in between is free
+Register write during traffic              headers decided in the third cycle after the write's cfg_req
+                                           and later use the new value; the two cycles in between are free
 CMD and RDO_CMD while a sweep runs         RDO_CMD is ignored while RDO_STATUS[0] is 1
 APB write and core reset                   decided in the core domain (specification 8.2)
 TB_CMD load while histograms are armed     every armed timer is disarmed (specification 7.5)

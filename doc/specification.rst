@@ -415,8 +415,10 @@ An APB access to a core register is refused (section 8.2).
 -------------
 
 ``apb_presetn`` resets the APB slave, the global registers and the APB half of
-the bridge. The core keeps running with its configuration. ``apb_pready`` is 1
-and ``apb_pslverr`` is 0 during the reset.
+the bridge. The core keeps running with its configuration. ``apb_pready`` and
+``apb_pslverr`` are 0 from the first edge of ``apb_pclk`` in reset until the
+reset ends, and an access started while the reset synchroniser releases waits
+for it.
 
 9.3 First cycle after a reset
 -----------------------------

@@ -6,7 +6,6 @@ package tm_pkg;
 
   // Sizing
   parameter int NUM_RULES     = 8;
-  parameter int NUM_PARTS     = 8;
   parameter int NUM_HISTS     = 8;
   parameter int SCAN_CHAINS   = 8;
 
@@ -19,21 +18,18 @@ package tm_pkg;
 
   // Latency
   parameter int LANE_STAGES   = 13;
-  parameter int CLEAR_OFFSET  = 9;
 
   // Register interface
   parameter int CFG_ADDR_BITS = 8;
   parameter int RDO_INDEX_BITS = 8;
 
   // Injector codes
-  parameter logic [2:0] ACT_NONE    = 3'd0;
   parameter logic [2:0] ACT_FLIP    = 3'd1;
   parameter logic [2:0] ACT_HEC     = 3'd2;
   parameter logic [2:0] ACT_DROP    = 3'd3;
   parameter logic [2:0] ACT_RECDROP = 3'd4;
   parameter logic [2:0] ACT_REWRITE = 3'd5;
 
-  parameter logic [1:0] FIRE_MATCH  = 2'd0;
   parameter logic [1:0] FIRE_COUNT  = 2'd1;
   parameter logic [1:0] FIRE_LFSR   = 2'd2;
 

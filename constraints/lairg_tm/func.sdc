@@ -1,0 +1,31 @@
+# ============================================================================
+# func.sdc : lairg_tm functional mode clocks
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 941   [get_ports core_clk]
+create_clock -name apb_clk  -period 10000 [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Test mode is strapped off in normal operation, which keeps the reset
+# synchronisers in their path and the pin bypass out of timing.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan enable is held low so that every scan flip-flop takes its functional input
+# and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Interfaces
+# ----------------------------------------------------------------------------
+
+source constraints/lairg_tm/ports.sdc
