@@ -5,7 +5,7 @@
 package tm_pkg;
 
   // Sizing
-  parameter int NUM_RULES     = 8;
+  parameter int NUM_RULES     = 6;
   parameter int NUM_HISTS     = 8;
   parameter int SCAN_CHAINS   = 8;
 

@@ -1,0 +1,292 @@
+=====================================
+Lairg-TM partition physical design
+=====================================
+
+1 Partition
+===========
+
+The partition ``tm_part`` is hardened once and placed eight times in a row
+along the south edge of the block. Its lane pins face the abutting logical
+layer on the south edge, and its register, readout, timebase, trigger, clock
+and test pins face the top band on the north edge. Signals are routed on M2
+to M6, and the M6 power straps are the partition's supply pins. All figures
+below are for the slow corner (SS, 0.63 V, 100 C) unless stated otherwise.
+
+2 Core size
+===========
+
+The core is sized for 50% utilization on the routed partition, counting
+standard cells (taps, buffers and clock tree included, fill and decap left
+out) and SRAMs over the whole core area, north strip included. The table
+below gives the derivation from the synthesized netlist.
+
+=========================================  ============  ==========================================
+Item                                       Area (um2)    Basis
+=========================================  ============  ==========================================
+Synthesized cells (46,416, LVT)            6,051         9,170 flip-flops, 34 clock gates
+Scan swap                                  668           9,170 x (0.3645 - 0.2916) um2
+Growth to routing                          1,075         16% of the scan netlist, middle of 8 to 24%
+SRAMs                                      1,685         6 x 8.36 x 33.6 um
+Routed total                               9,479
+Core at 50%                                18,958        routed total / 0.5
+=========================================  ============  ==========================================
+
+At 5:3 the core height is the square root of 0.6 times the area, 106.65 um,
+which is rounded up to 396 rows of 0.27 um. The width is 5/3 of that height.
+This table gives the resulting outline.
+
+================  ==================  ==========================================
+Item              Value               Note
+================  ==================  ==========================================
+Core              178.20 x 106.92 um  3,300 sites by 396 rows, 19,053 um2
+Die               179.28 x 108.00 um  0.54 um margin on every side
+North strip       6.48 um             24 rows, from y = 100.98 um to the core top
+================  ==================  ==========================================
+
+The first placement gives 45% utilization (8,552 um2 of cells and SRAMs),
+which leaves 5 points for the clock tree and the hold buffers at the SRAM
+inputs. The outline is locked at RTL freeze. Note that the synthesized
+netlist is 78% above the planned 26,000 cells, so the eight partitions and
+their 2 um channels span about 1,448 um.
+
+3 Floorplan
+===========
+
+3.1 Bands
+---------
+
+The lane registers, delay lines, edit logic and egress registers form a
+band along the south edge, below the pins that they serve. Bonding,
+delineation, header check, match rules and the injector decision occupy the
+middle of the core. The north half holds the three SRAM pairs with their
+read-modify-write logic in the channel of each pair. The north strip holds
+no row, so no cell, tap or buffer can be placed there, and only the wires
+of the north pins cross it. The B stepping cuts the strip off without
+moving a cell.
+
+3.2 SRAMs
+---------
+
+The six SRAMs stand as three mirrored pairs, level with each other, with
+their tops 2.16 um below the north strip. Each SRAM has its pins on one
+edge, so the west SRAM of each pair is mirrored (MY) and both pin edges face
+the 21.6 um channel between them, where the adder and bypass of each
+read-modify-write loop are placed. The outer pairs are flush with the core
+edges, since rows narrower than the tap distance get no taps. The table
+below lists the instances, which the floorplan script finds by master and
+name pattern.
+
+==================================  ===========  ======  ==================
+Instance                            Unit         Orient  x (um)
+==================================  ===========  ======  ==================
+u_stats.u_count0.u_sram_a.u_mem     engine 0     MY      0.54 to 8.90
+u_stats.u_count0.u_sram_b.u_mem     engine 0     R0      30.50 to 38.86
+u_stats.u_hist.u_sram0.u_mem        histograms   MY      70.47 to 78.83
+u_stats.u_hist.u_sram1.u_mem        histograms   R0      100.43 to 108.79
+u_stats.u_count1.u_sram_a.u_mem     engine 1     MY      140.40 to 148.76
+u_stats.u_count1.u_sram_b.u_mem     engine 1     R0      170.36 to 178.72
+==================================  ===========  ======  ==================
+
+Every SRAM spans y = 65.09 um to 98.69 um. A halo of 2.16 um around each
+SRAM has no rows and a placement blockage, which also keeps global
+placement out of it.
+
+3.3 Pins
+--------
+
+All pins are on M5, 0.024 um wide and 0.24 um long, on the M5 track grid.
+The 292 lane pins stand on the south edge at a pitch of 0.48 um, centred on
+the core, in the order given below for lane 0 and then lane 1.
+
+=====  ==================================================================
+Order  Pins
+=====  ==================================================================
+1      for byte k = 0 to 7: ``lane_rx_data`` bits 8k to 8k+7 of the lane,
+       ``lane_rx_be`` of byte k, ``lane_tx_data`` bits 8k to 8k+7,
+       ``lane_tx_be`` of byte k
+2      ``lane_rx_valid`` and ``lane_tx_valid`` of the lane
+=====  ==================================================================
+
+Each byte's receive and transmit pins therefore share one x range with
+its delay line. The 224 north pins stand at a pitch of 0.144 um in the two
+gaps between the SRAM pairs, as given in the table below, with bus bits in
+ascending order.
+
+==========  ==================================================================
+Gap         Pins, west to east
+==========  ==================================================================
+West        ``tb_time``, ``trig_in``, ``trig_out``, ``cfg_req_valid``,
+            ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``,
+            ``cfg_req_strb``, ``cfg_rsp_valid``, ``cfg_rsp_rdata``
+East        ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+            ``scan_out``, ``rdo_req_valid``, ``rdo_req_hist``,
+            ``rdo_req_index``, ``rdo_rsp_valid``, ``rdo_rsp_data``
+==========  ==================================================================
+
+Every port has a BUFx2 port buffer. ``scan_en`` and ``test_mode`` are under
+case analysis in both modes, so their buffers are inserted by name.
+
+3.4 Taps
+--------
+
+TAPCELL_ASAP7_75t_L is placed every 25 um along each row and as an endcap
+at every row end, including the rows cut by the SRAM halos, which keeps
+every cell within the 30 um tap distance.
+
+4 Power grid
+============
+
+The grid is given in the table below. The core straps are cut over each
+SRAM and its halo, where a denser SRAM grid takes over.
+
+=====  ======================  =======  =======  ==============================
+Layer  Use                     Width    Pitch    Connects to
+=====  ======================  =======  =======  ==============================
+M1     rails along the rows    0.018    0.54     M2
+M2     rails along the rows    0.018    0.54     M1, M5
+M5     core straps, vertical   0.120    5.40     M2, M6
+M5     SRAM straps, vertical   0.120    2.16     SRAM M4 supply pins, M6
+M6     straps, supply pins     0.288    5.40     M5, top M7
+=====  ======================  =======  =======  ==============================
+
+The SRAM supply pins are horizontal M4 bars across the whole macro, at a
+pitch of 0.768 um for each net, so every M5 strap over an SRAM lands on
+every bar of its net. The partition's share of the static drop is 0.5% of
+the supply.
+
+5 Clocks
+========
+
+``core_clk`` enters at the north pin in the east gap. One tree is built
+from it to every flip-flop, clock gate and SRAM. Clock wires are estimated
+on M5, whose resistance is 19 ohm/um against the kit's default of 51. The
+SRAM clock pins are taken off the tree while it is built and joined to the
+register tree after, so that the SRAMs are not clocked far ahead of their
+flip-flops. The 34 clock gates (ICGx1 behind ``tm_clock_gate``) take
+``scan_en`` as their test enable, so every gated branch runs in shift.
+
+6 Scan
+======
+
+After the floorplan every DFFHQNx1 is rebuilt under its own name as an
+SDFHx1, with SE on ``scan_en``. No flip-flop of the partition has an
+asynchronous reset. After global placement the core is cut into eight
+columns of equal flip-flop count. Chain ``j`` starts at ``scan_in[j]``,
+runs south through the west half of column ``j`` and back north through
+its east half, and ends at ``scan_out[j]``, whose tie-low from the RTL is
+removed. SDFHx1 has only QN, so the data inverts at every stage. The table
+below gives the chains of the current netlist.
+
+=======  =========  ==============================
+Chains   Length     Note
+=======  =========  ==============================
+0, 1     1,147      9,170 flip-flops in all
+2 to 7   1,146      lengths differ by at most one
+=======  =========  ==============================
+
+7 Port budgets
+==============
+
+7.1 Lane ports
+--------------
+
+The top's lane budgets are counted at the top pins. Between a top pin and
+the partition pin stand a top port buffer and a short M5 wire, whose delay
+is added to the top's budget. The table below gives the derivation in mode
+``func``.
+
+=================  =====  ==================================================
+Item               ps     Basis
+=================  =====  ==================================================
+Top input budget   330    specification, ``lane_rx_*``
+Port buffer        26     BUFx2, 2 fF, 24.7 ps with the 5% late derate
+M5 wire            4      under 2 um, rounded up
+Partition input    360
+Top output budget  375    specification, ``lane_tx_*``
+Port buffer        26     as above
+M5 wire            4      as above
+Partition output   405
+=================  =====  ==================================================
+
+This leaves 551 ps for an ingress path and 506 ps for an egress path inside
+the partition, so both have their registers at the pins.
+
+7.2 North ports
+---------------
+
+The north ports run to and from registers in the top band. The farthest
+partition pin lies about one partition width plus the band height, some
+205 um, from the band register that serves it. The table below gives the
+band's share of the cycle.
+
+=========================  =====  ==========================================
+Item                       ps     Basis
+=========================  =====  ==========================================
+Band register clock to Q   64     61 ps with the late derate
+Repeated wire, 205 um      82     0.4 ps/um with repeaters on M6 and M7
+Last buffer                26     BUFx2 into the partition pin
+Clock offset               30     band register against the partition mean
+Band input path            202
+Partition input budget     300    about a third of the period
+Band output path           157    wire, OR stage and setup, with offset
+Partition output budget    300
+=========================  =====  ==========================================
+
+The partition keeps 611 ps from a north pin to its register. Hold on the
+north ports is budgeted at 30 ps each way: an input arrives at least 30 ps
+after the clock (``-min 30``), and an output must not change within 30 ps
+of it (``-min -30``). The top repairs its own side on flat timing. The lane
+ports have a minimum delay of 0.
+
+7.3 Mode shift
+--------------
+
+In mode ``shift`` the clock is 10 ns, and every port has 4 ns each way. The
+scan hop between partitions goes through a lockup latch in the top, which
+gives it half a cycle.
+
+7.4 Constraint files
+--------------------
+
+The constraints are split by mode and interface, as the table below shows.
+The driving cell is kept in a file of its own, because the timing views are
+written from an SDC without it.
+
+================  ===========================================================
+File              Contents
+================  ===========================================================
+func.sdc          core_clk at 941 ps, uncertainty, case analysis, sources
+shift.sdc         core_clk at 10 ns, uncertainty, case analysis, sources
+drivers.sdc       BUFx2 driving every input
+derates.sdc       5% on cells and nets, 10% on the SRAM
+lanes.sdc         lane loads and budgets
+north.sdc         north loads and budgets
+================  ===========================================================
+
+8 Flow
+======
+
+The flow is one script a stage, each writing a database under
+``build/tm_part``. Make restarts from the first stage whose inputs changed
+in content: a stamp file holds the hash of each stage's inputs and is
+rewritten only when that hash changes. Every OpenROAD run uses 8 threads.
+The table below lists the stages.
+
+============  ====================  =========================================
+Target        Database              Work
+============  ====================  =========================================
+synth         1_synth.v             Yosys, LVT, DFFHQNx1, no adder map
+floorplan     2_floorplan.odb       outline, strip, SRAMs, taps, pins
+scan          3_scan.odb            flip-flops to SDFHx1
+pdn           4_pdn.odb             power grid
+gplace        5_gplace.odb          port buffers, global placement
+stitch        6_stitch.odb          chains by location
+place         7_place.odb           repair, detailed placement, setup repair
+============  ====================  =========================================
+
+``make ci-place`` runs through stitching and fails on an unconstrained
+endpoint, an SDC query that matches nothing, an illegal SRAM, an open
+supply pin or a broken grid, and on any miss of the floorplan check.
+``make check-floorplan`` holds the placed partition to the floorplan and
+scan targets above, and ``make check-floorplan-bad`` shows that check
+failing on a database with one lane pin moved out of order.

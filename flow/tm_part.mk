@@ -1,0 +1,135 @@
+# ============================================================================
+# tm_part.mk : tm_part flow stages, restarted by content
+# ============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+LIBERTY    := $(PLATFORM)/lib/NLDM
+THREADS    := 8
+SHELL      := /bin/bash
+
+PART       := tm_part
+PART_BUILD := build/$(PART)
+PART_LOGS  := $(PART_BUILD)/logs
+PART_RTL   := rtl/tm_pkg.sv $(filter-out rtl/tm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PART_SDC   := $(sort $(wildcard constraints/$(PART)/*.sdc))
+PART_LOAD  := flow/settings.tcl flow/load.tcl $(PART_SDC)
+
+OPENROAD   := FLOW_HOME=$(FLOW_HOME) BUILD=$(PART_BUILD) openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS      := FLOW_HOME=$(FLOW_HOME) BUILD=$(PART_BUILD) yosys
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs, names included, and is
+# rewritten only when that hash changes. A stage depends on its stamp alone,
+# so a touched but unchanged input reruns nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@hash=$$(sha256sum $(sort $^) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo $$hash > $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+define run_openroad
+	@mkdir -p $(PART_LOGS)
+	@echo "$(PART): $(1)"
+	@$(OPENROAD) flow/$(1).tcl > $(PART_LOGS)/$(1).log 2>&1 || { tail -20 $(PART_LOGS)/$(1).log; exit 1; }
+endef
+
+$(PART_BUILD)/stamps/synth: $(PART_RTL) flow/synth.tcl flow/strip_liberty.tcl
+	$(stamp)
+$(PART_BUILD)/stamps/floorplan: $(PART_BUILD)/1_synth.v flow/floorplan.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/scan: $(PART_BUILD)/2_floorplan.odb flow/scan_insert.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/pdn: $(PART_BUILD)/3_scan.odb flow/pdn.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/gplace: $(PART_BUILD)/4_pdn.odb flow/global_place.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/stitch: $(PART_BUILD)/5_gplace.odb flow/scan_stitch.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/place: $(PART_BUILD)/6_stitch.odb flow/detail_place.tcl $(PART_LOAD)
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Unpacked copies of the kit's Liberty, and merged synthesis copies without
+# the barred cells
+LIB_GROUPS := AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120 SEQ_%_nldm_220123
+LIB_NAMES  := $(foreach corner,SS FF,$(foreach flavour,LVT SLVT,$(subst %,$(flavour)_$(corner),$(LIB_GROUPS))))
+PART_LIBS  := $(addprefix $(PART_BUILD)/lib/asap7sc7p5t_,$(addsuffix .lib,$(LIB_NAMES)))
+BARRED     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*
+
+$(PART_BUILD)/lib/%.lib:
+	@mkdir -p $(dir $@)
+	@if [ -f $(LIBERTY)/$*.lib.gz ]; then zcat $(LIBERTY)/$*.lib.gz > $@; else cp $(LIBERTY)/$*.lib $@; fi
+
+SYNTH_LOGIC := $(foreach group,INVBUF_%_nldm_220122 AO_%_nldm_211120 OA_%_nldm_211120 SIMPLE_%_nldm_211120,\
+                 $(PART_BUILD)/lib/asap7sc7p5t_$(subst %,LVT_SS,$(group)).lib)
+
+$(PART_BUILD)/lib/synth_logic.lib: flow/strip_liberty.tcl | $(PART_LIBS)
+	@tclsh flow/strip_liberty.tcl $@ "$(BARRED)" $(SYNTH_LOGIC)
+
+$(PART_BUILD)/lib/synth_seq.lib: flow/strip_liberty.tcl | $(PART_LIBS)
+	@tclsh flow/strip_liberty.tcl $@ "$(BARRED)" $(PART_BUILD)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(PART_BUILD)/1_synth.v: $(PART_BUILD)/stamps/synth | $(PART_BUILD)/lib/synth_logic.lib $(PART_BUILD)/lib/synth_seq.lib
+	@mkdir -p $(PART_LOGS)
+	@echo "$(PART): synth"
+	@RTL_FILES="$(PART_RTL)" $(YOSYS) -c flow/synth.tcl -l $(PART_LOGS)/synth.log > /dev/null 2>&1 || { tail -20 $(PART_LOGS)/synth.log; exit 1; }
+
+$(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/stamps/floorplan | $(PART_LIBS)
+	$(call run_openroad,floorplan)
+$(PART_BUILD)/3_scan.odb: $(PART_BUILD)/stamps/scan
+	$(call run_openroad,scan_insert)
+$(PART_BUILD)/4_pdn.odb: $(PART_BUILD)/stamps/pdn
+	$(call run_openroad,pdn)
+$(PART_BUILD)/5_gplace.odb: $(PART_BUILD)/stamps/gplace
+	$(call run_openroad,global_place)
+$(PART_BUILD)/6_stitch.odb: $(PART_BUILD)/stamps/stitch
+	$(call run_openroad,scan_stitch)
+$(PART_BUILD)/7_place.odb: $(PART_BUILD)/stamps/place
+	$(call run_openroad,detail_place)
+
+.PHONY: synth floorplan scan pdn gplace stitch place
+synth:     $(PART_BUILD)/1_synth.v
+floorplan: $(PART_BUILD)/2_floorplan.odb
+scan:      $(PART_BUILD)/3_scan.odb
+pdn:       $(PART_BUILD)/4_pdn.odb
+gplace:    $(PART_BUILD)/5_gplace.odb
+stitch:    $(PART_BUILD)/6_stitch.odb
+place:     $(PART_BUILD)/7_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN := FLOW_HOME=$(FLOW_HOME) BUILD=$(PART_BUILD) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# Through global placement and stitching, as CI runs it
+.PHONY: ci-place check-floorplan check-floorplan-bad
+ci-place: $(PART_BUILD)/6_stitch.odb
+	@CHECK_DB=$(PART_BUILD)/6_stitch.odb FLOW_HOME=$(FLOW_HOME) BUILD=$(PART_BUILD) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_constraints.tcl 2>&1 | tee $(PART_LOGS)/check_constraints.log | grep -E "^(check|FAIL|PASS)"; \
+	    test $${PIPESTATUS[0]} -eq 0
+	@CHECK_DB=$(PART_BUILD)/6_stitch.odb CHECK_STAGE=global $(CHECK_FLOORPLAN) 2>&1 | tee $(PART_LOGS)/check_floorplan.log | grep -E "^(check|FAIL|PASS)"; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+check-floorplan: $(PART_BUILD)/7_place.odb
+	@CHECK_DB=$< $(CHECK_FLOORPLAN) 2>&1 | tee $(PART_LOGS)/check_floorplan.log | grep -E "^(check|FAIL|PASS)"; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on a database with one south pin moved out of order
+check-floorplan-bad: $(PART_BUILD)/6_stitch.odb
+	@if CHECK_DB=$< CHECK_STAGE=global CHECK_CASE=tests/cases/floorplan_pin_moved.tcl $(CHECK_FLOORPLAN) > $(PART_LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a moved pin"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(PART_LOGS)/check_floorplan_bad.log
+	@grep -q "^FAIL south pins" $(PART_LOGS)/check_floorplan_bad.log && echo "check-floorplan-bad: failed as expected"
