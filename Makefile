@@ -7,3 +7,4 @@
 include flow/tm_part.mk
 
 include flow/top/top.mk
+include flow/checks.mk

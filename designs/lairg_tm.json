@@ -86,7 +86,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/tm_ref_model.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tm_part"
   ],
   "platform": "asap7",
   "flow": {

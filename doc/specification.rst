@@ -17,9 +17,25 @@ capture port. Ports and registers are given in the interface document.
 
 The partitions are instances ``u_part0`` to ``u_part7``, west to east. The
 number of match rules of a partition is the package parameter ``NUM_RULES``
-(8; 6 to 12 are accepted). Throughput does not depend on it.
+(6; 6 to 12 are accepted). Throughput does not depend on it.
 
-1.1 Clocks and modes
+1.1 Size
+--------
+
+The table below gives the size of each level at its first full synthesis. The
+earlier estimate of 26,000 cells for the partition and 12,000 for the top is
+replaced by these figures.
+
+=========  ==========  ===========  =======  ==============================
+Level      Cells       Flip-flops   SRAMs    Note
+=========  ==========  ===========  =======  ==============================
+tm_part    44,200      8,930        6        ``NUM_RULES`` = 6
+lairg_tm   8,700       2,130        0        own logic, partitions aside
+total      362,000     73,600       48       eight partitions and the top
+=========  ==========  ===========  =======  ==============================
+
+
+1.2 Clocks and modes
 --------------------
 
 The table below lists the clocks.

@@ -1,0 +1,1957 @@
+// ============================================================================
+// lairg_tm_tb.sv : self-checking testbench of lairg_tm
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lairg_tm_tb;
+
+  import tm_ref_model::*;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic          core_clk = 0;
+  logic          core_rst_n = 1;
+  logic          apb_pclk = 0;
+  logic          apb_presetn = 1;
+  logic          apb_psel = 0;
+  logic          apb_penable = 0;
+  logic          apb_pwrite = 0;
+  logic [15:0]   apb_paddr = 0;
+  logic [31:0]   apb_pwdata = 0;
+  logic [3:0]    apb_pstrb = 0;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          cap_valid;
+  logic          cap_ready = 0;
+  logic [63:0]   cap_data;
+  logic [1023:0] lane_rx_data = 0;
+  logic [127:0]  lane_rx_be = 0;
+  logic [15:0]   lane_rx_valid = 0;
+  logic [1023:0] lane_tx_data;
+  logic [127:0]  lane_tx_be;
+  logic [15:0]   lane_tx_valid;
+  logic          test_mode = 0;
+  logic          scan_en = 0;
+  logic [7:0]    scan_in = 0;
+  logic [7:0]    scan_out;
+
+  lairg_tm dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .cap_valid     (cap_valid),
+    .cap_ready     (cap_ready),
+    .cap_data      (cap_data),
+    .lane_rx_data  (lane_rx_data),
+    .lane_rx_be    (lane_rx_be),
+    .lane_rx_valid (lane_rx_valid),
+    .lane_tx_data  (lane_tx_data),
+    .lane_tx_be    (lane_tx_be),
+    .lane_tx_valid (lane_tx_valid),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real core_period_ns = 0.941;
+  int  core_high_ps;
+  int  core_low_ps;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_high_ps = int'(core_period_ns * 500.0);
+    core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+    forever begin
+      #(core_low_ps * 1ps);
+      core_clk = 1;
+      #(core_high_ps * 1ps);
+      core_clk = 0;
+    end
+  end
+
+  // The APB clock starts off any core edge so that the two stay apart
+  initial begin
+    #3.217ns;
+    forever begin
+      apb_pclk = 1;
+      #5ns;
+      apb_pclk = 0;
+      #5ns;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam int RING = 8192;
+  localparam int PARTS = 8;
+
+  string     test_name;
+  int        errors = 0;
+  longint    cycle = 0;
+  event      cycle_done;
+
+  part_model model [PARTS];
+
+  // Scheduled lane beats
+  lane_beat_t ring_beat  [PARTS][2][RING];
+  longint     ring_cycle [PARTS][2][RING];
+
+  // Core reset pipeline as seen from the pin
+  logic   core_rst_next = 1;
+  bit     sync_first = 1;
+  bit     sync_second = 1;
+  bit     rst_register = 1;
+  bit     part_in_reset = 0;
+  bit     in_reset_now = 0;
+  longint reset_cycles_seen = 0;
+  longint check_from = -1;
+
+  // Top registers in the core domain
+  bit [47:0] tb_load;
+  bit [7:0]  trig_en [PARTS];
+  bit [8:0]  rdo_ctrl;
+  bit [15:0] rdo_range;
+  int        rdo_sweeps;
+  bit        rdo_running;
+  int        rdo_words_left;
+  bit [31:0] scratch;
+
+  // Timebase at the partition pins, tb_time(c) = c - tb_offset
+  longint tb_offset = 0;
+  bit     tb_known = 0;
+
+  // Trigger delivery
+  longint last_trig_in [PARTS];
+  longint trig_in_pending [PARTS][$];
+
+  // Capture port
+  int        cap_ready_mode = 0;
+  bit        cap_prev_wait = 0;
+  bit [63:0] cap_prev_data;
+  bit [63:0] cap_words [$];
+  longint    cap_word_cycles [$];
+  bit        cap_quiet = 0;
+  longint    pin_low_cycle = -1000;
+
+  // Measurement
+  longint lane_fifo [PARTS][2][$];
+  longint latency_min = 1 << 30;
+  longint latency_max = -1;
+  longint egress_beats = 0;
+  longint egress_from = 64'sd1 << 40;
+  longint egress_to = 64'sd1 << 40;
+
+  // Checks made
+  longint checked_beats = 0;
+  longint checked_reads = 0;
+  longint checked_words = 0;
+
+  // APB reset monitor
+  int     apb_reset_low = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  // Mismatches are counted and the run goes on, so that one run shows them all
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 40) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("%s: too many mismatches", test_name);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  localparam int GEN_OFF    = 0;
+  localparam int GEN_PAIR   = 1;
+  localparam int GEN_SINGLE = 2;
+  localparam int GEN_TWOHOP = 3;
+  localparam int GEN_ALTHOP = 4;
+  localparam int GEN_STREAM = 5;
+
+  int        gen_mode     [PARTS];
+  bit        gen_stop     [PARTS];
+  int        gen_hop_lo   [PARTS];
+  int        gen_hop_hi   [PARTS];
+  int        gen_len_lo   [PARTS];
+  int        gen_len_hi   [PARTS];
+  int        gen_pdf_only [PARTS];
+  bit [15:0] gen_pdf_avoid[PARTS];
+  int        gen_idle_pct [PARTS];
+  int        gen_every    [PARTS];
+  int        gen_skew     [PARTS];
+  int        gen_hec_pct  [PARTS];
+  int        gen_frame_pct[PARTS];
+  int        gen_gap_pct  [PARTS];
+  int        gen_long_pct [PARTS];
+  bit        gen_prev_idle[PARTS];
+  int        gen_alt      [PARTS];
+  bit [31:0] gen_words    [PARTS][$];
+  bit [3:0]  gen_enables  [PARTS][$];
+  longint    kill_cycle   [PARTS];
+  int        kill_lane    [PARTS];
+
+  localparam int GEN_LEAD = 4;
+
+  function automatic void gen_defaults(int p);
+    gen_mode[p] = GEN_OFF;
+    gen_stop[p] = 0;
+    gen_hop_lo[p] = 0;
+    gen_hop_hi[p] = 15;
+    gen_len_lo[p] = 0;
+    gen_len_hi[p] = 4;
+    gen_pdf_only[p] = -1;
+    gen_pdf_avoid[p] = 0;
+    gen_idle_pct[p] = 0;
+    gen_every[p] = 1;
+    gen_skew[p] = 0;
+    gen_hec_pct[p] = 0;
+    gen_frame_pct[p] = 0;
+    gen_gap_pct[p] = 0;
+    gen_long_pct[p] = 0;
+    gen_prev_idle[p] = 0;
+    gen_alt[p] = 0;
+    gen_words[p].delete();
+    gen_enables[p].delete();
+    kill_cycle[p] = -1;
+    kill_lane[p] = 0;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic int pick_pdf(int p);
+    int pdf;
+    if (gen_pdf_only[p] >= 0)
+      return gen_pdf_only[p];
+    do
+      pdf = pick(0, 15);
+    while (gen_pdf_avoid[p][pdf]);
+    return pdf;
+  endfunction
+
+  function automatic void put_beat(int p, int lane, longint at, lane_beat_t beat);
+    int slot;
+    slot = int'(at % RING);
+    ring_beat[p][lane][slot] = beat;
+    ring_cycle[p][lane][slot] = at;
+  endfunction
+
+  // Bonded beat: lane 0 at 'at', lane 1 at 'at + skew'
+  function automatic void put_bonded(int p, longint at, int skew, bit [31:0] words [4], bit [3:0] enables [4]);
+    lane_beat_t beat;
+    for (int l = 0; l < 2; l++) begin
+      beat.valid = 1;
+      beat.data = {words[2*l+1], words[2*l]};
+      beat.be = {enables[2*l+1], enables[2*l]};
+      put_beat(p, l, (l == 0) ? at : at + skew, beat);
+    end
+  endfunction
+
+  function automatic void push_word(int p, bit [31:0] word, bit [3:0] enable);
+    gen_words[p].push_back(word);
+    gen_enables[p].push_back(enable);
+  endfunction
+
+  function automatic void push_packet(int p, int pdf, int hop, int length, bit [31:0] first_payload = $urandom);
+    push_word(p, make_header(pdf, hop, length), 4'hF);
+    for (int w = 0; w < payload_words(length); w++)
+      push_word(p, payload_word((w == 0) ? first_payload : $urandom), 4'hF);
+  endfunction
+
+  // Stream packet with the optional faults of the partition's generator
+  function automatic void push_stream_packet(int p);
+    int length;
+    bit [31:0] header;
+    length = pick(gen_len_lo[p], gen_len_hi[p]);
+    if (pick(1, 100) <= gen_long_pct[p])
+      length = pick(200, 255);
+    header = make_header(pick_pdf(p), pick(gen_hop_lo[p], gen_hop_hi[p]), length);
+    if (pick(1, 100) <= gen_hec_pct[p])
+      header[31:24] ^= 8'(pick(1, 255));
+    push_word(p, header, 4'hF);
+    for (int w = 0; w < payload_words(length); w++) begin
+      if (pick(1, 100) <= gen_gap_pct[p])
+        push_word(p, $urandom, 4'h0);
+      if (pick(1, 100) <= gen_frame_pct[p])
+        push_word(p, $urandom, (pick(0, 1) == 1) ? 4'h3 : 4'hE);
+      push_word(p, payload_word($urandom), 4'hF);
+    end
+  endfunction
+
+  // Generate the bonded beat whose earlier lane is presented at 'at'
+  function automatic void generate_beat(int p, longint at);
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    int        hop;
+    int        pdf;
+    int        length;
+    longint    lane0_at;
+
+    if (gen_mode[p] == GEN_OFF)
+      return;
+    if (gen_every[p] > 1 && (at % gen_every[p]) != 0)
+      return;
+    if (gen_mode[p] != GEN_STREAM && gen_stop[p]) begin
+      gen_mode[p] = GEN_OFF;
+      return;
+    end
+    if (gen_idle_pct[p] > 0 && !gen_prev_idle[p] && pick(1, 100) <= gen_idle_pct[p]) begin
+      gen_prev_idle[p] = 1;
+      return;
+    end
+    gen_prev_idle[p] = 0;
+
+    for (int w = 0; w < 4; w++) begin
+      words[w] = $urandom;
+      enables[w] = 4'h0;
+    end
+    case (gen_mode[p])
+      GEN_PAIR, GEN_TWOHOP: begin
+        for (int k = 0; k < 2; k++) begin
+          hop = (gen_mode[p] == GEN_TWOHOP) ? ((k == 0) ? gen_hop_lo[p] : gen_hop_hi[p]) : pick(gen_hop_lo[p], gen_hop_hi[p]);
+          length = pick(gen_len_lo[p], gen_len_hi[p]);
+          words[2*k] = make_header(pick_pdf(p), hop, length);
+          words[2*k+1] = payload_word($urandom);
+          enables[2*k] = 4'hF;
+          enables[2*k+1] = 4'hF;
+        end
+      end
+      GEN_SINGLE, GEN_ALTHOP: begin
+        if (gen_mode[p] == GEN_ALTHOP) begin
+          hop = gen_alt[p] ? gen_hop_hi[p] : gen_hop_lo[p];
+          gen_alt[p] = !gen_alt[p];
+        end else begin
+          hop = pick(gen_hop_lo[p], gen_hop_hi[p]);
+        end
+        length = pick(gen_len_lo[p], gen_len_hi[p]);
+        words[0] = make_header(pick_pdf(p), hop, length);
+        for (int w = 1; w < 4; w++) begin
+          words[w] = payload_word($urandom);
+          enables[w] = 4'hF;
+        end
+        enables[0] = 4'hF;
+      end
+      default: begin
+        if (gen_words[p].size() == 0 && gen_stop[p]) begin
+          gen_mode[p] = GEN_OFF;
+          return;
+        end
+        for (int w = 0; w < 4; w++) begin
+          if (gen_words[p].size() == 0 && !gen_stop[p])
+            push_stream_packet(p);
+          if (gen_words[p].size() > 0) begin
+            words[w] = gen_words[p].pop_front();
+            enables[w] = gen_enables[p].pop_front();
+          end
+        end
+      end
+    endcase
+    lane0_at = at + ((gen_skew[p] < 0) ? -gen_skew[p] : 0);
+    put_bonded(p, lane0_at, gen_skew[p], words, enables);
+  endfunction
+
+  // ==========================================================================
+  // Core cycle: check outputs, drive inputs, step the model
+  // ==========================================================================
+
+  always @(negedge core_clk) begin
+    lane_beat_t beats [2];
+    lane_beat_t expect_beat;
+    lane_beat_t seen;
+
+    cycle++;
+
+    // Core reset pin and its synchroniser
+    core_rst_n = core_rst_next;
+    if (!core_rst_n) begin
+      sync_first = 0;
+      sync_second = 0;
+    end
+    in_reset_now = part_in_reset;
+    if (!in_reset_now)
+      reset_cycles_seen = 0;
+    if (in_reset_now) begin
+      reset_cycles_seen++;
+      if (check_from < 0)
+        check_from = cycle + 1;
+    end
+
+    // Egress lanes
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < 2; l++) begin
+        seen.valid = lane_tx_valid[2*p + l];
+        seen.be = lane_tx_be[16*p + 8*l +: 8];
+        seen.data = lane_tx_data[128*p + 64*l +: 64];
+        expect_beat = model[p].expected(l, cycle - 13);
+        if (check_from >= 0 && cycle >= check_from) begin
+          if (seen.valid !== expect_beat.valid) begin
+            fail($sformatf("u_part%0d lane %0d: lane_tx_valid %b, expected %b (beat of cycle %0d)",
+                           p, l, seen.valid, expect_beat.valid, cycle - 13));
+          end else if (expect_beat.valid) begin
+            checked_beats++;
+            if (seen.be !== expect_beat.be)
+              fail($sformatf("u_part%0d lane %0d: lane_tx_be %h, expected %h (beat of cycle %0d)",
+                             p, l, seen.be, expect_beat.be, cycle - 13));
+            if (seen.data !== expect_beat.data)
+              fail($sformatf("u_part%0d lane %0d: lane_tx_data %h, expected %h (beat of cycle %0d)",
+                             p, l, seen.data, expect_beat.data, cycle - 13));
+          end
+        end
+        if (seen.valid === 1'b1 && lane_fifo[p][l].size() > 0) begin
+          longint latency;
+          latency = cycle - lane_fifo[p][l].pop_front();
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+          if (cycle >= egress_from && cycle < egress_to)
+            egress_beats++;
+        end
+      end
+    end
+
+    // Capture port
+    if (!core_rst_n)
+      pin_low_cycle = cycle;
+    if (in_reset_now && reset_cycles_seen >= 2)
+      cap_quiet = 1;
+    if (check_from >= 0 && cycle >= check_from) begin
+      if (cap_valid !== 1'b0 && cap_valid !== 1'b1)
+        fail("cap_valid is unknown");
+      if (cap_quiet && cap_valid !== 1'b0)
+        fail("cap_valid is 1 after a core reset with no sweep started");
+      if (cap_prev_wait && cycle > pin_low_cycle + 3 && (cap_valid !== 1'b1 || cap_data !== cap_prev_data))
+        fail($sformatf("capture word withdrawn or changed while waiting (valid %b data %h, was %h)",
+                       cap_valid, cap_data, cap_prev_data));
+    end
+    case (cap_ready_mode)
+      0: cap_ready = 1;
+      1: cap_ready = $urandom_range(1);
+      2: cap_ready = 0;
+      default: cap_ready = ($urandom_range(3) == 0);
+    endcase
+    if (check_from >= 0 && cycle >= check_from && cap_valid === 1'b1 && cap_ready && !in_reset_now) begin
+      cap_words.push_back(cap_data);
+      cap_word_cycles.push_back(cycle);
+      if (rdo_words_left > 0) begin
+        rdo_words_left--;
+        if (rdo_words_left == 0) begin
+          rdo_running = 0;
+          rdo_sweeps++;
+        end
+      end
+    end
+    cap_prev_wait = (cap_valid === 1'b1) && !cap_ready;
+    cap_prev_data = cap_data;
+
+    // Ingress lanes
+    for (int p = 0; p < PARTS; p++)
+      generate_beat(p, cycle + GEN_LEAD);
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < 2; l++) begin
+        int slot;
+        slot = int'(cycle % RING);
+        if (ring_cycle[p][l][slot] == cycle) begin
+          beats[l] = ring_beat[p][l][slot];
+        end else begin
+          beats[l].valid = 0;
+          beats[l].data = {$urandom, $urandom};
+          beats[l].be = 8'($urandom);
+        end
+        if (kill_cycle[p] == cycle && kill_lane[p] == l)
+          beats[l].valid = 0;
+        lane_rx_valid[2*p + l] = beats[l].valid;
+        lane_rx_be[16*p + 8*l +: 8] = beats[l].be;
+        lane_rx_data[128*p + 64*l +: 64] = beats[l].data;
+        if (beats[l].valid && !in_reset_now)
+          lane_fifo[p][l].push_back(cycle);
+
+        // Beats in flight leave the latency queues in reset
+        if (in_reset_now)
+          lane_fifo[p][l].delete();
+      end
+      model[p].step(cycle, in_reset_now, beats[0], beats[1]);
+    end
+
+    // Top registers in reset
+    if (in_reset_now) begin
+      tb_load = 0;
+      foreach (trig_en[s])
+        trig_en[s] = 0;
+      rdo_ctrl = 0;
+      rdo_range = 0;
+      rdo_sweeps = 0;
+      rdo_running = 0;
+      rdo_words_left = 0;
+      tb_known = 0;
+      foreach (last_trig_in[d]) begin
+        last_trig_in[d] = -1;
+        trig_in_pending[d].delete();
+      end
+    end
+
+    // Cross-trigger: trig_out in cycle m + 8 sets trig_in registers four cycles later
+    for (int s = 0; s < PARTS; s++) begin
+      while (model[s].trig_out_cycles.size() > 0) begin
+        longint out_cycle;
+        out_cycle = model[s].trig_out_cycles.pop_front();
+        for (int d = 0; d < PARTS; d++)
+          if (trig_en[s][d]) begin
+            model[d].schedule_trig_in(out_cycle + 4);
+            trig_in_pending[d].push_back(out_cycle + 4);
+          end
+      end
+    end
+    for (int d = 0; d < PARTS; d++)
+      while (trig_in_pending[d].size() > 0 && trig_in_pending[d][0] <= cycle) begin
+        if (!in_reset_now)
+          last_trig_in[d] = trig_in_pending[d][0];
+        void'(trig_in_pending[d].pop_front());
+      end
+
+    // Advance the reset pipeline to the next cycle
+    part_in_reset = !rst_register;
+    rst_register = sync_second;
+    sync_second = core_rst_n ? sync_first : 1'b0;
+    sync_first = core_rst_n;
+
+    -> cycle_done;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(cycle_done);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // APB reset outputs
+  always @(negedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_reset_low++;
+      if (apb_reset_low >= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+        fail($sformatf("APB reset: apb_pready %b apb_pslverr %b, expected 0 and 0", apb_pready, apb_pslverr));
+    end else begin
+      apb_reset_low = 0;
+    end
+  end
+
+  // Returns with the transfer complete at the rising edge that follows
+  task automatic apb_transfer(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
+                              output bit [31:0] rdata, output bit slverr, output bit aborted,
+                              input bit at_once = 0, output int waits);
+    rdata = 0;
+    slverr = 0;
+    aborted = 0;
+    waits = 0;
+    if (!at_once)
+      @(negedge apb_pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    apb_pstrb = write ? strb : 4'h0;
+    @(negedge apb_pclk);
+    apb_penable = 1;
+    #1ns;
+    forever begin
+      if (!apb_presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+          fail("apb_pslverr is unknown");
+        break;
+      end
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is unknown");
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to %h never completes", addr));
+        break;
+      end
+      @(negedge apb_pclk);
+      #1ns;
+    end
+    if (!aborted)
+      @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  // ==========================================================================
+  // Register model of the address map
+  // ==========================================================================
+
+  function automatic bit is_core_address(bit [15:0] addr);
+    return (addr >= 16'h0100 && addr < 16'h0200) || (addr >= 16'h1000 && addr < 16'h3000);
+  endfunction
+
+  function automatic bit [31:0] strobe_bits(bit [3:0] strb);
+    bit [31:0] bits;
+    for (int b = 0; b < 4; b++)
+      bits[8*b +: 8] = {8{strb[b]}};
+    return bits;
+  endfunction
+
+  function automatic bit [31:0] tb_low(longint at);
+    return 32'(at - tb_offset);
+  endfunction
+
+  function automatic bit [31:0] tb_high(longint at);
+    return 32'(16'((at - tb_offset) >>> 32));
+  endfunction
+
+  function automatic void model_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb);
+    bit [31:0] bits;
+    bits = strobe_bits(strb);
+    if (addr == 16'h0008) begin
+      scratch = (scratch & ~bits) | (data & bits);
+    end else if (addr >= 16'h1000 && addr < 16'h3000) begin
+      int p;
+      int offset;
+      p = (addr - 16'h1000) / 16'h400;
+      offset = (addr - 16'h1000) % 16'h400;
+      if (offset < 16'h200)
+        model[p].write(offset / 4, data, strb, cycle);
+    end else begin
+      case (addr)
+        16'h0100: tb_load[31:0] = (tb_load[31:0] & ~bits) | (data & bits);
+        16'h0104: tb_load[47:32] = (tb_load[47:32] & ~bits[15:0]) | (data[15:0] & bits[15:0]);
+        16'h0108: if (strb[0] && data[0]) begin
+          tb_known = 0;
+          foreach (model[p])
+            model[p].disarm_timers();
+        end
+        16'h0180: rdo_ctrl = (rdo_ctrl & ~bits[8:0]) | (data[8:0] & bits[8:0]);
+        16'h0184: rdo_range = (rdo_range & ~bits[15:0]) | (data[15:0] & bits[15:0]);
+        default: begin
+          if (addr >= 16'h0120 && addr < 16'h0140)
+            trig_en[(addr - 16'h0120) / 4] = (trig_en[(addr - 16'h0120) / 4] & ~bits[7:0]) | (data[7:0] & bits[7:0]);
+        end
+      endcase
+    end
+  endfunction
+
+  // Expected read value and the bits that the specification fixes
+  function automatic void model_read(bit [15:0] addr, output bit [31:0] value, output bit [31:0] mask);
+    value = 0;
+    mask = 32'hFFFF_FFFF;
+    if (addr >= 16'h1000 && addr < 16'h3000) begin
+      int p;
+      int offset;
+      p = (addr - 16'h1000) / 16'h400;
+      offset = (addr - 16'h1000) % 16'h400;
+      if (offset < 16'h200) begin
+        model[p].read(offset / 4, value, mask);
+        case (offset)
+          16'h028: begin
+            value = (model[p].last_trig_out >= 0) ? tb_low(model[p].last_trig_out) : 0;
+            mask = (model[p].last_trig_out < 0 || tb_known) ? 32'hFFFF_FFFF : 0;
+          end
+          16'h030: begin
+            value = (last_trig_in[p] >= 0) ? tb_low(last_trig_in[p]) : 0;
+            mask = (last_trig_in[p] < 0 || tb_known) ? 32'hFFFF_FFFF : 0;
+          end
+          16'h02C: begin
+            value = (model[p].last_trig_out >= 0) ? tb_high(model[p].last_trig_out) : 0;
+            mask = (model[p].last_trig_out < 0 || tb_known) ? 32'h0000_FFFF : 0;
+          end
+          16'h034: begin
+            value = (last_trig_in[p] >= 0) ? tb_high(last_trig_in[p]) : 0;
+            mask = (last_trig_in[p] < 0 || tb_known) ? 32'h0000_FFFF : 0;
+          end
+          default: ;
+        endcase
+      end
+      return;
+    end
+    case (addr)
+      16'h0000: value = 32'h4C54_4D01;
+      16'h0004: mask = 0;
+      16'h0008: value = scratch;
+      16'h0100: value = tb_load[31:0];
+      16'h0104: begin
+        value = {16'd0, tb_load[47:32]};
+        mask = 32'h0000_FFFF;
+      end
+      16'h0108, 16'h010C, 16'h0110, 16'h0188: mask = 0;
+      16'h0180: begin
+        value = {23'd0, rdo_ctrl};
+        mask = 32'h0000_01FF;
+      end
+      16'h0184: begin
+        value = {16'd0, rdo_range};
+        mask = 32'h0000_FFFF;
+      end
+      16'h018C: begin
+        value = {16'(rdo_sweeps), 15'd0, rdo_running};
+        mask = 32'hFFFF_0001;
+      end
+      default: begin
+        if (addr >= 16'h0120 && addr < 16'h0140) begin
+          value = {24'd0, trig_en[(addr - 16'h0120) / 4]};
+          mask = 32'h0000_00FF;
+        end
+      end
+    endcase
+  endfunction
+
+  // Wait states while the core runs: none for the APB domain, three to six through the bridge
+  function automatic void check_waits(bit [15:0] addr, int waits);
+    if (is_core_address(addr) && (waits < 3 || waits > 6))
+      fail($sformatf("APB access to core register %h took %0d wait states, expected 3 to 6", addr, waits));
+    if (addr < 16'h0100 && waits != 0)
+      fail($sformatf("APB access to global register %h took %0d wait states", addr, waits));
+  endfunction
+
+  // Ordinary accesses while both domains run
+  task automatic reg_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int waits;
+    apb_transfer(1, addr, data, strb, rdata, slverr, aborted, 0, waits);
+    if (slverr !== 1'b0)
+      fail($sformatf("APB write to %h answered PSLVERR", addr));
+    model_write(addr, data, strb);
+    check_waits(addr, waits);
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
+    bit slverr;
+    bit aborted;
+    int waits;
+    apb_transfer(0, addr, 0, 0, data, slverr, aborted, 0, waits);
+    if (slverr !== 1'b0)
+      fail($sformatf("APB read of %h answered PSLVERR", addr));
+    check_waits(addr, waits);
+  endtask
+
+  task automatic reg_check(bit [15:0] addr);
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] mask;
+    reg_read(addr, data);
+    model_read(addr, value, mask);
+    checked_reads++;
+    if (((data ^ value) & mask) != 0 || $isunknown(data & mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", addr, data, value, mask));
+  endtask
+
+  function automatic bit [15:0] part_addr(int p, int offset);
+    return 16'(16'h1000 + p * 16'h400 + offset);
+  endfunction
+
+  // Wait for the APB domain to see the core out of reset
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(16'h0004, data);
+      tries++;
+    end while (data[0] !== 1'b1 && tries < 100);
+    if (data[0] !== 1'b1)
+      fail("STATUS[0] never shows the core out of reset");
+  endtask
+
+  // Tell the timebase from a trigger of rule 0 on a partition, at a known cycle
+  task automatic learn_timebase(int p, int pdf);
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    bit [31:0] data;
+    longint    at;
+    reg_write(part_addr(p, 'h100), 32'h0000_0F01 | (pdf << 4));
+    reg_write(part_addr(p, 'h024), 32'h1);
+    at = cycle + 8;
+    words[0] = make_header(pdf, 100, 0);
+    words[1] = payload_word($urandom);
+    for (int w = 2; w < 4; w++) begin
+      words[w] = $urandom;
+      enables[w] = 4'h0;
+    end
+    enables[0] = 4'hF;
+    enables[1] = 4'hF;
+    put_bonded(p, at, 0, words, enables);
+    wait_until(at + 12);
+    reg_read(part_addr(p, 'h028), data);
+    tb_offset = (at + 8) - longint'(data);
+    tb_known = 1;
+    $display("timebase: tb_time(c) = c - %0d, from a trigger at cycle %0d", tb_offset, at);
+  endtask
+
+  // ==========================================================================
+  // Reset control
+  // ==========================================================================
+
+  task automatic core_reset_assert();
+    core_rst_next = 0;
+    @(cycle_done);
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_next = 1;
+    @(cycle_done);
+  endtask
+
+  task automatic power_on();
+    foreach (model[p])
+      gen_defaults(p);
+    cap_ready_mode = 0;
+    @(negedge apb_pclk);
+    apb_presetn = 0;
+    wait_cycles(3);
+    core_reset_assert();
+    wait_cycles(20);
+    core_reset_release();
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn = 1;
+    scratch = 0;
+    repeat (4) @(negedge apb_pclk);
+    wait_core_ready();
+    reg_check(16'h0000);
+  endtask
+
+  // ==========================================================================
+  // Readout sweeps
+  // ==========================================================================
+
+  typedef struct {
+    bit [63:0] low;
+    bit [63:0] high;
+  } word_range_t;
+
+  // Range of a counter word read between two cycles
+  function automatic word_range_t counter_range(int p, int hop, int half, longint from, longint to);
+    counter_value_t low;
+    counter_value_t high;
+    word_range_t range;
+    low = model[p].counter(hop, from - 11);
+    high = model[p].counter(hop, to);
+    if (half == 0) begin
+      range.low = {low.bytes, low.packets};
+      range.high = {high.bytes, high.packets};
+    end else begin
+      range.low = {low.injected, low.hec_errors};
+      range.high = {high.injected, high.hec_errors};
+    end
+    return range;
+  endfunction
+
+  function automatic bit in_range(bit [63:0] word, word_range_t range);
+    return word[31:0] >= range.low[31:0] && word[31:0] <= range.high[31:0]
+        && word[63:32] >= range.low[63:32] && word[63:32] <= range.high[63:32];
+  endfunction
+
+  // Sweep in progress
+  bit [7:0] sweep_mask;
+  bit       sweep_hist;
+  int       sweep_first;
+  int       sweep_last;
+  int       sweep_count;
+  longint   sweep_start_cycle;
+
+  task automatic sweep_start(bit [7:0] mask, bit hist, int first, int last);
+    sweep_mask = mask;
+    sweep_hist = hist;
+    sweep_first = first;
+    sweep_last = last;
+    sweep_count = 0;
+    for (int p = 0; p < PARTS; p++)
+      if (mask[p])
+        sweep_count += (last - first + 1) * (hist ? 1 : 2);
+    if (rdo_ctrl != {hist, mask})
+      reg_write(16'h0180, {23'd0, hist, mask});
+    if (rdo_range != {8'(last), 8'(first)})
+      reg_write(16'h0184, {16'd0, 8'(last), 8'(first)});
+    cap_words.delete();
+    cap_word_cycles.delete();
+    cap_quiet = 0;
+    sweep_start_cycle = cycle;
+    rdo_running = 1;
+    rdo_words_left = sweep_count;
+    reg_write(16'h0188, 32'h1);
+  endtask
+
+  // Check every word of the sweep. A counter word holds at least every event
+  // older than 'low_from' and no event newer than its arrival.
+  task automatic sweep_finish(longint low_from = -1, int timeout = 3000);
+    int     parts [$];
+    longint deadline;
+    bit     order_ok [2];
+    int     k;
+    int     span;
+
+    for (int p = 0; p < PARTS; p++)
+      if (sweep_mask[p])
+        parts.push_back(p);
+    if (low_from < 0)
+      low_from = sweep_start_cycle;
+    span = sweep_last - sweep_first + 1;
+
+    deadline = cycle + timeout;
+    while (cap_words.size() < sweep_count && cycle < deadline)
+      @(cycle_done);
+    wait_cycles(20);
+    if (cap_words.size() != sweep_count)
+      fail($sformatf("sweep of mask %h kind %0d indices %0d to %0d returned %0d words, expected %0d",
+                     sweep_mask, sweep_hist, sweep_first, sweep_last, cap_words.size(), sweep_count));
+
+    // Partitions in ascending order, each over its indices, else the other order is reported
+    for (int order = 0; order < 2; order++) begin
+      order_ok[order] = 1;
+      k = 0;
+      for (int outer = 0; outer < ((order == 0) ? parts.size() : span); outer++)
+        for (int inner = 0; inner < ((order == 0) ? span : parts.size()); inner++) begin
+          int p;
+          int index;
+          p = (order == 0) ? parts[outer] : parts[inner];
+          index = sweep_first + ((order == 0) ? inner : outer);
+          for (int half = 0; half < (sweep_hist ? 1 : 2); half++) begin
+            word_range_t range;
+            if (k < cap_words.size()) begin
+              if (sweep_hist) begin
+                range.low = model[p].hist_word(index);
+                range.high = range.low;
+              end else begin
+                range = counter_range(p, index, half, low_from, cap_word_cycles[k]);
+              end
+              if (order == 0)
+                checked_words++;
+              if (!in_range(cap_words[k], range)) begin
+                if (order_ok[order] && (order == 1 || parts.size() == 1 || span == 1))
+                  fail($sformatf("capture word %0d (u_part%0d index %0d half %0d) is %h, expected %h to %h",
+                                 k, p, index, half, cap_words[k], range.low, range.high));
+                order_ok[order] = 0;
+              end
+            end
+            k++;
+          end
+        end
+      if (order_ok[order] || parts.size() == 1 || span == 1)
+        break;
+    end
+    if (!order_ok[0] && order_ok[1])
+      $display("note: sweep words came index by index across partitions");
+    rdo_running = 0;
+    rdo_words_left = 0;
+  endtask
+
+  task automatic sweep(bit [7:0] mask, bit hist, int first, int last);
+    sweep_start(mask, hist, first, last);
+    sweep_finish();
+  endtask
+
+  task automatic stop_traffic(int drain = 30);
+    bit busy;
+    foreach (gen_stop[p])
+      gen_stop[p] = 1;
+    do begin
+      @(cycle_done);
+      busy = 0;
+      foreach (gen_mode[p])
+        if (gen_mode[p] != GEN_OFF)
+          busy = 1;
+    end while (busy);
+    wait_cycles(drain);
+    foreach (gen_stop[p])
+      gen_stop[p] = 0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint    start;
+    longint    stop;
+    longint    packets;
+    real       cycles;
+
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      gen_mode[p] = GEN_PAIR;
+      gen_len_lo[p] = (p == 2 || p == 5) ? 1 : 0;
+    end
+    start = cycle + GEN_LEAD + 1;
+    egress_from = start + 13;
+
+    // Injectors on length-0 headers: drop packet in u_part2, drop record in u_part5
+    reg_write(part_addr(2, 'h100), 32'h0000_0001);
+    reg_write(part_addr(2, 'h040), 32'h0000_0007);
+    reg_write(part_addr(5, 'h100), 32'h0000_0001);
+    reg_write(part_addr(5, 'h040), 32'h0000_0009);
+    wait_cycles(4);
+    gen_len_lo[2] = 0;
+    gen_len_lo[5] = 0;
+
+    wait_until(start + 3000);
+    stop = cycle + GEN_LEAD + 1;
+    egress_to = stop + 13;
+    stop_traffic();
+
+    sweep(8'hFF, 0, 0, 15);
+    packets = 0;
+    for (int k = 0; k < cap_words.size(); k += 2)
+      packets += cap_words[k][31:0];
+    reg_check(part_addr(2, 'h014));
+    reg_check(part_addr(5, 'h014));
+
+    cycles = real'(stop - start);
+    $display("FIGURE beats_per_cycle %0.4f", real'(egress_beats) / 2.0 / PARTS / cycles);
+    $display("FIGURE headers_per_cycle %0.4f", real'(packets) / PARTS / cycles);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    $display("FIGURE latency_min_cycles %0d", latency_min);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset and APB reset, each alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset();
+    bit [31:0] data;
+    bit        slverr;
+    bit        aborted;
+    int        waits;
+    bit        first_error;
+    longint    asserted;
+
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      gen_mode[p] = GEN_PAIR;
+      gen_hop_hi[p] = 7;
+      gen_len_lo[p] = 1;
+      gen_idle_pct[p] = 25;
+    end
+    reg_write(part_addr(1, 'h100), 32'h0000_0001);
+    reg_write(part_addr(1, 'h040), 32'h0000_0007);
+    gen_len_lo[1] = 0;
+    reg_write(16'h0008, 32'hA5A5_0001);
+    reg_check(16'h0008);
+
+    // A sweep held by back-pressure
+    cap_ready_mode = 2;
+    sweep_start(8'hFF, 0, 0, 7);
+    wait_cycles(150);
+    if (cap_valid !== 1'b1)
+      fail("no capture word waits under back-pressure");
+
+    // Core reset in mid-traffic and mid-sweep
+    gen_len_lo[1] = 1;
+    core_reset_assert();
+    asserted = cycle;
+    wait_cycles(80);
+    cap_ready_mode = 0;
+    apb_transfer(1, 16'h0120, 32'h0000_00FF, 4'hF, data, slverr, aborted, 0, waits);
+    if (slverr !== 1'b1)
+      fail("core register write during core reset did not answer PSLVERR");
+    apb_transfer(0, 16'h018C, 0, 0, data, slverr, aborted, 0, waits);
+    if (slverr !== 1'b1)
+      fail("core register read during core reset did not answer PSLVERR");
+    apb_transfer(0, part_addr(3, 'h040), 0, 0, data, slverr, aborted, 0, waits);
+    if (slverr !== 1'b1)
+      fail("partition register read during core reset did not answer PSLVERR");
+    reg_check(16'h0000);
+    reg_read(16'h0004, data);
+    if (data[0] !== 1'b0)
+      fail("STATUS[0] shows the core out of reset during the reset");
+    foreach (gen_idle_pct[p])
+      gen_idle_pct[p] = 0;
+    wait_until(asserted + 400);
+
+    // Core access in the first APB cycle after the reset ends, beats on every lane around it
+    core_reset_release();
+    apb_transfer(1, 16'h0128, 32'h0000_005A, 4'hF, data, first_error, aborted, 0, waits);
+    wait_core_ready();
+    reg_read(16'h0128, data);
+    if (first_error ? (data[7:0] !== 8'h00) : (data[7:0] !== 8'h5A))
+      fail($sformatf("first access after the core reset: PSLVERR %b but TRIG_EN2 reads %h", first_error, data));
+    if (!first_error)
+      model_write(16'h0128, 32'h5A, 4'hF);
+    $display("first core access after the core reset: PSLVERR %b", first_error);
+    foreach (gen_idle_pct[p])
+      gen_idle_pct[p] = 25;
+    reg_check(16'h018C);
+    if (cap_words.size() != 0)
+      fail($sformatf("%0d capture words left after the core reset", cap_words.size()));
+    rdo_running = 0;
+    rdo_words_left = 0;
+
+    // A common gap locks the partitions again
+    foreach (gen_mode[p])
+      gen_mode[p] = GEN_OFF;
+    wait_cycles(3);
+    foreach (gen_mode[p])
+      gen_mode[p] = GEN_PAIR;
+    reg_write(part_addr(1, 'h100), 32'h0000_0001);
+    reg_write(part_addr(1, 'h040), 32'h0000_0007);
+    gen_len_lo[1] = 0;
+    reg_write(16'h0120, 32'h0000_0081);
+    reg_write(16'h0008, 32'h1234_5678);
+
+    // APB reset in mid-access, then an access in its first cycle
+    fork
+      begin
+        apb_transfer(1, 16'h0124, 32'h0000_0033, 4'hF, data, slverr, aborted, 0, waits);
+        if (!aborted && slverr)
+          fail("write cut by the APB reset answered PSLVERR");
+      end
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (3) @(negedge apb_pclk);
+        apb_presetn = 0;
+        repeat (6) @(negedge apb_pclk);
+        apb_presetn = 1;
+        scratch = 0;
+        apb_transfer(0, 16'h0000, 0, 0, data, slverr, aborted, 1, waits);
+        if (data !== 32'h4C54_4D01 || slverr !== 1'b0)
+          fail($sformatf("first access after the APB reset read ID %h with PSLVERR %b", data, slverr));
+      end
+    join
+    reg_check(16'h0008);
+    reg_read(16'h0124, data);
+    if (data[7:0] !== 8'h00 && data[7:0] !== 8'h33)
+      fail($sformatf("TRIG_EN1 after a write cut by the APB reset reads %h", data));
+    model_write(16'h0124, data, 4'hF);
+    reg_check(16'h0120);
+    reg_check(part_addr(1, 'h040));
+    reg_check(part_addr(1, 'h100));
+
+    // Counting carried on through the APB reset
+    wait_cycles(200);
+    stop_traffic();
+    cap_ready_mode = 1;
+    sweep(8'hFF, 0, 0, 7);
+    reg_check(part_addr(1, 'h014));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset at several phases of an APB access
+  // --------------------------------------------------------------------------
+
+  task automatic reset_during_access(int phase, bit write, bit top, int delay, int length, bit prior);
+    bit [15:0] addr;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] access_data;
+    bit        slverr;
+    bit        aborted;
+    int        waits;
+    longint    released;
+    longint    finished;
+
+    addr = top ? 16'(16'h0120 + 4 * (phase % 8)) : part_addr(phase % 8, 'h108);
+    value = top ? 32'(8'h11 * (phase % 15 + 1)) : 32'hC0DE_0000 + phase;
+    old_value = top ? 32'h0000_00A5 : 32'h5EED_0000 + phase;
+    if (!write)
+      reg_write(addr, old_value);
+
+    released = -1;
+    fork
+      begin
+        if (prior)
+          wait (!core_rst_n);
+        if (prior)
+          wait_cycles(60);
+        apb_transfer(write, addr, value, 4'hF, access_data, slverr, aborted, 0, waits);
+        finished = cycle;
+      end
+      begin
+        if (prior) begin
+          core_reset_assert();
+          wait (apb_psel === 1'b1);
+        end else begin
+          wait (apb_psel === 1'b1);
+          wait_cycles(delay);
+          core_reset_assert();
+        end
+        if (prior)
+          wait_cycles(delay);
+        else
+          wait_cycles(length);
+        core_reset_release();
+        released = cycle;
+      end
+    join
+    if (length > 100 && finished > released)
+      fail($sformatf("phase %0d: the access waited for the end of a long core reset", phase));
+    if (length > 100 && delay == 0 && !slverr)
+      fail($sformatf("phase %0d: an access raised in a long core reset answered OKAY", phase));
+
+    wait_core_ready();
+    reg_read(addr, data);
+    if (write) begin
+      if (slverr && data !== 0)
+        fail($sformatf("phase %0d: write answered PSLVERR but %h reads %h", phase, addr, data));
+      if (!slverr && prior && data !== value)
+        fail($sformatf("phase %0d: write after the reset answered OKAY but %h reads %h", phase, addr, data));
+      if (!slverr && !prior && data !== value && data !== 0)
+        fail($sformatf("phase %0d: write answered OKAY and %h reads %h", phase, addr, data));
+    end else begin
+      if (!slverr && access_data !== old_value && access_data !== 0)
+        fail($sformatf("phase %0d: read answered OKAY with %h, expected %h or 0", phase, access_data, old_value));
+      if (data !== 0)
+        fail($sformatf("phase %0d: %h reads %h after a core reset", phase, addr, data));
+    end
+    $display("phase %0d: %s of a %s register, %s, PSLVERR %b, register %h",
+             phase, write ? "write" : "read", top ? "top" : "partition",
+             prior ? $sformatf("reset from before the access to %0d cycles into it", delay)
+                   : $sformatf("reset of %0d cycles from %0d cycles into the access", length, delay),
+             slverr, data);
+    if (data != 0)
+      model_write(addr, data, 4'hF);
+  endtask
+
+  task automatic test_apb_core_reset();
+    power_on();
+    reset_during_access(0, 1, 1, 0, 2, 0);
+    reset_during_access(1, 1, 0, 3, 2, 0);
+    reset_during_access(2, 1, 1, 8, 5, 0);
+    reset_during_access(3, 1, 0, 15, 5, 0);
+    reset_during_access(4, 0, 1, 5, 3, 0);
+    reset_during_access(5, 0, 0, 12, 3, 0);
+    reset_during_access(6, 1, 1, 0, 500, 0);
+    reset_during_access(7, 0, 0, 6, 500, 0);
+    reset_during_access(8, 1, 0, 5, 0, 1);
+    reset_during_access(9, 1, 1, 30, 0, 1);
+    reset_during_access(10, 1, 1, 25, 1, 0);
+    reset_during_access(11, 1, 0, 40, 2, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Deskew and lock
+  // --------------------------------------------------------------------------
+
+  task automatic test_deskew();
+    int     skews [5] = '{0, 1, 2, -1, -2};
+    longint start;
+
+    power_on();
+    for (int p = 0; p < 5; p++) begin
+      gen_mode[p] = GEN_STREAM;
+      gen_len_lo[p] = 5;
+      gen_len_hi[p] = 8;
+      gen_hop_hi[p] = 7;
+      gen_skew[p] = skews[p];
+    end
+    gen_mode[5] = GEN_PAIR;
+    gen_hop_hi[5] = 7;
+    gen_mode[6] = GEN_PAIR;
+    gen_hop_hi[6] = 7;
+    gen_skew[6] = 3;
+    gen_mode[7] = GEN_STREAM;
+    gen_len_lo[7] = 5;
+    gen_len_hi[7] = 8;
+    gen_hop_hi[7] = 7;
+    gen_skew[7] = 2;
+    gen_every[7] = 2;
+    start = cycle + GEN_LEAD + 1;
+    kill_cycle[5] = start + 40;
+    kill_lane[5] = 1;
+
+    // Blind after the errors, locked with the skew elsewhere
+    wait_until(start + 60);
+    reg_check(part_addr(5, 'h000));
+    reg_check(part_addr(6, 'h000));
+    for (int p = 0; p < 5; p++)
+      reg_check(part_addr(p, 'h000));
+    reg_check(part_addr(7, 'h000));
+
+    // Recovery at the next common gap
+    wait_until(start + 1300);
+    gen_mode[5] = GEN_OFF;
+    gen_mode[6] = GEN_OFF;
+    for (int p = 0; p < 5; p++)
+      gen_stop[p] = 1;
+    gen_stop[7] = 1;
+    wait_cycles(3);
+    gen_skew[6] = 0;
+    gen_mode[5] = GEN_PAIR;
+    gen_mode[6] = GEN_PAIR;
+    wait_cycles(300);
+    stop_traffic();
+    for (int p = 0; p < PARTS; p++)
+      reg_check(part_addr(p, 'h004));
+    reg_check(part_addr(5, 'h000));
+    sweep(8'hFF, 0, 0, 7);
+
+    // Core reset released during continuous traffic
+    for (int p = 0; p < PARTS; p++) begin
+      gen_defaults(p);
+      gen_mode[p] = GEN_PAIR;
+      gen_hop_hi[p] = 7;
+    end
+    wait_cycles(50);
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    wait_cycles(300);
+    foreach (gen_mode[p])
+      gen_mode[p] = GEN_OFF;
+    wait_cycles(3);
+    foreach (gen_mode[p])
+      gen_mode[p] = GEN_PAIR;
+    wait_cycles(200);
+    stop_traffic();
+    wait_core_ready();
+    sweep(8'hFF, 0, 0, 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Delineation: HEC errors, framing errors, gaps, long packets
+  // --------------------------------------------------------------------------
+
+  task automatic test_delineate();
+    power_on();
+    for (int p = 0; p < PARTS; p++) begin
+      gen_mode[p] = GEN_STREAM;
+      gen_hop_hi[p] = 15;
+    end
+    gen_len_hi[0] = 40;
+    gen_hec_pct[0] = 10;
+    gen_len_hi[1] = 20;
+    gen_frame_pct[1] = 5;
+    gen_len_hi[2] = 20;
+    gen_gap_pct[2] = 20;
+    gen_idle_pct[2] = 20;
+    gen_mode[3] = GEN_PAIR;
+    gen_hop_lo[3] = 3;
+    gen_hop_hi[3] = 4;
+    gen_len_hi[4] = 12;
+    gen_long_pct[4] = 10;
+    gen_len_hi[5] = 30;
+    gen_hec_pct[5] = 5;
+    gen_frame_pct[5] = 3;
+    gen_gap_pct[5] = 10;
+    gen_idle_pct[5] = 10;
+    gen_long_pct[5] = 3;
+    gen_mode[6] = GEN_SINGLE;
+    gen_len_lo[6] = 9;
+    gen_len_hi[6] = 12;
+    gen_len_lo[7] = 5;
+    gen_len_hi[7] = 8;
+
+    wait_cycles(1500);
+    stop_traffic(60);
+    for (int p = 0; p < 6; p++) begin
+      reg_check(part_addr(p, 'h00C));
+      reg_check(part_addr(p, 'h008));
+    end
+    reg_check(part_addr(0, 'h000));
+    reg_check(part_addr(5, 'h000));
+    reg_check(part_addr(5, 'h004));
+
+    // Sticky bits clear on a write of one
+    reg_write(part_addr(5, 'h000), 32'h0000_0002);
+    reg_check(part_addr(5, 'h000));
+    reg_write(part_addr(5, 'h000), 32'h0000_0007, 4'h0);
+    reg_check(part_addr(5, 'h000));
+    reg_write(part_addr(5, 'h000), 32'h0000_0005);
+    reg_check(part_addr(5, 'h000));
+    sweep(8'hFF, 0, 0, 15);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Injector actions and fire modes
+  // --------------------------------------------------------------------------
+
+  task automatic test_inject();
+    bit [31:0] control [PARTS] = '{32'h0003, 32'h1003, 32'h0005, 32'h0007, 32'h0009, 32'h000B, 32'h1013, 32'h0029};
+
+    power_on();
+
+    // Rule 0 takes PDF 5, and only u_part3 widens its length range
+    for (int p = 0; p < PARTS; p++)
+      reg_write(part_addr(p, 'h100), 32'h0000_0F51);
+    reg_write(part_addr(3, 'h104), 32'h0000_FF00);
+    reg_write(part_addr(0, 'h04C), 32'h00F0_0F0F);
+    reg_write(part_addr(1, 'h04C), 32'h8000_0001);
+    reg_write(part_addr(2, 'h050), 32'h0000_00A5);
+    reg_write(part_addr(5, 'h054), 32'h1234_5678);
+    reg_write(part_addr(5, 'h058), 32'hFF00_FF00);
+    reg_write(part_addr(6, 'h04C), 32'h0000_FFFF);
+    reg_write(part_addr(6, 'h044), 32'h0000_0003);
+    reg_write(part_addr(7, 'h048), 32'h8000_ACE1);
+    for (int p = 0; p < PARTS; p++)
+      reg_write(part_addr(p, 'h040), control[p]);
+    reg_check(part_addr(7, 'h048));
+
+    for (int p = 0; p < PARTS; p++) begin
+      gen_mode[p] = GEN_STREAM;
+      gen_len_hi[p] = 6;
+      gen_pdf_avoid[p] = 16'hFFFF & ~16'h0222;
+    end
+    gen_len_hi[3] = 30;
+    gen_long_pct[3] = 5;
+    gen_mode[4] = GEN_PAIR;
+    gen_len_hi[4] = 2;
+    wait_cycles(800);
+    stop_traffic(60);
+
+    for (int p = 0; p < PARTS; p++) begin
+      reg_check(part_addr(p, 'h014));
+      $display("u_part%0d: action %0d, fire mode %0d, %0d headers fired", p, control[p][3:1], control[p][5:4], model[p].inj_fired);
+    end
+    reg_check(part_addr(7, 'h048));
+    reg_check(part_addr(6, 'h040));
+    sweep(8'hFF, 0, 0, 15);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Payload look-ahead of the injector
+  // --------------------------------------------------------------------------
+
+  task automatic test_lookahead();
+    int        idle [5] = '{0, 1, 3, 5, 0};
+    int        skew [5] = '{0, 0, 2, 2, 0};
+    longint    decide [5];
+    bit [31:0] times [5];
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    longint    start;
+    longint    second;
+
+    power_on();
+
+    // Rule 0 takes PDF 6, length 0 and a payload word ending in 0xBEEF
+    for (int p = 0; p < 5; p++) begin
+      reg_write(part_addr(p, 'h100), 32'h0000_0F61);
+      reg_write(part_addr(p, 'h108), 32'h0000_BEEF);
+      reg_write(part_addr(p, 'h10C), 32'h0000_FFFF);
+      reg_write(part_addr(p, 'h040), 32'h0000_0009);
+      if (p != 3) begin
+        reg_write(part_addr(p, 'h080), 32'h0000_0001);
+        reg_write(part_addr(p, 'h024), 32'h0000_0001);
+      end
+    end
+
+    start = cycle + 20;
+    second = start + 20;
+    for (int p = 0; p < 5; p++) begin
+      longint later;
+
+      // Header and payload in one beat
+      words[0] = make_header(6, 10, 0);
+      words[1] = payload_word(32'h1234_BEEF);
+      words[2] = make_header(1, 11, 0);
+      words[3] = payload_word($urandom);
+      enables = '{4'hF, 4'hF, 4'hF, 4'hF};
+      put_bonded(p, start - skew[p], skew[p], words, enables);
+
+      // Header in word 3, payload word after the idle cycles
+      words[0] = make_header(1, 12, 0);
+      words[1] = payload_word($urandom);
+      words[2] = $urandom;
+      words[3] = make_header(6, 13, 0);
+      enables = '{4'hF, 4'hF, 4'h0, 4'hF};
+      put_bonded(p, second - skew[p], skew[p], words, enables);
+      later = second + 1 + idle[p];
+      if (p == 4) begin
+        words = '{$urandom, $urandom, $urandom, $urandom};
+        enables = '{4'h0, 4'h0, 4'h0, 4'h0};
+        put_bonded(p, later - skew[p], skew[p], words, enables);
+        later++;
+      end
+      words[0] = payload_word(32'h5678_BEEF);
+      words[1] = make_header(1, 11, 0);
+      words[2] = payload_word($urandom);
+      words[3] = $urandom;
+      enables = '{4'hF, 4'hF, 4'hF, 4'h0};
+      put_bonded(p, later - skew[p], skew[p], words, enables);
+      decide[p] = later;
+    end
+    wait_until(second + 60);
+
+    for (int p = 0; p < 5; p++) begin
+      reg_check(part_addr(p, 'h014));
+      if (p != 3)
+        reg_check(part_addr(p, 'h010));
+    end
+
+    // Trigger times follow the beat that holds the payload word
+    for (int p = 0; p < 5; p++) begin
+      bit [31:0] data;
+      if (p == 3)
+        continue;
+      reg_read(part_addr(p, 'h028), data);
+      times[p] = data;
+      if (data - times[0] != 32'(decide[p] - decide[0]))
+        fail($sformatf("u_part%0d: TRIG_OUT_TIME %0d is %0d after u_part0's, expected %0d",
+                       p, data, data - times[0], decide[p] - decide[0]));
+    end
+    sweep(8'h17, 1, 0, 31);
+    sweep(8'h1F, 0, 10, 13);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cross-trigger and timebase
+  // --------------------------------------------------------------------------
+
+  task automatic send_trigger(int p, int pdf, longint at);
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    words = '{make_header(pdf, 20, 0), payload_word($urandom), $urandom, $urandom};
+    enables = '{4'hF, 4'hF, 4'h0, 4'h0};
+    put_bonded(p, at, 0, words, enables);
+  endtask
+
+  task automatic test_trigger();
+    bit [31:0] data;
+    bit [31:0] high;
+    longint    at;
+    longint    started;
+
+    power_on();
+    reg_write(part_addr(0, 'h100), 32'h0000_0F71);
+    reg_write(part_addr(0, 'h024), 32'h0000_0001);
+    reg_write(16'h0120, 32'h0000_00FE);
+    reg_write(part_addr(7, 'h100), 32'h0000_0F31);
+    reg_write(part_addr(7, 'h040), 32'h0000_2007);
+    reg_check(part_addr(7, 'h040));
+
+    // Traffic everywhere but in the trigger source
+    for (int p = 1; p < PARTS; p++) begin
+      gen_mode[p] = GEN_PAIR;
+      gen_pdf_avoid[p] = 16'h0080;
+    end
+    gen_pdf_only[7] = 3;
+    gen_len_hi[7] = 0;
+    gen_hop_hi[7] = 7;
+    wait_cycles(30);
+
+    // First trigger: injector of u_part7 armed from the stated cycle
+    at = cycle + 10;
+    send_trigger(0, 7, at);
+    wait_until(at + 40);
+    reg_check(part_addr(7, 'h040));
+    reg_read(part_addr(0, 'h028), data);
+    tb_offset = (at + 8) - longint'(data);
+    tb_known = 1;
+    for (int p = 0; p < PARTS; p++)
+      reg_check(part_addr(p, 'h030));
+
+    // Second trigger, later
+    at = cycle + 10;
+    send_trigger(0, 7, at);
+    wait_until(at + 20);
+    reg_check(part_addr(0, 'h028));
+    for (int p = 1; p < PARTS; p += 2)
+      reg_check(part_addr(p, 'h030));
+
+    // Timebase load, then a third trigger
+    reg_write(16'h0100, 32'hFFFF_FF00);
+    reg_write(16'h0104, 32'h0000_1234);
+    reg_check(16'h0100);
+    reg_check(16'h0104);
+    reg_write(16'h0108, 32'h0000_0001);
+    at = cycle + 10;
+    send_trigger(0, 7, at);
+    wait_until(at + 20);
+    reg_read(part_addr(0, 'h028), data);
+    reg_read(part_addr(0, 'h02C), high);
+    tb_offset = (at + 8) - longint'({high[15:0], data});
+    tb_known = 1;
+    if (high[15:0] !== 16'h1234 && high[15:0] !== 16'h1235)
+      fail($sformatf("TRIG_OUT_TIME_HI %h after loading 0x1234FFFFFF00", high));
+    reg_read(part_addr(4, 'h034), data);
+    if (data[15:0] !== high[15:0])
+      fail($sformatf("TRIG_IN_TIME_HI %h differs from TRIG_OUT_TIME_HI %h", data, high));
+    for (int p = 2; p < PARTS; p += 2)
+      reg_check(part_addr(p, 'h030));
+
+    // Timebase readings
+    started = cycle;
+    reg_read(16'h010C, data);
+    reg_read(16'h0110, high);
+    if ({high[15:0], data} < 48'(started - tb_offset) || {high[15:0], data} > 48'(cycle - tb_offset))
+      fail($sformatf("TB_NOW %h%h outside %h to %h", high[15:0], data, 48'(started - tb_offset), 48'(cycle - tb_offset)));
+
+    // A write to INJ_CTRL disarms the injector
+    stop_traffic();
+    reg_check(part_addr(7, 'h014));
+    $display("u_part7: %0d headers fired after arming", model[7].inj_fired);
+    reg_write(part_addr(7, 'h040), 32'h0000_2007);
+    reg_check(part_addr(7, 'h040));
+    sweep(8'h80, 0, 0, 7);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counter clear while the counters are hit
+  // --------------------------------------------------------------------------
+
+  task automatic test_clear();
+    bit [31:0] data;
+    longint    from;
+
+    power_on();
+    learn_timebase(0, 9);
+    for (int p = 1; p < 7; p++) begin
+      gen_hop_lo[p] = 5;
+      gen_hop_hi[p] = 5;
+      gen_len_lo[p] = 9;
+      gen_len_hi[p] = 12;
+    end
+    gen_mode[1] = GEN_SINGLE;
+    gen_mode[2] = GEN_SINGLE;
+    gen_every[2] = 2;
+    gen_mode[3] = GEN_ALTHOP;
+    gen_hop_hi[3] = 6;
+    gen_mode[4] = GEN_PAIR;
+    gen_len_lo[4] = 0;
+    gen_len_hi[4] = 4;
+    gen_mode[5] = GEN_TWOHOP;
+    gen_hop_hi[5] = 6;
+    gen_len_lo[5] = 0;
+    gen_len_hi[5] = 4;
+    gen_mode[6] = GEN_SINGLE;
+    gen_idle_pct[6] = 30;
+    gen_mode[7] = GEN_PAIR;
+    wait_cycles(100);
+
+    for (int p = 1; p < 7; p++) begin
+      longint cleared;
+      from = cycle;
+      reg_write(part_addr(p, 'h018), 32'h0000_0001);
+      reg_read(part_addr(p, 'h01C), data);
+      cleared = longint'(data) + tb_offset;
+      if (cleared < from || cleared > cycle)
+        fail($sformatf("u_part%0d: CLEAR_TIME %0d outside the access", p, data));
+      model[p].clear_counters(cleared);
+    end
+    wait_cycles(100);
+    stop_traffic();
+    for (int p = 1; p < 7; p++)
+      $display("u_part%0d: HopID 5 counts %0d packets after the clear", p, model[p].counter(5, cycle).packets);
+    sweep(8'hFE, 0, 5, 7);
+
+    // A clear with no traffic leaves zero
+    reg_write(part_addr(1, 'h018), 32'h0000_0001);
+    model[1].clear_counters(cycle);
+    sweep(8'h02, 0, 5, 6);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counter readout under traffic and back-pressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_readout();
+    longint stopped;
+
+    power_on();
+    gen_mode[0] = GEN_SINGLE;
+    gen_len_lo[0] = 12;
+    gen_len_hi[0] = 12;
+    gen_mode[1] = GEN_TWOHOP;
+    gen_hop_lo[1] = 1;
+    gen_hop_hi[1] = 2;
+    gen_len_lo[1] = 4;
+    gen_len_hi[1] = 4;
+    for (int p = 2; p < PARTS; p++)
+      gen_mode[p] = GEN_PAIR;
+    wait_cycles(100);
+
+    // Full readout at one header per beat
+    sweep(8'h01, 0, 0, 15);
+    for (int k = 0; k < cap_words.size(); k += 2) begin
+      if (cap_words[k][63:32] != 16 * cap_words[k][31:0])
+        fail($sformatf("HopID %0d: %0d bytes for %0d packets", k / 2, cap_words[k][63:32], cap_words[k][31:0]));
+      if (cap_words[k][31:0] == 0)
+        fail($sformatf("HopID %0d read no packet", k / 2));
+    end
+
+    // Two HopIDs in every beat: the readout waits for the traffic to pause
+    sweep_start(8'h02, 0, 0, 3);
+    wait_cycles(500);
+    if (cap_words.size() != 0)
+      fail($sformatf("%0d words read while every beat brought two events", cap_words.size()));
+    gen_mode[1] = GEN_OFF;
+    stopped = cycle + GEN_LEAD + 1;
+    sweep_finish(stopped + 12);
+    $display("readout of u_part1 waited until cycle %0d, traffic stopped at %0d",
+             (cap_word_cycles.size() > 0) ? cap_word_cycles[0] : -1, stopped);
+
+    // Back-pressure on the capture port, and a second start that is ignored
+    stop_traffic();
+    cap_ready_mode = 2;
+    sweep_start(8'hFF, 0, 0, 7);
+    wait_cycles(40);
+    reg_check(16'h018C);
+    reg_write(16'h0188, 32'h0000_0001);
+    cap_ready_mode = 3;
+    sweep_finish();
+    cap_ready_mode = 0;
+    wait_cycles(20);
+    if (cap_words.size() != 128)
+      fail($sformatf("%0d words after a start during a sweep", cap_words.size()));
+    reg_check(16'h018C);
+
+    // A first index above the last gives no word
+    reg_write(16'h0184, 32'h0000_0205);
+    cap_words.delete();
+    reg_write(16'h0188, 32'h0000_0001);
+    wait_cycles(60);
+    if (cap_words.size() != 0)
+      fail($sformatf("%0d words from a sweep whose first index is above its last", cap_words.size()));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Histograms
+  // --------------------------------------------------------------------------
+
+  function automatic void put_rule_beat(int p, longint at, int pdf0, int pdf1);
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    words = '{make_header((pdf0 < 0) ? 0 : pdf0, 30, 0), payload_word($urandom),
+              make_header((pdf1 < 0) ? 0 : pdf1, 31, 0), payload_word($urandom)};
+    enables = '{(pdf0 < 0) ? 4'h0 : 4'hF, (pdf0 < 0) ? 4'h0 : 4'hF,
+                (pdf1 < 0) ? 4'h0 : 4'hF, (pdf1 < 0) ? 4'h0 : 4'hF};
+    put_bonded(p, at, 0, words, enables);
+  endfunction
+
+  task automatic test_histogram();
+    int     intervals [10] = '{7, 40, 100, 5, 5, 6, 63, 64, 9, 5};
+    int     spans [8] = '{5, 9, 30, 6, 12, 5, 21, 8};
+    longint at;
+    longint last;
+
+    power_on();
+    for (int p = 0; p < 3; p++) begin
+      reg_write(part_addr(p, 'h100), 32'h0000_0F11);
+      reg_write(part_addr(p, 'h110), 32'h0000_0F21);
+    end
+    reg_write(part_addr(1, 'h120), 32'h0000_0F31);
+    for (int h = 0; h < 4; h++)
+      reg_write(part_addr(0, 'h080 + 4 * h), 32'h0000_0101);
+    reg_write(part_addr(0, 'h090), 32'h0000_2101);
+    reg_write(part_addr(1, 'h080), 32'h0000_0201);
+    reg_write(part_addr(1, 'h084), 32'h0000_0211);
+    reg_write(part_addr(1, 'h088), 32'h0000_1201);
+    reg_write(part_addr(1, 'h08C), 32'h0000_2211);
+    reg_write(part_addr(2, 'h080), 32'h0000_0101);
+
+    // Four histograms of SRAM 0 on one pair of rules: start, stop and start, stop
+    at = cycle + 20;
+    put_rule_beat(0, at, 1, -1);
+    put_rule_beat(0, at + 1, 2, 1);
+    put_rule_beat(0, at + 3, 2, -1);
+    put_rule_beat(0, at + 6, 1, 2);
+    at += 10;
+    foreach (intervals[i]) begin
+      put_rule_beat(0, at, 1, -1);
+      put_rule_beat(0, at + intervals[i], 2, -1);
+      at += intervals[i] + 2;
+    end
+    last = at;
+
+    // Shared stop rule on four histograms
+    at = cycle + 20;
+    foreach (spans[i]) begin
+      put_rule_beat(1, at, 1, -1);
+      put_rule_beat(1, at + 3, 2, -1);
+      put_rule_beat(1, at + 3 + spans[i], 3, -1);
+      at += spans[i] + 8;
+    end
+    if (at > last)
+      last = at;
+    wait_until(last + 30);
+
+    // A timebase load disarms an armed timer
+    at = cycle + 10;
+    put_rule_beat(2, at, 1, -1);
+    wait_until(at + 20);
+    reg_write(16'h0100, 32'h0000_4000);
+    reg_write(16'h0108, 32'h0000_0001);
+    at = cycle + 10;
+    put_rule_beat(2, at, 2, -1);
+    put_rule_beat(2, at + 5, 1, -1);
+    put_rule_beat(2, at + 17, 2, -1);
+    wait_until(at + 40);
+
+    sweep(8'h07, 1, 0, 159);
+
+    // Histogram clear
+    reg_write(part_addr(0, 'h018), 32'h0000_0002);
+    sweep(8'h01, 1, 0, 31);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    bit [15:0] unmapped [10] = '{16'h000C, 16'h00FC, 16'h0114, 16'h01FC, 16'h0200, 16'h0FFC,
+                                 16'h3000, 16'hFFFC, 16'h1038, 16'h2FFC};
+
+    power_on();
+
+    // Global registers
+    reg_check(16'h0008);
+    reg_write(16'h0008, 32'hDEAD_BEEF);
+    reg_check(16'h0008);
+    reg_write(16'h0008, 32'h1234_5678, 4'b0101);
+    reg_check(16'h0008);
+    reg_check(16'h0004);
+
+    // Unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+
+    // Core registers of the top
+    reg_write(16'h0100, 32'h89AB_CDEF);
+    reg_write(16'h0104, 32'hFFFF_FFFF, 4'b0001);
+    reg_check(16'h0100);
+    reg_check(16'h0104);
+    reg_write(16'h0120, 32'h0000_0081);
+    reg_write(16'h0134, 32'h0000_0042);
+    reg_write(16'h013C, 32'h0000_00FF, 4'b0010);
+    reg_check(16'h0120);
+    reg_check(16'h0134);
+    reg_check(16'h013C);
+    reg_write(16'h0180, 32'h0000_01A5);
+    reg_write(16'h0184, 32'h0000_2010, 4'b0010);
+    reg_check(16'h0180);
+    reg_check(16'h0184);
+    reg_check(16'h018C);
+
+    // Each partition decodes its own base
+    for (int p = 0; p < PARTS; p++)
+      reg_write(part_addr(p, 'h108), 32'h0101_0101 * (p + 1));
+    for (int p = PARTS - 1; p >= 0; p--)
+      reg_check(part_addr(p, 'h108));
+
+    // Partition registers
+    reg_write(part_addr(3, 'h024), 32'hFFFF_FFFF);
+    reg_write(part_addr(3, 'h040), 32'hFFFF_D0F6);
+    reg_write(part_addr(3, 'h044), 32'h1234_5678);
+    reg_write(part_addr(3, 'h048), 32'h9876_5432);
+    reg_write(part_addr(3, 'h04C), 32'hF0F0_1234);
+    reg_write(part_addr(3, 'h050), 32'hFFFF_FFFF);
+    reg_write(part_addr(3, 'h054), 32'h5555_AAAA);
+    reg_write(part_addr(3, 'h058), 32'hAAAA_5555, 4'b1001);
+    reg_write(part_addr(3, 'h094), 32'hFFFF_FFFF);
+    reg_write(part_addr(3, 'h170), 32'hFFFF_FFFF);
+    reg_write(part_addr(3, 'h174), 32'h0000_3344);
+    reg_write(part_addr(3, 'h17C), 32'h0F0F_0F0F, 4'b0110);
+    reg_write(part_addr(3, 'h180), 32'hFFFF_FFFF);
+    foreach (model[p])
+      if (p == 3) begin
+        int offsets [15] = '{'h000, 'h004, 'h008, 'h00C, 'h010, 'h014, 'h040, 'h044, 'h048, 'h04C,
+                             'h050, 'h054, 'h058, 'h094, 'h170};
+        foreach (offsets[i])
+          reg_check(part_addr(3, offsets[i]));
+      end
+    reg_check(part_addr(3, 'h024));
+    reg_check(part_addr(3, 'h174));
+    reg_check(part_addr(3, 'h17C));
+    reg_check(part_addr(3, 'h180));
+    reg_check(part_addr(3, 'h1FC));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":       test_workload();
+      "reset":          test_reset();
+      "apb_core_reset": test_apb_core_reset();
+      "deskew":         test_deskew();
+      "delineate":      test_delineate();
+      "inject":         test_inject();
+      "lookahead":      test_lookahead();
+      "trigger":        test_trigger();
+      "clear":          test_clear();
+      "readout":        test_readout();
+      "histogram":      test_histogram();
+      "registers":      test_registers();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+    $display("checked %0d egress beats, %0d register reads, %0d capture words", checked_beats, checked_reads, checked_words);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  initial begin
+    for (int p = 0; p < PARTS; p++) begin
+      model[p] = new(p);
+      gen_defaults(p);
+      last_trig_in[p] = -1;
+      for (int l = 0; l < 2; l++)
+        for (int i = 0; i < RING; i++)
+          ring_cycle[p][l][i] = -1;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (make_header(1, 5, 8) != 32'h2208_0051 || make_header(2, 3, 1) != 32'h6501_0032)
+      fail("HEC of the reference model disagrees with the specification's examples");
+    run_test(test_name);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $error("%s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    longint limit;
+    limit = 60000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (cycle >= limit);
+    $error("watchdog: %s still running after %0d core cycles", test_name, cycle);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
