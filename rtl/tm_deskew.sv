@@ -174,7 +174,9 @@ module tm_deskew
       bond_break <= 1'b0;
     end else begin
       bond_valid <= pair;
-      bond_break <= error;
+      // A common idle run ends the lock as an error does, so that every new
+      // lock starts the delineator in hunt with nothing pending
+      bond_break <= error || run_done;
     end
   end
 

@@ -624,7 +624,10 @@ module lairg_tm_tb;
   // Register model of the address map
   // ==========================================================================
 
+  // A byte address that is not a register offset is unmapped
   function automatic bit is_core_address(bit [15:0] addr);
+    if (addr[1:0] != 2'd0)
+      return 0;
     return (addr >= 16'h0100 && addr < 16'h0200) || (addr >= 16'h1000 && addr < 16'h3000);
   endfunction
 
@@ -646,6 +649,8 @@ module lairg_tm_tb;
   function automatic void model_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb);
     bit [31:0] bits;
     bits = strobe_bits(strb);
+    if (addr[1:0] != 2'd0)
+      return;
     if (addr == 16'h0008) begin
       scratch = (scratch & ~bits) | (data & bits);
     end else if (addr >= 16'h1000 && addr < 16'h3000) begin
@@ -678,6 +683,8 @@ module lairg_tm_tb;
   function automatic void model_read(bit [15:0] addr, output bit [31:0] value, output bit [31:0] mask);
     value = 0;
     mask = 32'hFFFF_FFFF;
+    if (addr[1:0] != 2'd0)
+      return;
     if (addr >= 16'h1000 && addr < 16'h3000) begin
       int p;
       int offset;
@@ -820,6 +827,42 @@ module lairg_tm_tb;
     tb_offset = (at + 8) - longint'(data);
     tb_known = 1;
     $display("timebase: tb_time(c) = c - %0d, from a trigger at cycle %0d", tb_offset, at);
+  endtask
+
+  // Status, error counts, injector and trigger times of every partition,
+  // LATE_PAYLOAD aside where a common idle run has cut off a pending header
+  task automatic check_partitions(bit [7:0] skip_late = 8'h00);
+    int offsets [8] = '{'h000, 'h008, 'h00C, 'h010, 'h014, 'h028, 'h030, 'h048};
+    for (int p = 0; p < PARTS; p++)
+      foreach (offsets[i])
+        if (offsets[i] != 'h010 || !skip_late[p])
+          reg_check(part_addr(p, offsets[i]));
+  endtask
+
+  // Every writable register of a partition: a full write, then two partial
+  // writes with complementary byte strobes, each followed by a read, so that
+  // every byte is seen both kept and written
+  task automatic exercise_part_registers(int p);
+    int        offsets [$];
+    bit [3:0]  strobes [$];
+    offsets = '{'h024, 'h040, 'h044, 'h048, 'h04C, 'h050, 'h054, 'h058};
+    for (int h = 0; h < 8; h++)
+      offsets.push_back('h080 + 4 * h);
+    for (int r = 0; r <= NUM_RULES; r++)
+      for (int k = 0; k < 4; k++)
+        offsets.push_back('h100 + 16 * r + 4 * k);
+    foreach (offsets[i]) begin
+      strobes.push_back(4'(pick(1, 14)));
+      reg_write(part_addr(p, offsets[i]), $urandom);
+    end
+    foreach (offsets[i])
+      reg_write(part_addr(p, offsets[i]), $urandom, strobes[i]);
+    foreach (offsets[i])
+      reg_check(part_addr(p, offsets[i]));
+    foreach (offsets[i])
+      reg_write(part_addr(p, offsets[i]), $urandom, ~strobes[i]);
+    foreach (offsets[i])
+      reg_check(part_addr(p, offsets[i]));
   endtask
 
   // ==========================================================================
@@ -1169,6 +1212,7 @@ module lairg_tm_tb;
     cap_ready_mode = 1;
     sweep(8'hFF, 0, 0, 7);
     reg_check(part_addr(1, 'h014));
+    check_partitions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1342,6 +1386,7 @@ module lairg_tm_tb;
     stop_traffic();
     wait_core_ready();
     sweep(8'hFF, 0, 0, 7);
+    check_partitions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1396,6 +1441,56 @@ module lairg_tm_tb;
     reg_write(part_addr(5, 'h000), 32'h0000_0005);
     reg_check(part_addr(5, 'h000));
     sweep(8'hFF, 0, 0, 15);
+
+    // HEC and framing errors on every partition, with headers at every word position
+    for (int p = 0; p < PARTS; p++) begin
+      gen_defaults(p);
+      gen_mode[p] = GEN_STREAM;
+      gen_hop_hi[p] = 127;
+      gen_len_hi[p] = (p % 2 == 0) ? 4 : 16;
+      gen_hec_pct[p] = 4 + p;
+      gen_frame_pct[p] = 2 + (p % 3);
+      gen_gap_pct[p] = 5 * (p % 4);
+      gen_skew[p] = p % 3;
+      gen_hec_pct[p] = 0;
+    end
+
+    // HEC errors begin once the lock stands; a lock after a cut packet has its own check below
+    wait_cycles(40);
+    for (int p = 0; p < PARTS; p++)
+      gen_hec_pct[p] = 4 + p;
+    wait_cycles(1460);
+    stop_traffic(60);
+    check_partitions();
+    sweep_start(8'hFF, 0, 0, 127);
+    sweep_finish(-1, 20000);
+
+    // A packet cut short by a common idle run: the lock that follows starts in
+    // hunt, so the next beat's first word is a header
+    begin
+      bit [31:0] words [4];
+      bit [3:0]  enables [4];
+      longint    at;
+      at = cycle + 20;
+      for (int p = 0; p < PARTS; p++) begin
+        words[0] = make_header(1, 50, 8);
+        words[1] = payload_word($urandom);
+        words[2] = $urandom;
+        words[3] = $urandom;
+        enables = '{4'hF, 4'hF, 4'h0, 4'h0};
+        put_bonded(p, at, 0, words, enables);
+        words[0] = make_header(2, 51, 0);
+        words[1] = payload_word($urandom);
+        words[2] = make_header(3, 52, 0);
+        words[3] = payload_word($urandom);
+        enables = '{4'hF, 4'hF, 4'hF, 4'hF};
+        put_bonded(p, at + 4, 0, words, enables);
+      end
+      wait_until(at + 40);
+      for (int p = 0; p < PARTS; p++)
+        reg_check(part_addr(p, 'h00C));
+      sweep(8'hFF, 0, 50, 52);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1404,6 +1499,8 @@ module lairg_tm_tb;
 
   task automatic test_inject();
     bit [31:0] control [PARTS] = '{32'h0003, 32'h1003, 32'h0005, 32'h0007, 32'h0009, 32'h000B, 32'h1013, 32'h0029};
+    bit [31:0] second [PARTS] = '{32'h0025, 32'h0037, 32'h1023, 32'h0019, 32'h002B, 32'h0033, 32'h0015, 32'h0039};
+    bit [31:0] counts [PARTS] = '{0, 2, 3, 1, 4, 0, 2, 5};
 
     power_on();
 
@@ -1442,6 +1539,36 @@ module lairg_tm_tb;
     reg_check(part_addr(7, 'h048));
     reg_check(part_addr(6, 'h040));
     sweep(8'hFF, 0, 0, 15);
+
+    // Actions and fire modes moved to other partitions, every HopID, HEC and framing errors
+    for (int p = 0; p < PARTS; p++) begin
+      reg_write(part_addr(p, 'h104), 32'h0000_FF00);
+      reg_write(part_addr(p, 'h04C), $urandom);
+      reg_write(part_addr(p, 'h050), $urandom);
+      reg_write(part_addr(p, 'h054), $urandom);
+      reg_write(part_addr(p, 'h058), $urandom);
+      reg_write(part_addr(p, 'h044), counts[p]);
+      reg_write(part_addr(p, 'h048), {16'(16'h5000 + 16'h1000 * p), 16'(pick(1, 65535))});
+      reg_write(part_addr(p, 'h040), second[p]);
+      gen_defaults(p);
+      gen_mode[p] = GEN_STREAM;
+      gen_hop_hi[p] = 127;
+      gen_len_hi[p] = 8;
+      gen_pdf_avoid[p] = 16'hFFFF & ~16'h0226;
+    end
+    gen_hec_pct[2] = 4;
+    gen_hec_pct[4] = 4;
+    gen_hec_pct[6] = 4;
+    gen_frame_pct[1] = 2;
+    gen_frame_pct[5] = 2;
+    gen_gap_pct[7] = 10;
+    wait_cycles(1200);
+    stop_traffic(60);
+    for (int p = 0; p < PARTS; p++)
+      $display("u_part%0d: action %0d, fire mode %0d, %0d headers fired", p, second[p][3:1], second[p][5:4], model[p].inj_fired);
+    check_partitions();
+    sweep_start(8'hFF, 0, 0, 127);
+    sweep_finish(-1, 20000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1528,6 +1655,59 @@ module lairg_tm_tb;
     end
     sweep(8'h17, 1, 0, 31);
     sweep(8'h1F, 0, 10, 13);
+
+    // Every partition: a header in word 3, then after zero to three idle cycles
+    // a beat led by a matching word, another word, a partial word or only gaps.
+    // The lane skew is raised with the idle cycles so that no common idle run
+    // of two cycles starts a new lock in between.
+    for (int p = 0; p < PARTS; p++) begin
+      reg_write(part_addr(p, 'h100), 32'h0000_0F61);
+      reg_write(part_addr(p, 'h108), 32'h0000_BEEF);
+      reg_write(part_addr(p, 'h10C), 32'h0000_FFFF);
+      reg_write(part_addr(p, 'h04C), 32'h0F00_00F0);
+      reg_write(part_addr(p, 'h040), (p % 2 == 0) ? 32'h0000_0009 : 32'h0000_1003);
+      reg_write(part_addr(p, 'h024), 32'h0000_0001);
+    end
+    for (int lead = 0; lead < 4; lead++) begin
+      start = cycle + 20;
+      for (int gap = 0; gap <= 3; gap++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          longint later;
+          int     lag;
+          lag = (gap - 1 > p % 3) ? gap - 1 : p % 3;
+          words[0] = make_header(1, 12, 0);
+          words[1] = payload_word($urandom);
+          words[2] = $urandom;
+          words[3] = make_header(6, 13, 0);
+          enables = '{4'hF, 4'hF, 4'h0, 4'hF};
+          put_bonded(p, start - lag, lag, words, enables);
+          later = start + 1 + gap;
+          if (lead == 3) begin
+            words = '{$urandom, $urandom, $urandom, $urandom};
+            enables = '{4'h0, 4'h0, 4'h0, 4'h0};
+            put_bonded(p, later - lag, lag, words, enables);
+            later++;
+          end
+          words[0] = payload_word((lead == 1) ? 32'h5678_BEE0 : 32'h5678_BEEF);
+          words[1] = make_header(1, 11, 0);
+          words[2] = payload_word($urandom);
+          words[3] = $urandom;
+          enables = '{(lead == 2) ? 4'h7 : 4'hF, 4'hF, 4'hF, 4'h0};
+          put_bonded(p, later - lag, lag, words, enables);
+        end
+        start += 16;
+      end
+
+      // Counted per kind of lead word, so that errors of two kinds cannot cancel
+      wait_until(start + 40);
+      for (int p = 0; p < PARTS; p++)
+        if (p != 3) begin
+          reg_check(part_addr(p, 'h010));
+          reg_check(part_addr(p, 'h014));
+        end
+    end
+    check_partitions(8'h08);
+    sweep(8'hFF, 0, 11, 13);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1537,7 +1717,10 @@ module lairg_tm_tb;
   task automatic send_trigger(int p, int pdf, longint at);
     bit [31:0] words [4];
     bit [3:0]  enables [4];
-    words = '{make_header(pdf, 20, 0), payload_word($urandom), $urandom, $urandom};
+    words[0] = make_header(pdf, 20, 0);
+    words[1] = payload_word($urandom);
+    words[2] = $urandom;
+    words[3] = $urandom;
     enables = '{4'hF, 4'hF, 4'h0, 4'h0};
     put_bonded(p, at, 0, words, enables);
   endtask
@@ -1620,6 +1803,50 @@ module lairg_tm_tb;
     reg_write(part_addr(7, 'h040), 32'h0000_2007);
     reg_check(part_addr(7, 'h040));
     sweep(8'h80, 0, 0, 7);
+
+    // Every partition as a source, at a timebase with many high bits set
+    reg_write(16'h0100, 32'h5A0F_FF00);
+    reg_write(16'h0104, 32'h0000_A5C3);
+    reg_write(16'h0108, 32'h0000_0001);
+    for (int p = 0; p < PARTS; p++) begin
+      reg_write(part_addr(p, 'h110), 32'h0000_0F71);
+      reg_write(part_addr(p, 'h024), 32'h0000_0002);
+    end
+    at = cycle + 10;
+    send_trigger(0, 7, at);
+    wait_until(at + 20);
+    reg_read(part_addr(0, 'h028), data);
+    reg_read(part_addr(0, 'h02C), high);
+    tb_offset = (at + 8) - longint'({high[15:0], data});
+    tb_known = 1;
+    if (high[15:0] !== 16'hA5C3)
+      fail($sformatf("TRIG_OUT_TIME_HI %h after loading 0xA5C35A0FFF00", high));
+    for (int s = 0; s < PARTS; s++) begin
+      reg_write(16'(16'h0120 + 4 * s), 32'(pick(1, 255)));
+      at = cycle + 10;
+      send_trigger(s, 7, at);
+      wait_until(at + 20);
+      reg_check(part_addr(s, 'h028));
+      reg_check(part_addr(s, 'h02C));
+      for (int d = 0; d < PARTS; d++)
+        reg_check(part_addr(d, 'h030));
+      reg_check(part_addr((s + 3) % PARTS, 'h034));
+    end
+
+    // Clear times carry the high bits
+    for (int p = 0; p < PARTS; p++) begin
+      longint from;
+      bit [47:0] cleared;
+      from = cycle;
+      reg_write(part_addr(p, 'h018), 32'h0000_0001);
+      reg_read(part_addr(p, 'h01C), data);
+      reg_read(part_addr(p, 'h020), high);
+      cleared = {high[15:0], data};
+      if (cleared < 48'(from - tb_offset) || cleared > 48'(cycle - tb_offset))
+        fail($sformatf("u_part%0d: CLEAR_TIME %h outside %h to %h", p, cleared, 48'(from - tb_offset), 48'(cycle - tb_offset)));
+      model[p].clear_counters(longint'(cleared) + tb_offset);
+    end
+    check_partitions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1653,9 +1880,13 @@ module lairg_tm_tb;
     gen_mode[6] = GEN_SINGLE;
     gen_idle_pct[6] = 30;
     gen_mode[7] = GEN_PAIR;
+    gen_mode[0] = GEN_TWOHOP;
+    gen_hop_lo[0] = 5;
+    gen_hop_hi[0] = 6;
+    gen_pdf_avoid[0] = 16'h0200;
     wait_cycles(100);
 
-    for (int p = 1; p < 7; p++) begin
+    for (int p = 0; p < PARTS; p++) begin
       longint cleared;
       from = cycle;
       reg_write(part_addr(p, 'h018), 32'h0000_0001);
@@ -1667,9 +1898,10 @@ module lairg_tm_tb;
     end
     wait_cycles(100);
     stop_traffic();
-    for (int p = 1; p < 7; p++)
+    for (int p = 0; p < PARTS; p++)
       $display("u_part%0d: HopID 5 counts %0d packets after the clear", p, model[p].counter(5, cycle).packets);
-    sweep(8'hFE, 0, 5, 7);
+    sweep(8'hFF, 0, 5, 7);
+    check_partitions();
 
     // A clear with no traffic leaves zero
     reg_write(part_addr(1, 'h018), 32'h0000_0001);
@@ -1693,9 +1925,21 @@ module lairg_tm_tb;
     gen_hop_hi[1] = 2;
     gen_len_lo[1] = 4;
     gen_len_hi[1] = 4;
+    for (int p = 2; p < PARTS; p++) begin
+      gen_mode[p] = (p % 2 == 0) ? GEN_SINGLE : GEN_ALTHOP;
+      gen_len_lo[p] = 8;
+      gen_len_hi[p] = 12;
+      gen_hop_lo[p] = p;
+      gen_hop_hi[p] = 40 + p;
+      gen_every[p] = 1 + p % 3;
+    end
+    wait_cycles(100);
+
+    // Readouts that meet single-event beats on every partition
+    sweep_start(8'hFD, 0, 0, 47);
+    sweep_finish(-1, 8000);
     for (int p = 2; p < PARTS; p++)
       gen_mode[p] = GEN_PAIR;
-    wait_cycles(100);
 
     // Full readout at one header per beat
     sweep(8'h01, 0, 0, 15);
@@ -1739,6 +1983,7 @@ module lairg_tm_tb;
     wait_cycles(60);
     if (cap_words.size() != 0)
       fail($sformatf("%0d words from a sweep whose first index is above its last", cap_words.size()));
+    check_partitions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1748,8 +1993,10 @@ module lairg_tm_tb;
   function automatic void put_rule_beat(int p, longint at, int pdf0, int pdf1);
     bit [31:0] words [4];
     bit [3:0]  enables [4];
-    words = '{make_header((pdf0 < 0) ? 0 : pdf0, 30, 0), payload_word($urandom),
-              make_header((pdf1 < 0) ? 0 : pdf1, 31, 0), payload_word($urandom)};
+    words[0] = make_header((pdf0 < 0) ? 0 : pdf0, 30, 0);
+    words[1] = payload_word($urandom);
+    words[2] = make_header((pdf1 < 0) ? 0 : pdf1, 31, 0);
+    words[3] = payload_word($urandom);
     enables = '{(pdf0 < 0) ? 4'h0 : 4'hF, (pdf0 < 0) ? 4'h0 : 4'hF,
                 (pdf1 < 0) ? 4'h0 : 4'hF, (pdf1 < 0) ? 4'h0 : 4'hF};
     put_bonded(p, at, 0, words, enables);
@@ -1758,6 +2005,10 @@ module lairg_tm_tb;
   task automatic test_histogram();
     int     intervals [10] = '{7, 40, 100, 5, 5, 6, 63, 64, 9, 5};
     int     spans [8] = '{5, 9, 30, 6, 12, 5, 21, 8};
+    bit [31:0] configs [8] = '{32'h0101, 32'h1101, 32'h0201, 32'h0111, 32'h2101, 32'h0121, 32'h0301, 32'h0031};
+    int     pdfs [6] = '{-1, 1, 2, 3, 4, 5};
+    int     gaps [11] = '{1, 1, 2, 3, 4, 5, 6, 8, 12, 30, 70};
+    int     pairs [6][2] = '{'{1, 2}, '{1, 3}, '{2, 2}, '{3, 2}, '{1, 4}, '{4, 1}};
     longint at;
     longint last;
 
@@ -1819,6 +2070,101 @@ module lairg_tm_tb;
     // Histogram clear
     reg_write(part_addr(0, 'h018), 32'h0000_0002);
     sweep(8'h01, 1, 0, 31);
+
+    // Every histogram of every partition, each configuration on a different
+    // histogram index in each partition, under random rule traffic
+    for (int p = 0; p < PARTS; p++) begin
+      reg_write(part_addr(p, 'h018), 32'h0000_0002);
+      for (int r = 0; r < 4; r++)
+        reg_write(part_addr(p, 'h100 + 16 * r), 32'h0000_0F01 | ((r + 1) << 4));
+      for (int h = 0; h < 8; h++)
+        reg_write(part_addr(p, 'h080 + 4 * h), configs[(h + p) % 8]);
+    end
+    at = cycle + 20;
+    last = at;
+    for (int p = 0; p < PARTS; p++) begin
+      longint next;
+      next = at + p;
+      for (int i = 0; i < 120; i++) begin
+        put_rule_beat(p, next, pdfs[pick(0, 5)], pdfs[pick(0, 5)]);
+        next += gaps[pick(0, 10)];
+      end
+      if (next > last)
+        last = next;
+    end
+    wait_until(last + 30);
+
+    // A completion into a low bin soon after one into a high bin, for every
+    // start and stop pair of the configurations
+    at = cycle + 20;
+    for (int k = 1; k <= 4; k++)
+      foreach (pairs[i]) begin
+        for (int p = 0; p < PARTS; p++) begin
+          put_rule_beat(p, at + p, pairs[i][0], -1);
+          put_rule_beat(p, at + 28 + p, pairs[i][1], pairs[i][0]);
+          put_rule_beat(p, at + 28 + k + p, pairs[i][1], -1);
+        end
+        at += 48;
+      end
+    wait_until(at + 30);
+
+    // Rules with a payload term, decided in the beat after their header
+    for (int p = 0; p < PARTS; p++)
+      for (int r = 0; r < 4; r++) begin
+        reg_write(part_addr(p, 'h108 + 16 * r), 32'h0000_BEEF);
+        reg_write(part_addr(p, 'h10C + 16 * r), 32'h0000_FFFF);
+      end
+    at = cycle + 20;
+    last = at;
+    for (int p = 0; p < PARTS; p++) begin
+      bit [31:0] words [4];
+      bit [3:0]  enables [4];
+      longint    next;
+      next = at + p;
+      for (int i = 0; i < 60; i++) begin
+        int pdf0;
+        int pdf1;
+        pdf0 = pdfs[pick(0, 5)];
+        pdf1 = pdfs[pick(1, 5)];
+        words[0] = make_header((pdf0 < 0) ? 0 : pdf0, 30, 0);
+        words[1] = payload_word(32'h1234_BEEF);
+        words[2] = $urandom;
+        words[3] = make_header(pdf1, 31, 0);
+        enables = '{(pdf0 < 0) ? 4'h0 : 4'hF, (pdf0 < 0) ? 4'h0 : 4'hF, 4'h0, 4'hF};
+        put_bonded(p, next, 0, words, enables);
+        words[0] = payload_word(32'h5678_BEEF);
+        enables = '{4'hF, 4'h0, 4'h0, 4'h0};
+        put_bonded(p, next + 1, 0, words, enables);
+        next += 2 + gaps[pick(0, 10)];
+      end
+      if (next > last)
+        last = next;
+    end
+    wait_until(last + 30);
+    for (int p = 0; p < PARTS; p++)
+      for (int r = 0; r < 4; r++)
+        reg_write(part_addr(p, 'h10C + 16 * r), 32'h0000_0000);
+
+    // Timers armed across a carry into timebase bit 47 see every stamp bit change
+    reg_write(16'h0100, 32'hFFFF_FC00);
+    reg_write(16'h0104, 32'h0000_7FFF);
+    reg_write(16'h0108, 32'h0000_0001);
+    at = cycle + 40;
+    for (int p = 0; p < PARTS; p++) begin
+      put_rule_beat(p, at + p, 1, 4);
+      put_rule_beat(p, at + 1300 + p, 2, 3);
+    end
+    wait_until(at + 1340);
+    sweep_start(8'hFF, 1, 0, 255);
+    sweep_finish(-1, 20000);
+
+    // A core reset empties every histogram
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+    wait_core_ready();
+    sweep_start(8'hFF, 1, 0, 255);
+    sweep_finish(-1, 20000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1828,6 +2174,8 @@ module lairg_tm_tb;
   task automatic test_registers();
     bit [15:0] unmapped [10] = '{16'h000C, 16'h00FC, 16'h0114, 16'h01FC, 16'h0200, 16'h0FFC,
                                  16'h3000, 16'hFFFC, 16'h1038, 16'h2FFC};
+    bit [15:0] misaligned [14] = '{16'h0001, 16'h0009, 16'h000A, 16'h000B, 16'h0102, 16'h0107, 16'h0121,
+                                   16'h0181, 16'h1025, 16'h1042, 16'h1103, 16'h1909, 16'h2C41, 16'h2D0A};
 
     power_on();
 
@@ -1894,6 +2242,37 @@ module lairg_tm_tb;
     reg_check(part_addr(3, 'h17C));
     reg_check(part_addr(3, 'h180));
     reg_check(part_addr(3, 'h1FC));
+
+    // Every writable field of every partition, with byte strobes
+    for (int p = 0; p < PARTS; p++)
+      exercise_part_registers(p);
+
+    // Top registers with complementary byte strobes
+    begin
+      bit [15:0] top [12] = '{16'h0008, 16'h0100, 16'h0104, 16'h0120, 16'h0124, 16'h0128, 16'h012C,
+                              16'h0130, 16'h0134, 16'h0138, 16'h013C, 16'h0180};
+      bit [3:0]  strobes [12];
+      foreach (top[i]) begin
+        strobes[i] = 4'(pick(1, 14));
+        reg_write(top[i], $urandom, strobes[i]);
+      end
+      foreach (top[i])
+        reg_write(top[i], $urandom, ~strobes[i]);
+      reg_write(16'h0184, $urandom, 4'b0001);
+      reg_write(16'h0184, $urandom, 4'b1110);
+      foreach (top[i])
+        reg_check(top[i]);
+      reg_check(16'h0184);
+    end
+
+    // Byte addresses off a word boundary are unmapped
+    foreach (misaligned[i]) begin
+      reg_write(misaligned[i], 32'hFFFF_FFFF);
+      reg_check(misaligned[i]);
+      reg_check(misaligned[i] & 16'hFFFC);
+    end
+    for (int p = 0; p < PARTS; p++)
+      reg_check(part_addr(p, 'h108));
   endtask
 
   task automatic run_test(string name);
@@ -1946,7 +2325,7 @@ module lairg_tm_tb;
   // Watchdog
   initial begin
     longint limit;
-    limit = 60000;
+    limit = 400000;
     void'($value$plusargs("max_cycles=%d", limit));
     wait (cycle >= limit);
     $error("watchdog: %s still running after %0d core cycles", test_name, cycle);

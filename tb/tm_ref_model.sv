@@ -233,9 +233,12 @@ package tm_ref_model;
         inj_counter = 0;
       if (addr == 'h10)
         arm_after = cycle;
+      // A byte left out by the strobes keeps the running state
       if (addr == 'h12) begin
-        if (strb[1:0] != 0)
-          lfsr_state = regs['h12][15:0];
+        if (strb[0])
+          lfsr_state[7:0] = data[7:0];
+        if (strb[1])
+          lfsr_state[15:8] = data[15:8];
       end
     endfunction
 
