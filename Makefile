@@ -8,3 +8,4 @@ include flow/tm_part.mk
 
 include flow/top/top.mk
 include flow/checks.mk
+include flow/ci.mk

@@ -1,0 +1,23 @@
+# ============================================================================
+# ci.mk : continuous integration checks
+# ============================================================================
+
+CI_OUT   := build/signoff/ci
+CI_CORES ?= 12
+
+.PHONY: test test-function test-place test-early
+
+test: test-function test-place test-early
+
+# Function: lock, design, bench, coverage and mutants of both levels
+test-function:
+	signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lairg_tm
+	signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/tm_part
+
+# Partition through global placement, with the floorplan and scan check
+test-place: ci-place check-floorplan-bad
+
+# Constraints and taps before routing, on every level
+test-early: $(PART_BUILD)/6_stitch.odb top-synth
+	signoff run signoff/tm_part.toml --early $(PART_BUILD)/6_stitch.odb --out $(CI_OUT)/tm_part.early
+	signoff run signoff/lairg_tm.toml --early build/lairg_tm/synth.v --out $(CI_OUT)/lairg_tm.early
