@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Denser M5 straps cross each SRAM and land on its horizontal M4 supply pins
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
-    -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch $sram_m5_pitch -offset 0.600
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

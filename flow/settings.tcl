@@ -63,10 +63,14 @@ set north_pitch   0.144
 
 set rail_width    0.018
 set m5_width      0.120
-set m5_pitch      5.400
+set m5_pitch      2.700
 set m6_width      0.288
 set m6_pitch      5.400
 set sram_m5_pitch 2.160
+
+# Core straps stop 1.62 um from an SRAM, inside the 2.16 um placement halo,
+# so that the last rail below and beside each SRAM still has its vias
+set grid_halo     1.620
 
 # ----------------------------------------------------------------------------
 # Scan

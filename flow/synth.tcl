@@ -45,8 +45,11 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
 
-# Mapped for a target 60 ps inside the period, which placement and scan take
-abc -D 880 -constr $constr -liberty $logic_lib
+# Mapped for a target 60 ps inside the period, which placement and scan take.
+# The script balances sums of products (&if -g) ahead of mapping, because the
+# stock one keeps the injector's chained count compares as a 30-gate ripple.
+set abc_script "+strash;ifraig;&get,-n;&st;&if,-g,-K,6;&synch2;&dch,-f;&nf,-D,880;&put;buffer;upsize,-D,880;dnsize,-D,880;stime,-p"
+abc -D 880 -constr $constr -liberty $logic_lib -script $abc_script
 opt_clean -purge
 
 # ----------------------------------------------------------------------------

@@ -12,8 +12,9 @@ PART       := tm_part
 PART_BUILD := build/$(PART)
 PART_LOGS  := $(PART_BUILD)/logs
 PART_RTL   := rtl/tm_pkg.sv $(filter-out rtl/tm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-PART_SDC   := $(sort $(wildcard constraints/$(PART)/*.sdc))
+PART_SDC   := $(addprefix constraints/$(PART)/,derates.sdc drivers.sdc func.sdc lanes.sdc north.sdc shift.sdc)
 PART_LOAD  := flow/settings.tcl flow/load.tcl $(PART_SDC)
+REPAIR_SDC := constraints/$(PART)/flow.sdc
 
 OPENROAD   := FLOW_HOME=$(FLOW_HOME) BUILD=$(PART_BUILD) openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS      := FLOW_HOME=$(FLOW_HOME) BUILD=$(PART_BUILD) yosys
@@ -51,6 +52,18 @@ $(PART_BUILD)/stamps/stitch: $(PART_BUILD)/5_gplace.odb flow/scan_stitch.tcl $(P
 	$(stamp)
 $(PART_BUILD)/stamps/place: $(PART_BUILD)/6_stitch.odb flow/detail_place.tcl $(PART_LOAD)
 	$(stamp)
+$(PART_BUILD)/stamps/cts: $(PART_BUILD)/7_place.odb flow/clock_tree.tcl $(PART_LOAD) $(REPAIR_SDC)
+	$(stamp)
+$(PART_BUILD)/stamps/groute: $(PART_BUILD)/8_cts.odb flow/global_route.tcl $(PART_LOAD) $(REPAIR_SDC)
+	$(stamp)
+$(PART_BUILD)/stamps/route: $(PART_BUILD)/9_groute.odb flow/detail_route.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/10_route.odb flow/final.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/gds: $(PART_BUILD)/$(PART).def flow/stream_gds.py
+	$(stamp)
+$(PART_BUILD)/stamps/views: $(PART_BUILD)/11_final.odb $(PART_BUILD)/$(PART).spef flow/views.tcl constraints/$(PART)/views.sdc $(PART_LOAD)
+	$(stamp)
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -59,7 +72,7 @@ $(PART_BUILD)/stamps/place: $(PART_BUILD)/6_stitch.odb flow/detail_place.tcl $(P
 # Unpacked copies of the kit's Liberty, and merged synthesis copies without
 # the barred cells
 LIB_GROUPS := AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120 SEQ_%_nldm_220123
-LIB_NAMES  := $(foreach corner,SS FF,$(foreach flavour,LVT SLVT,$(subst %,$(flavour)_$(corner),$(LIB_GROUPS))))
+LIB_NAMES  := $(foreach corner,SS FF TT,$(foreach flavour,LVT SLVT,$(subst %,$(flavour)_$(corner),$(LIB_GROUPS))))
 PART_LIBS  := $(addprefix $(PART_BUILD)/lib/asap7sc7p5t_,$(addsuffix .lib,$(LIB_NAMES)))
 BARRED     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*
 
@@ -97,8 +110,56 @@ $(PART_BUILD)/6_stitch.odb: $(PART_BUILD)/stamps/stitch
 	$(call run_openroad,scan_stitch)
 $(PART_BUILD)/7_place.odb: $(PART_BUILD)/stamps/place
 	$(call run_openroad,detail_place)
+$(PART_BUILD)/8_cts.odb: $(PART_BUILD)/stamps/cts
+	$(call run_openroad,clock_tree)
+$(PART_BUILD)/9_groute.odb: $(PART_BUILD)/stamps/groute
+	$(call run_openroad,global_route)
+$(PART_BUILD)/10_route.odb: $(PART_BUILD)/stamps/route
+	$(call run_openroad,detail_route)
 
-.PHONY: synth floorplan scan pdn gplace stitch place
+# The final stage writes the database, DEF, netlist and SPEF together
+$(PART_BUILD)/11_final.odb $(PART_BUILD)/$(PART).def $(PART_BUILD)/$(PART).v $(PART_BUILD)/$(PART).spef &: $(PART_BUILD)/stamps/final
+	$(call run_openroad,final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# A run-time copy of the kit's layer setup, whose LEF paths count from the
+# folder of the DEF. The SRAM has no layout and stays an empty cell.
+KLAYOUT_TECH := $(PART_BUILD)/klayout.lyt
+GDS_LEFS     := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_CELLS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(KLAYOUT_TECH): $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	@lefs=""; for lef in $(GDS_LEFS); do lefs="$$lefs<lef-files>$$(realpath --relative-to=$(PART_BUILD) $$lef)</lef-files>"; done; \
+	sed -e "s|<lef-files>.*</lef-files>|$$lefs|" -e "s|<base-path>.*</base-path>|<base-path>$(PLATFORM)/KLayout/</base-path>|" $< > $@
+
+$(PART_BUILD)/$(PART).gds: $(PART_BUILD)/stamps/gds $(KLAYOUT_TECH)
+	@echo "$(PART): gds"
+	@klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd in_def=$(PART_BUILD)/$(PART).def -rd design=$(PART) \
+	    -rd cell_gds="$(GDS_CELLS)" -rd empty_cells=fakeregfile_128x64 -rd out_gds=$@ \
+	    -r flow/stream_gds.py > $(PART_LOGS)/gds.log 2>&1 || { tail -20 $(PART_LOGS)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+# One OpenROAD session a corner, so no view takes another corner's delays
+VIEW_CORNERS := SS FF TT
+PART_VIEWS   := $(PART_BUILD)/views/$(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART_BUILD)/views/$(PART)_$(corner).lib)
+
+$(PART_VIEWS) &: $(PART_BUILD)/stamps/views | $(PART_LIBS)
+	@mkdir -p $(PART_BUILD)/views $(PART_LOGS)
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "$(PART): views $$corner"; \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(PART_LOGS)/views_$$corner.log 2>&1 || { tail -20 $(PART_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(PART_BUILD)/$(PART).v $(PART_BUILD)/$(PART).spef $(PART_BUILD)/views/
+
+.PHONY: synth floorplan scan pdn gplace stitch place cts groute route final gds views part
 synth:     $(PART_BUILD)/1_synth.v
 floorplan: $(PART_BUILD)/2_floorplan.odb
 scan:      $(PART_BUILD)/3_scan.odb
@@ -106,6 +167,13 @@ pdn:       $(PART_BUILD)/4_pdn.odb
 gplace:    $(PART_BUILD)/5_gplace.odb
 stitch:    $(PART_BUILD)/6_stitch.odb
 place:     $(PART_BUILD)/7_place.odb
+cts:       $(PART_BUILD)/8_cts.odb
+groute:    $(PART_BUILD)/9_groute.odb
+route:     $(PART_BUILD)/10_route.odb
+final:     $(PART_BUILD)/11_final.odb
+gds:       $(PART_BUILD)/$(PART).gds
+views:     $(PART_VIEWS)
+part:      gds views
 
 # ----------------------------------------------------------------------------
 # Checks

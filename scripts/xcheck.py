@@ -14,7 +14,7 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--bench", required=True)
 parser.add_argument("--model", nargs="*", default=[])
 parser.add_argument("--replace", nargs="*", default=[])
-parser.add_argument("--front", choices=["rtl", "slang"], default="rtl")
+parser.add_argument("--front", choices=["rtl", "slang"], default="slang")
 parser.add_argument("--work", required=True)
 parser.add_argument("--timeout", type=int, default=900)
 args = parser.parse_args()
@@ -91,8 +91,9 @@ if args.front == "rtl":
 # ----------------------------------------------------------------------------
 
 # Icarus cannot index some multi-dimensional packed arrays by a variable, so
-# the same bench also runs on the design after read_slang and proc, which
-# keeps every process and register and maps no cell.
+# by default the bench runs on the design after read_slang and proc, which
+# keeps every process and register and maps no cell. --front rtl also tries
+# the RTL as written.
 elaborated = work / f"{design['top']}_elaborated.v"
 script = (f"read_verilog -sv -lib {' '.join(args.model)}; "
           f"read_slang {' '.join(files)} --top {design['top']}; proc; bwmuxmap; "

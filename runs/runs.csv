@@ -1,0 +1,9 @@
+run,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+tm_part_place_stock_abc,tm_part,place,97949a7-dirty,-125.9,-20239.2,-9.4,,,8264,NUM_RULES 6; stock ABC script; injector count cone of 29 gates
+tm_part_place,tm_part,place,97949a7-dirty,11.1,0.0,-9.4,,,8110,ABC with sum-of-products balancing; 43% placed
+tm_part_cts_shared_sram_nets,tm_part,cts,97949a7-dirty,-18.9,-3954.1,10.0,,,,SRAM clock pins on shared tree nets gave 372 ps latency spread; scan_en timed to SE pins; stopped at a report error before writing
+tm_part_cts,tm_part,cts,97949a7-dirty,3.2,0.0,8.1,,,8865,own clock buffer per SRAM; 5543 hold buffers; placement estimate
+tm_part_groute,tm_part,groute,97949a7-dirty,-5.6,-71.3,2.2,0,,8885,M2 at 0.5 and M3 to M6 at 0.25; routed estimate
+tm_part_route_grid_5p4,tm_part,final,97949a7-dirty,7.5,0.0,0.6,0,0,8885,sign-off figures; every layout deck and timing check passes but ir: VDD 1.35% VSS 0.90% against 0.5%
+tm_part_route_grid_2p7,tm_part,final,97949a7-dirty,-3.2,-6.2,4.4,0,0,8906,grid halo 1.62 um and M5 pitch 2.7 um; flow's own extracted figures; sign-off stopped to rerun from global route
+tm_part_route,tm_part,final,97949a7-dirty,6.9,0.0,1.1,0,0,8906,sign-off figures; setup margin 10 ps at global route; ir 0.47% VSS 0.40% VDD; fails only rtl and gatesim (layout older than RTL) and mutants
