@@ -459,6 +459,11 @@ Every flip-flop but the reset synchronisers is replaced by a scan flip-flop
 after synthesis, and chains are stitched by location. Each partition has 8
 chains of equal length. Top chain ``j`` runs from ``scan_in[j]`` through chain
 ``j`` of partitions 0 to 7 and a segment of the top's own flip-flops to
-``scan_out[j]``. Clock gates take ``scan_en`` as their test enable. In
-``test_mode`` the reset synchronisers pass ``core_rst_n`` and ``apb_presetn``
-straight through, so that reset is controlled from the pins.
+``scan_out[j]``. Clock gates take ``scan_en`` or ``test_mode`` as their test
+enable, so every clock gate is open in ``test_mode``. The data and enable
+registers of the delay lines then load in every cycle, and ``lane_tx_data``
+and ``lane_tx_be`` in cycle ``n + 13`` equal ``lane_rx_data`` and
+``lane_rx_be`` of cycle ``n`` whether the beat is valid or not, edits of valid
+beats aside. In ``test_mode`` the reset synchronisers also pass ``core_rst_n``
+and ``apb_presetn`` straight through, so that reset is controlled from the
+pins.
