@@ -170,6 +170,9 @@ module lairg_tm_tb;
   // APB reset monitor
   int     apb_reset_low = 0;
 
+  // Cycles in a row with test_mode at 1
+  int     test_run = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -408,6 +411,10 @@ module lairg_tm_tb;
     end
 
     // Egress lanes
+    if (test_mode === 1'b1)
+      test_run++;
+    else
+      test_run = 0;
     for (int p = 0; p < PARTS; p++) begin
       for (int l = 0; l < 2; l++) begin
         seen.valid = lane_tx_valid[2*p + l];
@@ -426,6 +433,19 @@ module lairg_tm_tb;
             if (seen.data !== expect_beat.data)
               fail($sformatf("u_part%0d lane %0d: lane_tx_data %h, expected %h (beat of cycle %0d)",
                              p, l, seen.data, expect_beat.data, cycle - 13));
+          end
+        end
+
+        // In test mode every delay-line gate is open, so idle beats pass as well.
+        // A valid beat that a reset discarded is left out, since its edits are not defined.
+        if (check_from >= 0 && cycle >= check_from && test_run >= 13 && !expect_beat.valid) begin
+          lane_beat_t idle_beat;
+          idle_beat = model[p].presented(l, cycle - 13);
+          if (!idle_beat.valid && (seen.be !== idle_beat.be || seen.data !== idle_beat.data)) begin
+            fail($sformatf("u_part%0d lane %0d: test mode, lane_tx_be %h data %h, expected %h %h (idle beat of cycle %0d)",
+                           p, l, seen.be, seen.data, idle_beat.be, idle_beat.data, cycle - 13));
+          end else if (!idle_beat.valid) begin
+            checked_beats++;
           end
         end
         if (seen.valid === 1'b1 && lane_fifo[p][l].size() > 0) begin
@@ -540,7 +560,7 @@ module lairg_tm_tb;
 
     // Advance the reset pipeline to the next cycle
     part_in_reset = !rst_register;
-    rst_register = sync_second;
+    rst_register = (test_mode === 1'b1) ? core_rst_n : sync_second;
     sync_second = core_rst_n ? sync_first : 1'b0;
     sync_first = core_rst_n;
 
@@ -1213,6 +1233,36 @@ module lairg_tm_tb;
     sweep(8'hFF, 0, 0, 7);
     reg_check(part_addr(1, 'h014));
     check_partitions();
+
+    // Test mode with traffic, idle cycles and edits: idle beats reach the egress too
+    cap_ready_mode = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      gen_defaults(p);
+      gen_mode[p] = GEN_STREAM;
+      gen_len_hi[p] = 12;
+      gen_hop_hi[p] = 7;
+      gen_idle_pct[p] = 30;
+      gen_gap_pct[p] = 10;
+      gen_skew[p] = p % 3 - 1;
+    end
+    wait_cycles(10);
+    test_mode = 1;
+    wait_cycles(400);
+
+    // Core resets of one cycle and of ten, straight from the pin
+    core_reset_assert();
+    core_reset_release();
+    wait_cycles(40);
+    core_reset_assert();
+    wait_cycles(9);
+    core_reset_release();
+    wait_cycles(200);
+    test_mode = 0;
+    wait_cycles(20);
+    stop_traffic();
+    wait_core_ready();
+    sweep(8'hFF, 0, 0, 7);
+    check_partitions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1708,6 +1758,101 @@ module lairg_tm_tb;
     end
     check_partitions(8'h08);
     sweep(8'hFF, 0, 11, 13);
+
+    // Headers in word 1, 2 or 3 whose first payload word comes at any word of
+    // a later beat, against payload rules of varied masks. The payload word is
+    // the rule's value or differs from it in one bit, each bit in turn.
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] values [PARTS][4];
+      bit [31:0] masks [PARTS][4];
+      bit [31:0] actions [4] = '{32'h1003, 32'h0009, 32'h000B, 32'h0005};
+      int        flip_bit [PARTS][4];
+      longint    last;
+
+      for (int p = 0; p < PARTS; p++) begin
+        for (int r = 0; r < 4; r++) begin
+          values[p][r] = $urandom;
+          flip_bit[p][r] = pick(0, 31);
+        end
+        masks[p] = '{32'hFFFF_FFFF, $urandom, $urandom & $urandom, $urandom | $urandom};
+        values[p][3] = values[p][0] ^ (32'h1 << pick(0, 31));
+        for (int r = 0; r < 4; r++) begin
+          reg_write(part_addr(p, 'h100 + 16 * r), 32'h0000_0F01 | (((r == 3) ? 1 : r + 1) << 4));
+          reg_write(part_addr(p, 'h108 + 16 * r), values[p][r]);
+          reg_write(part_addr(p, 'h10C + 16 * r), masks[p][r]);
+          if (round == 0)
+            reg_write(part_addr(p, 'h080 + 4 * r), 32'h0000_0001 | (r << 4) | (r << 8));
+        end
+        if (round == 0) begin
+          reg_write(part_addr(p, 'h024), 32'h0000_000F);
+          reg_write(part_addr(p, 'h054), $urandom);
+          reg_write(part_addr(p, 'h058), $urandom);
+          reg_write(part_addr(p, 'h140), 32'h0000_0001);
+        end
+        reg_write(part_addr(p, 'h040), actions[(p + round) % 4] | ((round == 1) ? 32'h0400 : 32'h0000));
+      end
+
+      start = cycle + 20;
+      last = start;
+      for (int p = 0; p < PARTS; p++) begin
+        longint at;
+        int     lag;
+        lag = p % 3;
+        at = start;
+        for (int g = 0; g < 200; g++) begin
+          int        place;
+          int        position;
+          int        rule;
+          bit [31:0] header;
+          bit [31:0] payload;
+          longint    later;
+
+          place = pick(1, 3);
+          position = pick(0, 5);
+          rule = pick(0, 2);
+          header = make_header(rule + 1, pick(0, 127), 0);
+          payload = values[p][rule];
+          if (pick(0, 4) >= 2) begin
+            payload ^= 32'h1 << flip_bit[p][rule];
+            flip_bit[p][rule] = (flip_bit[p][rule] + 1) % 32;
+          end
+
+          // Header beat
+          words = '{make_header(0, pick(0, 127), 0), payload_word($urandom), $urandom, $urandom};
+          enables = '{4'hF, 4'hF, 4'h0, 4'h0};
+          if (place == 1) begin
+            words[1] = header;
+            enables[0] = 4'h0;
+          end else begin
+            words[place] = header;
+            enables[place] = 4'hF;
+          end
+          put_bonded(p, at - lag, lag, words, enables);
+
+          // Payload word after at most one idle cycle, in this beat or the next
+          later = at + 1 + pick(0, 1);
+          if (position >= 4) begin
+            words = '{$urandom, $urandom, $urandom, $urandom};
+            enables = '{4'h0, 4'h0, 4'h0, 4'h0};
+            put_bonded(p, later - lag, lag, words, enables);
+            later++;
+            position -= 4;
+          end
+          words = '{$urandom, $urandom, $urandom, $urandom};
+          enables = '{4'h0, 4'h0, 4'h0, 4'h0};
+          words[position] = payload;
+          enables[position] = 4'hF;
+          put_bonded(p, later - lag, lag, words, enables);
+          at += 8;
+        end
+        if (at > last)
+          last = at;
+      end
+      wait_until(last + 40);
+      check_partitions();
+    end
+    sweep_start(8'hFF, 1, 0, 127);
+    sweep_finish(-1, 20000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1833,20 +1978,39 @@ module lairg_tm_tb;
       reg_check(part_addr((s + 3) % PARTS, 'h034));
     end
 
-    // Clear times carry the high bits
-    for (int p = 0; p < PARTS; p++) begin
-      longint from;
-      bit [47:0] cleared;
-      from = cycle;
-      reg_write(part_addr(p, 'h018), 32'h0000_0001);
-      reg_read(part_addr(p, 'h01C), data);
-      reg_read(part_addr(p, 'h020), high);
-      cleared = {high[15:0], data};
-      if (cleared < 48'(from - tb_offset) || cleared > 48'(cycle - tb_offset))
-        fail($sformatf("u_part%0d: CLEAR_TIME %h outside %h to %h", p, cleared, 48'(from - tb_offset), 48'(cycle - tb_offset)));
-      model[p].clear_counters(longint'(cleared) + tb_offset);
+    // Clear times carry the high bits, then the other high bits
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        reg_write(16'h0100, 32'hA5F0_00FF);
+        reg_write(16'h0104, 32'h0000_5A3C);
+        reg_write(16'h0108, 32'h0000_0001);
+        at = cycle + 10;
+        send_trigger(0, 7, at);
+        wait_until(at + 20);
+        reg_read(part_addr(0, 'h028), data);
+        reg_read(part_addr(0, 'h02C), high);
+        tb_offset = (at + 8) - longint'({high[15:0], data});
+        tb_known = 1;
+        if (high[15:0] !== 16'h5A3C)
+          fail($sformatf("TRIG_OUT_TIME_HI %h after loading 0x5A3CA5F000FF", high));
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        longint from;
+        bit [47:0] cleared;
+        from = cycle;
+        reg_write(part_addr(p, 'h018), 32'h0000_0001);
+        reg_read(part_addr(p, 'h01C), data);
+        reg_read(part_addr(p, 'h020), high);
+        cleared = {high[15:0], data};
+        if (cleared < 48'(from - tb_offset) || cleared > 48'(cycle - tb_offset))
+          fail($sformatf("u_part%0d: CLEAR_TIME %h outside %h to %h", p, cleared, 48'(from - tb_offset), 48'(cycle - tb_offset)));
+        model[p].clear_counters(longint'(cleared) + tb_offset);
+      end
+
+      // Trigger times of the earlier timebase are checked before it is loaded again
+      if (pass == 0)
+        check_partitions();
     end
-    check_partitions();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2145,6 +2309,24 @@ module lairg_tm_tb;
       for (int r = 0; r < 4; r++)
         reg_write(part_addr(p, 'h10C + 16 * r), 32'h0000_0000);
 
+    // Over 512 completions into bins 5 and 6 of the histograms in SRAM 1, from
+    // rule 0 every five cycles and rule 2 every six
+    for (int p = 0; p < PARTS; p++)
+      for (int h = 4; h < 8; h++)
+        reg_write(part_addr(p, 'h080 + 4 * h), (h % 2 == 0) ? 32'h0000_0001 : 32'h0000_0221);
+    at = cycle + 20;
+    for (int p = 0; p < PARTS; p++)
+      for (int c = 0; c < 3140; c++) begin
+        if (c % 5 == 0 || c % 6 == 0)
+          put_rule_beat(p, at + c, (c % 5 == 0) ? 1 : -1, (c % 6 == 0) ? 3 : -1);
+      end
+    wait_until(at + 3170);
+    sweep_start(8'hFF, 1, 128, 255);
+    sweep_finish(-1, 20000);
+    for (int p = 0; p < PARTS; p++)
+      for (int h = 4; h < 8; h++)
+        reg_write(part_addr(p, 'h080 + 4 * h), configs[(h + p) % 8]);
+
     // Timers armed across a carry into timebase bit 47 see every stamp bit change
     reg_write(16'h0100, 32'hFFFF_FC00);
     reg_write(16'h0104, 32'h0000_7FFF);
@@ -2158,7 +2340,9 @@ module lairg_tm_tb;
     sweep_start(8'hFF, 1, 0, 255);
     sweep_finish(-1, 20000);
 
-    // A core reset empties every histogram
+    // A core reset in mid-readout empties every histogram
+    sweep_start(8'h01, 1, 0, 255);
+    wait_cycles(80);
     core_reset_assert();
     wait_cycles(30);
     core_reset_release();

@@ -352,6 +352,17 @@ package tm_ref_model;
       return lane_out[lane][slot];
     endfunction
 
+    // Ingress beat as presented, valid or not
+    function lane_beat_t presented(int lane, longint cycle);
+      int slot;
+      lane_beat_t none;
+      none = '0;
+      slot = int'(cycle % HISTORY);
+      if (cycle < 0 || lane_cyc[lane][slot] != cycle)
+        return none;
+      return lane_in[lane][slot];
+    endfunction
+
     function void edit_word(int lane, longint cycle, int half, bit [31:0] xor_mask, bit clear_enables,
                             bit [31:0] keep_mask, bit [31:0] set_bits);
       int slot;
