@@ -17,37 +17,36 @@ below are for the slow corner (SS, 0.63 V, 100 C) unless stated otherwise.
 
 The core is sized for 50% utilization on the routed partition, counting
 standard cells (taps, buffers and clock tree included, fill and decap left
-out) and SRAMs over the whole core area, north strip included. The table
-below gives the derivation from the synthesized netlist.
+out) and SRAMs over the whole core area, north strip included. The first
+outline (178.20 x 106.92 um) was derived from the synthesized netlist with a
+growth of 16% to routing, and its routed partition came out at 46.7%. The
+outline was then set from that routed figure, as the table below shows.
 
 =========================================  ============  ==========================================
 Item                                       Area (um2)    Basis
 =========================================  ============  ==========================================
-Synthesized cells (46,416, LVT)            6,051         9,170 flip-flops, 34 clock gates
-Scan swap                                  668           9,170 x (0.3645 - 0.2916) um2
-Growth to routing                          1,075         16% of the scan netlist, middle of 8 to 24%
+Routed standard cells                      7,117         routed partition at 178.20 x 106.92 um
 SRAMs                                      1,685         6 x 8.36 x 33.6 um
-Routed total                               9,479
-Core at 50%                                18,958        routed total / 0.5
+Routed total                               8,802
+Core at 50%                                17,604        routed total / 0.5
 =========================================  ============  ==========================================
 
-At 5:3 the core height is the square root of 0.6 times the area, 106.65 um,
-which is rounded up to 396 rows of 0.27 um. The width is 5/3 of that height.
+At 5:3 the core height is the square root of 0.6 times the area, 102.8 um,
+which is rounded up to 384 rows of 0.27 um. The width is 5/3 of that height.
 This table gives the resulting outline.
 
 ================  ==================  ==========================================
 Item              Value               Note
 ================  ==================  ==========================================
-Core              178.20 x 106.92 um  3,300 sites by 396 rows, 19,053 um2
-Die               179.28 x 108.00 um  0.54 um margin on every side
-North strip       6.48 um             24 rows, from y = 100.98 um to the core top
+Core              172.80 x 103.68 um  3,200 sites by 384 rows, 17,916 um2
+Die               173.88 x 104.76 um  0.54 um margin on every side
+North strip       6.48 um             24 rows at the top of the core
 ================  ==================  ==========================================
 
-The first placement gives 45% utilization (8,552 um2 of cells and SRAMs),
-which leaves 5 points for the clock tree and the hold buffers at the SRAM
-inputs. The outline is locked at RTL freeze. Note that the synthesized
-netlist is 78% above the planned 26,000 cells, so the eight partitions and
-their 2 um channels span about 1,448 um.
+The routed utilization of this outline is given in the run records. The
+outline is locked at RTL freeze. Note that the synthesized netlist is 70%
+above the earlier estimate of 26,000 cells, so the eight partitions and their
+channels span about 1,410 um.
 
 3 Floorplan
 ===========
@@ -81,13 +80,13 @@ Instance                            Unit         Orient  x (um)
 ==================================  ===========  ======  ==================
 u_stats.u_count0.u_sram_a.u_mem     engine 0     MY      0.54 to 8.90
 u_stats.u_count0.u_sram_b.u_mem     engine 0     R0      30.50 to 38.86
-u_stats.u_hist.u_sram0.u_mem        histograms   MY      70.47 to 78.83
-u_stats.u_hist.u_sram1.u_mem        histograms   R0      100.43 to 108.79
-u_stats.u_count1.u_sram_a.u_mem     engine 1     MY      140.40 to 148.76
-u_stats.u_count1.u_sram_b.u_mem     engine 1     R0      170.36 to 178.72
+u_stats.u_hist.u_sram0.u_mem        histograms   MY      67.77 to 76.13
+u_stats.u_hist.u_sram1.u_mem        histograms   R0      97.73 to 106.09
+u_stats.u_count1.u_sram_a.u_mem     engine 1     MY      135.00 to 143.36
+u_stats.u_count1.u_sram_b.u_mem     engine 1     R0      164.96 to 173.32
 ==================================  ===========  ======  ==================
 
-Every SRAM spans y = 65.09 um to 98.69 um. A halo of 2.16 um around each
+Every SRAM spans y = 61.87 um to 95.47 um. A halo of 2.16 um around each
 SRAM has no rows and a placement blockage, which also keeps global
 placement out of it.
 
@@ -136,15 +135,16 @@ every cell within the 30 um tap distance.
 4 Power grid
 ============
 
-The grid is given in the table below. The core straps are cut over each
-SRAM and its halo, where a denser SRAM grid takes over.
+The grid is given in the table below. The core straps stop 1.62 um from
+each SRAM, inside its 2.16 um placement halo, so that the rails beside an
+SRAM keep a via close by, and a denser SRAM grid takes over above it.
 
 =====  ======================  =======  =======  ==============================
 Layer  Use                     Width    Pitch    Connects to
 =====  ======================  =======  =======  ==============================
 M1     rails along the rows    0.018    0.54     M2
 M2     rails along the rows    0.018    0.54     M1, M5
-M5     core straps, vertical   0.120    5.40     M2, M6
+M5     core straps, vertical   0.120    2.70     M2, M6
 M5     SRAM straps, vertical   0.120    2.16     SRAM M4 supply pins, M6
 M6     straps, supply pins     0.288    5.40     M5, top M7
 =====  ======================  =======  =======  ==============================
@@ -180,8 +180,8 @@ below gives the chains of the current netlist.
 =======  =========  ==============================
 Chains   Length     Note
 =======  =========  ==============================
-0, 1     1,147      9,170 flip-flops in all
-2 to 7   1,146      lengths differ by at most one
+0 to 5   1,117      8,934 flip-flops in all
+6, 7     1,116      lengths differ by at most one
 =======  =========  ==============================
 
 7 Port budgets

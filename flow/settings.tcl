@@ -40,9 +40,9 @@ set site          asap7sc7p5t
 set row_height    0.270
 set site_width    0.054
 
-# Core of 3300 sites by 396 rows, 178.2 x 106.92 um (5:3)
-set core_sites    3300
-set core_rows     396
+# Core of 3200 sites by 384 rows, 172.8 x 103.68 um (5:3)
+set core_sites    3200
+set core_rows     384
 set die_margin    0.540
 
 set strip_share   0.06
