@@ -58,7 +58,9 @@ $(PART_BUILD)/stamps/groute: $(PART_BUILD)/8_cts.odb flow/global_route.tcl $(PAR
 	$(stamp)
 $(PART_BUILD)/stamps/route: $(PART_BUILD)/9_groute.odb flow/detail_route.tcl $(PART_LOAD)
 	$(stamp)
-$(PART_BUILD)/stamps/final: $(PART_BUILD)/10_route.odb flow/final.tcl $(PART_LOAD)
+$(PART_BUILD)/stamps/eco: $(PART_BUILD)/10_route.odb flow/eco.tcl $(PART_LOAD)
+	$(stamp)
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/10_eco.odb flow/final.tcl $(PART_LOAD)
 	$(stamp)
 $(PART_BUILD)/stamps/gds: $(PART_BUILD)/$(PART).def flow/stream_gds.py
 	$(stamp)
@@ -116,6 +118,8 @@ $(PART_BUILD)/9_groute.odb: $(PART_BUILD)/stamps/groute
 	$(call run_openroad,global_route)
 $(PART_BUILD)/10_route.odb: $(PART_BUILD)/stamps/route
 	$(call run_openroad,detail_route)
+$(PART_BUILD)/10_eco.odb: $(PART_BUILD)/stamps/eco
+	$(call run_openroad,eco)
 
 # The final stage writes the database, DEF, netlist and SPEF together
 $(PART_BUILD)/11_final.odb $(PART_BUILD)/$(PART).def $(PART_BUILD)/$(PART).v $(PART_BUILD)/$(PART).spef &: $(PART_BUILD)/stamps/final
@@ -159,7 +163,7 @@ $(PART_VIEWS) &: $(PART_BUILD)/stamps/views | $(PART_LIBS)
 	done
 	@cp $(PART_BUILD)/$(PART).v $(PART_BUILD)/$(PART).spef $(PART_BUILD)/views/
 
-.PHONY: synth floorplan scan pdn gplace stitch place cts groute route final gds views part
+.PHONY: synth floorplan scan pdn gplace stitch place cts groute route eco final gds views part
 synth:     $(PART_BUILD)/1_synth.v
 floorplan: $(PART_BUILD)/2_floorplan.odb
 scan:      $(PART_BUILD)/3_scan.odb
@@ -170,6 +174,7 @@ place:     $(PART_BUILD)/7_place.odb
 cts:       $(PART_BUILD)/8_cts.odb
 groute:    $(PART_BUILD)/9_groute.odb
 route:     $(PART_BUILD)/10_route.odb
+eco:       $(PART_BUILD)/10_eco.odb
 final:     $(PART_BUILD)/11_final.odb
 gds:       $(PART_BUILD)/$(PART).gds
 views:     $(PART_VIEWS)
