@@ -13,12 +13,12 @@ writes them.
 =====================  ====================================================  ==============
 View                   File                                                  Target
 =====================  ====================================================  ==============
-Partition GDS          build/tm_part/tm_part.gds                             ``make final``
-Partition netlist      build/tm_part/views/tm_part.v                         ``make final``
-Partition SPEF         build/tm_part/views/tm_part.spef                      ``make final``
-Partition abstract     build/tm_part/views/tm_part.lef                       ``make final``
-Partition Liberty      build/tm_part/views/tm_part_{SS,FF,TT}.lib            ``make final``
-Top GDS, netlist       build/lairg_tm/                                       ``make top-final``
+Partition GDS          build/tm_part/tm_part.gds                             ``make part``
+Partition netlist      build/tm_part/views/tm_part.v                         ``make part``
+Partition SPEF         build/tm_part/views/tm_part.spef                      ``make part``
+Partition abstract     build/tm_part/views/tm_part.lef                       ``make part``
+Partition Liberty      build/tm_part/views/tm_part_{SS,FF,TT}.lib            ``make part``
+Top GDS, netlist       build/lairg_tm/                                       ``make top-gds``
 Constraints            constraints/lairg_tm/, constraints/tm_part/           committed
 =====================  ====================================================  ==============
 

@@ -12,22 +12,23 @@ band lies above them. Every lane port sits on the south edge at exactly the x
 position of the partition pin that it serves, on M5. The APB, capture, clock,
 reset and test pins leave the north edge near its centre.
 
-The outline follows from the partition abstract and the grid shared by the M5
-tracks (0.048 um) and the placement sites (0.054 um), whose common multiple is
-0.432 um. Partition origins lie on that grid, so every partition pin lands on
-a top M5 track. The table below gives the main sizes.
+The outline follows from the partition's abstract and the grid shared by the
+M5 tracks (0.048 um) and the placement sites (0.054 um), whose common multiple
+is 0.432 um. The partition is 415 steps of that grid wide, and the partition
+origins lie on it, so every partition pin lands on a top M5 track. The table
+below gives the main sizes.
 
-======================  ===================  =================================
-Item                    Value                Derivation
-======================  ===================  =================================
-Partition               146.880 x 88.560 um  partition floorplan (328 rows)
-Channel                 2.160 um             5 x 0.432 um, nearest to 2 um
-Edge margin, west/east  0.432 um             one grid step
-Rail margin, south/north 0.270 um            one row, keeps the outer rails inside the die
-South strip             1.080 um             4 rows
-Top band                25.920 um            96 rows (section 2)
-Die                     1191.024 x 116.100 um 2 x 0.432 + 8 x 146.880 + 7 x 2.160
-======================  ===================  =================================
+========================  =====================  ===============================
+Item                      Value                  Derivation
+========================  =====================  ===============================
+Partition                 179.280 x 108.000 um   partition floorplan (400 rows)
+Channel                   2.160 um               5 x 0.432 um, nearest to 2 um
+Edge margin, west/east    0.432 um               one grid step
+Rail margin, south/north  0.270 um               one row, keeps the outer rails inside the die
+South strip               1.080 um               4 rows
+Top band                  25.920 um              96 rows (section 2)
+Die                       1450.224 x 135.540 um  2 x 0.432 + 8 x 179.280 + 7 x 2.160
+========================  =====================  ===============================
 
 No row exists beside the partitions, so the channels and edge margins never
 hold a cell. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um in every strip
@@ -48,7 +49,9 @@ floorplan script and fixed before global placement.
 The 177 north pins are placed on M5 at a pitch of 0.144 um, centred on the
 die, in the order: APB address, write data and strobes, APB controls, read
 data and responses, APB clock and reset, core clock and reset, capture port,
-test pins. Their buffers are placed with the band logic.
+test pins. The buffer of each stands under its pin in one of the band's four
+top rows and is fixed before global placement, which would otherwise pull it
+toward its loads and leave a long unbuffered wire at the port.
 
 2 Top band
 ==========
@@ -114,12 +117,12 @@ straps pass under it, and each VSS pad likewise covers two VSS straps. Every
 strap of the pad's own net under a pad is a feed point. The table below gives
 the array.
 
-=====  =====  =======  ============  ===========
-Net    Pads   Columns  Rows (y, um)  Feed points
-=====  =====  =======  ============  ===========
-VDD    102    34       14.25, 49.29, 84.33    204
-VSS    99     33       31.77, 66.81, 101.85   198
-=====  =====  =======  ============  ===========
+=====  =====  =======  =====================  ===========
+Net    Pads   Columns  Rows (y, um)           Feed points
+=====  =====  =======  =====================  ===========
+VDD    123    41       23.97, 59.01, 94.05    246
+VSS    123    41       41.49, 76.53, 111.57   246
+=====  =====  =======  =====================  ===========
 
 The power grid script writes the feed points as ``power.sources`` of the
 top's sign-off configuration.
@@ -135,7 +138,77 @@ with the square of the bump pitch, so the top is expected at
 1.3% x (2.6 / 1.6) x (35.04 / 50)^2 = 1.0%, against its 2.0% share. This is
 an estimate until the ``ir`` check has run on the routed top.
 
-4 Port budgets
+4 Clocks
+========
+
+``core_clk`` enters at the north pin near the centre. The tree builder makes
+one tree from the pin's buffer to the top's registers and lockup latches, with
+clock wires estimated on M5. The partition clock pins are taken off the net
+while it is built, because the builder gave them a macro tree of their own
+whose latency spread by 370 ps between the partitions and then delayed the
+whole register tree by 350 ps to balance it.
+
+The partition pins are fed instead by a spine of their own along the band's
+bottom edge: a BUFx12 at the centre below the pin buffer and a BUFx12
+repeater every 30 um toward each end, so that the spine is bound by its
+cells like the register tree and speeds up with it at the fast corner. Each pin joins the spine segment above
+it through a chain of BUFx4 delay stages that brings it to the arrival of the
+farthest pin, and a last pass after legalisation trims each chain toward the
+mean. A partition's registers lie its internal latency behind its clock pin,
+which the tree builder reads from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the partition's slow view, so the register
+tree is started late by a chain of BUFx4 stages at its root that puts its
+median register that mean internal latency behind the mean partition pin.
+The table below gives the figures of the current run at the slow corner,
+with placement parasitics.
+
+================================  ===========================================
+Item                              Value
+================================  ===========================================
+Partition internal latency        216.7 to 319.9 ps (view), mean 268 ps
+Top registers, tree alone         605 ps median
+Partition pins on the spine       185 to 839 ps before delay stages
+Partition pins after trimming     835 to 851 ps
+Register tree root delay          18 BUFx4 stages
+================================  ===========================================
+
+``apb_clk`` has its own tree from its north pin to the 124 APB registers and
+the APB segment's lockup latch.
+
+5 Scan
+======
+
+After the floorplan every DFFHQNx1 of the top is rebuilt under its own name
+as an SDFHx1, with SE on ``scan_en`` behind its port buffer. The four
+flip-flops of the two reset synchronisers are DFFASRHQNx1 and stay out of the
+chains. After global placement the chains are stitched by location. Top chain
+``j`` runs from ``scan_in[j]`` through chain ``j`` of partitions 0 to 7, with
+a lockup latch (DLLx1, open while the clock is low) after every partition, and
+then through a segment of the top's own core flip-flops to ``scan_out[j]``.
+The 124 APB flip-flops form one segment on chain 3, ahead of its core segment
+and behind a lockup latch on ``apb_clk``, so that every chain ends on a core
+flip-flop and none on a synchroniser's first stage. Each lockup latch stands
+above the source partition's ``scan_out`` pin. SDFHx1 has only QN, so the
+chains invert at every flip-flop. The table below gives the chains.
+
+======  ==================  ========================  ======
+Chains  Partition segments  Top segments              Length
+======  ==================  ========================  ======
+0 to 2  8 x 1,117           274 core                  9,210
+3       8 x 1,117           124 APB, then 150 core    9,210
+4       8 x 1,116           282 core                  9,210
+5 to 7  8 x 1,116           281 core                  9,209
+======  ==================  ========================  ======
+
+The core segments are cut from the core flip-flops sorted west to east, and
+each runs toward the centre, where the ``scan_out`` pins are. There are 65
+lockup latches. The scan flip-flop's SI checks do not depend on SE, so mode
+``func`` cuts the chain paths (SI pins, partition ``scan_in`` pins, lockup
+latch inputs and ``scan_out`` ports) by false paths, and mode ``shift`` times
+them. The flow frees ``scan_en`` and ``test_mode`` only for electrical repair,
+which gives both nets buffer trees, and repairs hold in both modes.
+
+6 Port budgets
 ==============
 
 The top's port budgets are the specification's and are given in its port
@@ -144,7 +217,7 @@ about 1.4 um of M5, so the partition's lane budgets are the top's plus the
 strip buffer delay. The partition's north ports carry a 30 ps hold budget,
 and hold across the boundary is repaired on flat timing at the fast corner.
 
-5 Results
+7 Results
 =========
 
 The top flow has been run through placement on a stand-in partition abstract

@@ -21,3 +21,15 @@ test-place: ci-place check-floorplan-bad
 test-early: $(PART_BUILD)/6_stitch.odb top-synth
 	signoff run signoff/tm_part.toml --early $(PART_BUILD)/6_stitch.odb --out $(CI_OUT)/tm_part.early
 	signoff run signoff/lairg_tm.toml --early build/lairg_tm/synth.v --out $(CI_OUT)/lairg_tm.early
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, every level from the sources
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	$(MAKE) part
+	signoff run signoff/tm_part.toml
+	$(MAKE) top-gds
+	signoff run signoff/lairg_tm.toml
+	$(MAKE) checks

@@ -54,6 +54,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells"
 
+# A new or resized cell that abuts a scan flop can leave its SE pin with no
+# access point (DRT-1231), so each keeps one site free on both sides
+set padded {}
+foreach inst $changed {
+    lappend padded [sta::find_instance [$inst getName]]
+}
+set_placement_padding -instances $padded -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {

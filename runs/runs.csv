@@ -7,3 +7,4 @@ tm_part_groute,tm_part,groute,97949a7-dirty,-5.6,-71.3,2.2,0,,8885,M2 at 0.5 and
 tm_part_route_grid_5p4,tm_part,final,97949a7-dirty,7.5,0.0,0.6,0,0,8885,sign-off figures; every layout deck and timing check passes but ir: VDD 1.35% VSS 0.90% against 0.5%
 tm_part_route_grid_2p7,tm_part,final,97949a7-dirty,-3.2,-6.2,4.4,0,0,8906,grid halo 1.62 um and M5 pitch 2.7 um; flow's own extracted figures; sign-off stopped to rerun from global route
 tm_part_route,tm_part,final,97949a7-dirty,6.9,0.0,1.1,0,0,8906,sign-off figures; setup margin 10 ps at global route; ir 0.47% VSS 0.40% VDD; fails only rtl and gatesim (layout older than RTL) and mutants
+tm_part_route_5to3,tm_part,final,1560197,-4.2,-18.3,1.5,0,0,8863,outline 172.80 x 103.68 um; utilization 49.9%; sign-off fails slack and electrical only

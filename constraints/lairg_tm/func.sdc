@@ -29,3 +29,16 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 source constraints/lairg_tm/ports.sdc
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# With scan_en held at 0 no flip-flop takes its scan input, so the chains
+# carry no data in this mode. The scan flip-flop's SI checks do not depend on
+# SE, so the chain paths, lockup latches and scan_out ports are cut here and
+# timed in mode shift instead.
+set_false_path -to [get_pins -hierarchical */SI]
+set_false_path -to [get_pins u_part*/scan_in*]
+set_false_path -to [get_pins scan_lockup_*/D]
+set_false_path -to [get_ports scan_out*]

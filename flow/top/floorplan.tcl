@@ -137,7 +137,6 @@ set occupied   [dict create]
 foreach inst [$block getInsts] {
   if {![string match TAP* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  if {[$box yMin] >= [to_dbu $strip_height]} continue
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
@@ -200,13 +199,27 @@ foreach pattern {apb_paddr* apb_pwdata* apb_pstrb* apb_psel apb_penable apb_pwri
   lappend north {*}[bits $pattern]
 }
 
+# Each north port's buffer stands under its pin in one of the band's four
+# top rows, fixed before global placement, which would otherwise pull it
+# toward its loads and leave a long unbuffered wire at the port.
 set north_pitch 0.144
 set north_start [expr {round(($die_width / 2 - ([llength $north] - 1) * $north_pitch / 2) / 0.048) * 0.048 + 0.012}]
 set index 0
 foreach name $north {
-  place_pin -pin_name $name -layer M5 \
-    -location [list [expr {$north_start + $index * $north_pitch}] [expr {$die_height - 0.120}]] \
-    -pin_size {0.024 0.240}
+  set pin_x [expr {$north_start + $index * $north_pitch}]
+  place_pin -pin_name $name -layer M5 -location [list $pin_x [expr {$die_height - 0.120}]] -pin_size {0.024 0.240}
+
+  set buffer  [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
+  set row_y   [expr {[to_dbu $band_top] - ($index % $strip_rows + 1) * $row_dbu}]
+  set desired [expr {round(([to_dbu $pin_x] - $buffer_width / 2.0) / $site_dbu) * $site_dbu}]
+  for {set step 0} {$step < 40} {incr step} {
+    set left [expr {$desired + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_dbu}]
+    if {[free_at $row_y $left [expr {$left + $buffer_width}]]} break
+  }
+  dict lappend occupied $row_y [list $left [expr {$left + $buffer_width}]]
+  $buffer setOrient [dict get $row_orients $row_y]
+  $buffer setLocation $left $row_y
+  $buffer setPlacementStatus FIRM
   incr index
 }
 puts [format "north pins: %d from x = %.3f um" $index $north_start]
@@ -221,6 +234,19 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no pin"
   }
 }
+
+# Every lane port on an M5 track, exactly under its partition pin
+set track_dbu  [to_dbu 0.048]
+set offset_dbu [to_dbu 0.012]
+foreach lane $strip_lanes {
+  lassign $lane pin_x name
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$port_x != $pin_x || ($port_x - $offset_dbu) % $track_dbu != 0} {
+    error "lane port $name at x = [expr {$port_x / double($dbu)}] um, partition pin at [expr {$pin_x / double($dbu)}] um"
+  }
+}
+puts "lane ports: [llength $strip_lanes] on M5 tracks under their partition pins"
 
 report_design_area
 write_db $::env(TOP_RESULTS)/2_floorplan.odb

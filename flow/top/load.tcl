@@ -1,5 +1,5 @@
 # ============================================================================
-# load.tcl : lairg_tm libraries, design and constraints
+# load.tcl : lairg_tm libraries, corners, design and constraints
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,17 +13,16 @@ set_thread_count $::env(TOP_THREADS)
 
 source $platform/liberty_suppressions.tcl
 
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
-               OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
-               SEQ_LVT_SS_nldm_220123.lib} {
-  read_liberty $lib_dir/asap7sc7p5t_$group
-}
-
-# The port budgets name an RVT buffer as the outside driver
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-
-if {$::env(TOP_PART_LIB) ne ""} {
-  read_liberty $::env(TOP_PART_LIB)
+# Setup is repaired at the slow corner and hold at the fast one, with the
+# partition read from its own view of each corner
+set corners {slow SS fast FF}
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+  foreach group {AO_LVT_%_nldm_211120 INVBUF_LVT_%_nldm_220122 OA_LVT_%_nldm_211120
+                 SIMPLE_LVT_%_nldm_211120 SEQ_LVT_%_nldm_220123 INVBUF_RVT_%_nldm_220122} {
+    read_liberty -corner $corner [lindex [glob $lib_dir/asap7sc7p5t_[string map [list % $tag] $group].lib*] 0]
+  }
+  read_liberty -corner $corner $::env(TOP_PART_VIEWS)/tm_part_$tag.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -40,13 +39,24 @@ if {[file extension $stage_input] eq ".odb"} {
   link_design lairg_tm
 }
 
-read_sdc constraints/lairg_tm/func.sdc
+# A mode's constraints, with the kit's slew limit on every pin, partition pins
+# included, whose views carry no limit of their own
+proc read_mode {mode} {
+  read_sdc constraints/lairg_tm/$mode.sdc
+  set_max_transition 320 [current_design]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+read_mode func
 
 # ----------------------------------------------------------------------------
 # Parasitics, layers and cells
 # ----------------------------------------------------------------------------
 
+# The kit's RC, except that clock wires are estimated on M5 where the tree runs
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3*
               DHL* DLL* *_ASAP7_75t_R}
 
@@ -65,4 +75,12 @@ proc partitions {} {
     }
   }
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# The flow frees scan_en and test_mode for electrical repair, so that their
+# nets get buffer trees like any other. Timing repair runs with each mode's
+# case analysis.
+proc free_test_inputs {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
 }

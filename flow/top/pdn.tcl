@@ -2,7 +2,7 @@
 # pdn.tcl : lairg_tm power grid on M7 to M9 and bump feed points
 # ============================================================================
 
-set stage_input $::env(TOP_RESULTS)/2_floorplan.odb
+set stage_input $::env(TOP_RESULTS)/3_scan.odb
 source flow/top/load.tcl
 
 set die       [$block getDieArea]
@@ -118,4 +118,4 @@ dict for {net points} $sources {
 }
 close $handle
 
-write_db $::env(TOP_RESULTS)/3_pdn.odb
+write_db $::env(TOP_RESULTS)/4_pdn.odb

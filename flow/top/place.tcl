@@ -1,8 +1,8 @@
 # ============================================================================
-# place.tcl : lairg_tm placement of the top logic in the band
+# place.tcl : lairg_tm global placement of the band logic
 # ============================================================================
 
-set stage_input $::env(TOP_RESULTS)/3_pdn.odb
+set stage_input $::env(TOP_RESULTS)/4_pdn.odb
 source flow/top/load.tcl
 
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -71,39 +71,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# ----------------------------------------------------------------------------
-# Repair and legalisation
-# ----------------------------------------------------------------------------
-
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
-detailed_placement
-
-# The fences are removed once every cell is legal, because check_placement
-# stops with a range error on a design whose regions leave rows uncovered.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Reports and database
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-set reports $::env(TOP_RESULTS)/place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-write_db $::env(TOP_RESULTS)/4_place.odb
+write_db $::env(TOP_RESULTS)/5_gplace.odb

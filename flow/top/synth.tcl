@@ -78,7 +78,7 @@ foreach lib $libs {
 }
 abc -D $::env(TOP_PERIOD_PS) {*}$lib_args {*}$dont_use
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y

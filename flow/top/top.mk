@@ -1,5 +1,5 @@
 # ============================================================================
-# top.mk : lairg_tm flow through placement
+# top.mk : lairg_tm flow from synthesis to GDS
 # ============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -7,8 +7,9 @@ TOP_RESULTS   ?= build/lairg_tm
 TOP_SCRATCH   ?= build/top_flow
 TOP_CPUS      ?= 4-7
 TOP_THREADS   ?= 4
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
-TOP_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_LIB_DIR   := $(TOP_PLATFORM)/lib/NLDM
 TOP_LIB_NAMES := AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
                  SIMPLE_LVT_SS_nldm_211120
 TOP_LIBS      := $(foreach name,$(TOP_LIB_NAMES),$(TOP_SCRATCH)/lib/asap7sc7p5t_$(name).lib) \
@@ -17,15 +18,20 @@ TOP_LIBS      := $(foreach name,$(TOP_LIB_NAMES),$(TOP_SCRATCH)/lib/asap7sc7p5t_
 TOP_RTL       := rtl/tm_pkg.sv $(filter-out rtl/tm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC       := $(wildcard constraints/lairg_tm/*.sdc)
 
-# Partition views from the partition flow, else a stand-in abstract built from
-# the partition's latest database or, failing that, its port list
-TOP_PART_LEF  ?= $(firstword $(wildcard build/tm_part/views/tm_part.lef) $(TOP_SCRATCH)/tm_part_stand_in.lef)
-TOP_PART_LIB  ?= $(firstword $(wildcard build/tm_part/views/tm_part_slow.lib build/tm_part/views/tm_part_SS.lib))
-TOP_PART_ODB  ?= $(lastword $(sort $(wildcard build/tm_part/*.odb)))
+# Partition views from the partition flow, else stand-in views built from the
+# placed partition
+TOP_PART_REAL   := build/tm_part/views
+TOP_PART_VIEWS  ?= $(if $(wildcard $(TOP_PART_REAL)/tm_part_SS.lib),$(TOP_PART_REAL),$(TOP_SCRATCH)/views)
+TOP_PART_LEF    ?= $(TOP_PART_VIEWS)/tm_part.lef
+TOP_PART_GDS    ?= $(wildcard build/tm_part/tm_part.gds)
+TOP_PART_ODB    ?= build/tm_part/7_place.odb
+TOP_PART_CHAINS ?= build/tm_part/scan_chains.txt
+TOP_PART_FILES  := $(TOP_PART_LEF) $(foreach corner,SS FF,$(TOP_PART_VIEWS)/tm_part_$(corner).lib)
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_RESULTS=$(TOP_RESULTS) TOP_THREADS=$(TOP_THREADS) \
-          TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_LIB=$(TOP_PART_LIB)
+          TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_VIEWS=$(TOP_PART_VIEWS) TOP_PART_CHAINS=$(TOP_PART_CHAINS)
 TOP_ROUTE = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -exit
+TOP_LOAD  = flow/top/load.tcl $(TOP_SDC)
 
 # ----------------------------------------------------------------------------
 # Restart by content
@@ -46,7 +52,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-abstract top-floorplan top-place
+.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-route top-final top-gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -65,31 +71,89 @@ top-synth: $(TOP_LIBS)
 	@grep -A1 "design hierarchy" $(TOP_RESULTS)/synth_stat.rpt | tail -1 || true
 
 # ----------------------------------------------------------------------------
-# Stand-in partition abstract
+# Stand-in partition views
 # ----------------------------------------------------------------------------
 
+# Abstract, clock tree estimate and one timing view a corner, each corner in
+# a session of its own
+TOP_STAND_IN = env FLOW_HOME=$(FLOW_HOME) TOP_THREADS=$(TOP_THREADS) TOP_PART_ODB=$(TOP_PART_ODB) \
+               TOP_PART_LEF=$(TOP_SCRATCH)/views/tm_part.lef TOP_PART_TREE=$(TOP_SCRATCH)/tm_part_tree.odb \
+               taskset -c $(TOP_CPUS) openroad -no_init -exit
+
 top-abstract: top-synth
-ifeq ($(TOP_PART_LEF),$(TOP_SCRATCH)/tm_part_stand_in.lef)
-	$(call top_stage,0_abstract,$(TOP_RESULTS)/tm_part.ports.v flow/top/partition_abstract.tcl $(TOP_PART_ODB),\
-	  env TOP_PART_ODB=$(TOP_PART_ODB) TOP_PART_PORTS=$(TOP_RESULTS)/tm_part.ports.v $(TOP_ROUTE) \
-	  flow/top/partition_abstract.tcl)
+ifeq ($(TOP_PART_VIEWS),$(TOP_SCRATCH)/views)
+	@mkdir -p $(TOP_SCRATCH)/views
+	$(call top_stage,0_abstract,$(TOP_PART_ODB) flow/top/partition_abstract.tcl,\
+	  $(TOP_STAND_IN) flow/top/partition_abstract.tcl)
+	$(call top_stage,0_tree,$(TOP_PART_ODB) flow/top/partition_tree.tcl,\
+	  $(TOP_STAND_IN) flow/top/partition_tree.tcl)
+	$(call top_stage,0_view_SS,$(TOP_SCRATCH)/tm_part_tree.odb flow/top/partition_model.tcl constraints/tm_part/derates.sdc,\
+	  env TOP_PART_CORNER=SS TOP_PART_VIEW=$(TOP_SCRATCH)/views/tm_part_SS.lib $(TOP_STAND_IN) flow/top/partition_model.tcl)
+	$(call top_stage,0_view_FF,$(TOP_SCRATCH)/tm_part_tree.odb flow/top/partition_model.tcl constraints/tm_part/derates.sdc,\
+	  env TOP_PART_CORNER=FF TOP_PART_VIEW=$(TOP_SCRATCH)/views/tm_part_FF.lib $(TOP_STAND_IN) flow/top/partition_model.tcl)
+	$(call top_stage,0_view_TT,$(TOP_SCRATCH)/tm_part_tree.odb flow/top/partition_model.tcl constraints/tm_part/derates.sdc,\
+	  env TOP_PART_CORNER=TT TOP_PART_VIEW=$(TOP_SCRATCH)/views/tm_part_TT.lib $(TOP_STAND_IN) flow/top/partition_model.tcl)
 endif
 
 # ----------------------------------------------------------------------------
-# Floorplan and power grid
+# Floorplan, scan and power grid
 # ----------------------------------------------------------------------------
 
 top-floorplan: top-abstract
-	$(call top_stage,2_floorplan,$(TOP_RESULTS)/synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_SDC) \
-	  flow/top/load.tcl flow/top/floorplan.tcl,\
+	$(call top_stage,2_floorplan,$(TOP_RESULTS)/synth.v $(TOP_PART_FILES) $(TOP_LOAD) flow/top/floorplan.tcl,\
 	  $(TOP_ROUTE) flow/top/floorplan.tcl)
-	$(call top_stage,3_pdn,$(TOP_RESULTS)/2_floorplan.odb flow/top/load.tcl flow/top/pdn.tcl,\
+	$(call top_stage,3_scan,$(TOP_RESULTS)/2_floorplan.odb $(TOP_LOAD) flow/top/scan_insert.tcl,\
+	  $(TOP_ROUTE) flow/top/scan_insert.tcl)
+	$(call top_stage,4_pdn,$(TOP_RESULTS)/3_scan.odb $(TOP_LOAD) flow/top/pdn.tcl,\
 	  $(TOP_ROUTE) flow/top/pdn.tcl)
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement and scan stitching
 # ----------------------------------------------------------------------------
 
 top-place: top-floorplan
-	$(call top_stage,4_place,$(TOP_RESULTS)/3_pdn.odb $(TOP_SDC) flow/top/load.tcl flow/top/place.tcl,\
+	$(call top_stage,5_gplace,$(TOP_RESULTS)/4_pdn.odb $(TOP_LOAD) flow/top/place.tcl,\
 	  $(TOP_ROUTE) flow/top/place.tcl)
+	$(call top_stage,6_stitch,$(TOP_RESULTS)/5_gplace.odb $(TOP_PART_CHAINS) $(TOP_LOAD) flow/top/scan_stitch.tcl,\
+	  $(TOP_ROUTE) flow/top/scan_stitch.tcl)
+	$(call top_stage,7_place,$(TOP_RESULTS)/6_stitch.odb $(TOP_LOAD) flow/top/detail_place.tcl,\
+	  $(TOP_ROUTE) flow/top/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and fill
+# ----------------------------------------------------------------------------
+
+top-cts: top-place
+	$(call top_stage,8_cts,$(TOP_RESULTS)/7_place.odb $(TOP_LOAD) flow/top/cts.tcl,\
+	  $(TOP_ROUTE) flow/top/cts.tcl)
+
+top-route: top-cts
+	$(call top_stage,9_groute,$(TOP_RESULTS)/8_cts.odb $(TOP_LOAD) flow/top/global_route.tcl,\
+	  $(TOP_ROUTE) flow/top/global_route.tcl)
+	$(call top_stage,10_route,$(TOP_RESULTS)/9_groute.odb $(TOP_LOAD) flow/top/detail_route.tcl,\
+	  $(TOP_ROUTE) flow/top/detail_route.tcl)
+
+top-final: top-route
+	$(call top_stage,11_final,$(TOP_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/final.tcl,\
+	  $(TOP_ROUTE) flow/top/final.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout with the platform's layer map. The LEF paths of the run-time
+# technology file count from the DEF's folder. The SRAM has no layout in the
+# kit, and without a partition GDS the partition stays a black box of its
+# abstract.
+TOP_GDS_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(TOP_PART_LEF)
+TOP_GDS_IN   = $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PART_GDS)
+
+top-gds: top-final
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_SCRATCH)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_RESULTS)
+	$(call top_stage,12_gds,$(TOP_RESULTS)/11_final.def $(TOP_GDS_IN) $(TOP_SCRATCH)/klayout.lyt,\
+	  env GDS_ALLOW_EMPTY='fakeregfile.*$(if $(TOP_PART_GDS),,|tm_part)' taskset -c $(TOP_CPUS) klayout -zz \
+	  -rd design_name=lairg_tm -rd in_def=$(TOP_RESULTS)/11_final.def -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file= -rd out_file=$(TOP_RESULTS)/lairg_tm.gds -rd tech_file=$(TOP_SCRATCH)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)

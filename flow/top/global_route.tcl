@@ -1,0 +1,57 @@
+# ============================================================================
+# global_route.tcl : lairg_tm global routing and repair on its parasitics
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input $::env(TOP_RESULTS)/8_cts.odb
+source flow/top/load.tcl
+
+# Signals on M2 to M7, clocks from M4. M8 and M9 carry only the grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+free_test_inputs
+repair_design -slew_margin 10 -cap_margin 10
+read_mode func
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 60
+read_mode shift
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+read_mode func
+detailed_placement
+check_placement -verbose
+
+# The repaired netlist is routed again from scratch, because the incremental
+# router gave up on congestion that the full router clears
+global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Reports and database
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set reports $results/groute_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 >> $reports
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+global_connect
+write_guides $results/route.guide
+write_db $results/9_groute.odb
