@@ -27,7 +27,7 @@ are named by their plusargs.
      - high
      - Valid registers are ungated, clocked every cycle and reset. Only data
        and enables are gated. Drops clear enables and never touch a valid.
-     - bench ``test=idle``, ``test=reset``; four-state reset check
+     - bench ``test=reset`` (single idle cycles, dropped packets, core reset in mid-traffic); four-state reset check (``make check-xcheck``)
    * - R2
      - A clear while one HopID is hit every cycle is lost, because the event
        in E1 takes the old sum through the bypass.
@@ -50,7 +50,7 @@ are named by their plusargs.
      - Bins 0 to 4 are counted in flip-flops, higher bins pass through one
        pending register per histogram on a five-cycle SRAM schedule, which
        cannot overrun (specification 7.5). The overrun counter is removed.
-     - bench ``test=hist``
+     - bench ``test=histogram``
    * - R5
      - A header in word 3 with its payload word after an idle cycle never
        matches a payload rule.
@@ -58,7 +58,7 @@ are named by their plusargs.
      - The injector looks ahead up to three idle cycles. Histograms and
        triggers decide the rule when the word arrives, however late. Late
        words are counted.
-     - bench ``test=inject``
+     - bench ``test=lookahead``
    * - R6
      - After one lost beat, pairing by count joins the wrong beats forever
        at an apparent skew of 1, with no error.
@@ -72,7 +72,7 @@ are named by their plusargs.
      - medium
      - The outcome is decided in the core domain, and the core half
        acknowledges with a status bit (specification 8.2).
-     - bench ``test=bridge``
+     - bench ``test=apb_core_reset``
    * - R8
      - Rerunning the flow for the B stepping re-places cells and re-stitches
        chains, so the two steppings differ in logic and test patterns.
@@ -123,7 +123,7 @@ are named by their plusargs.
      - high
      - The core half of the bridge runs during core reset and answers every
        request with an error acknowledge held until the request falls.
-     - bench ``test=bridge`` (long reset with an access pending)
+     - bench ``test=apb_core_reset`` (500-cycle resets with an access pending)
    * - C3
      - A clear with events in E1 and E0 on one entry keeps or loses the E1
        event depending on the E0 event's address.
@@ -137,4 +137,32 @@ are named by their plusargs.
      - medium
      - Bins 0 to 4 in flip-flops take every completion. Higher bins need five
        cycles between start and stop, which the schedule drains in time.
-     - bench ``test=hist``
+     - bench ``test=histogram``
+   * - C5
+     - A common idle run while locked re-measured the skew but left the
+       delineator in track, so the first header after the run was read as
+       payload. Found by the testbench, not by the review.
+     - medium
+     - Every completed common idle run breaks the bonded stream as an error
+       does, so each lock starts in hunt (specification 4.2).
+     - bench ``test=delineate``
+
+2 Runs
+======
+
+The table below gives the state of the rows that a layout run covers. Figures
+are from the partition's sign-off run at commit 1560197.
+
+====  ==================================================================
+Row   State
+====  ==================================================================
+R8    north strip of 24 rows empty on the routed partition (own floorplan
+      check); the B stepping has not been run
+R9    partition drop 0.40% against its 0.5% share; the top's drop has not
+      been measured
+R10   port buffers placed in the south strip of the top; the top's
+      ``electrical`` check has not been run
+R11   flat timing has not been run on routed views of both levels
+R12   routed utilization 49.9% after the outline was set from the first
+      routed run (46.7%)
+====  ==================================================================
