@@ -36,9 +36,10 @@ source constraints/lairg_tm/ports.sdc
 
 # With scan_en held at 0 no flip-flop takes its scan input, so the chains
 # carry no data in this mode. The scan flip-flop's SI checks do not depend on
-# SE, so the chain paths, lockup latches and scan_out ports are cut here and
-# timed in mode shift instead.
-set_false_path -to [get_pins -hierarchical */SI]
-set_false_path -to [get_pins u_part*/scan_in*]
-set_false_path -to [get_pins scan_lockup_*/D]
-set_false_path -to [get_ports scan_out*]
+# SE, so the chain paths, lockup latches and scan_out ports are cut for setup
+# here and timed in mode shift instead. Their hold is the same in both modes
+# and stays timed, so that it is repaired with the functional paths.
+set_false_path -setup -to [get_pins -hierarchical */SI]
+set_false_path -setup -to [get_pins u_part*/scan_in*]
+set_false_path -setup -to [get_pins scan_lockup_*/D]
+set_false_path -setup -to [get_ports scan_out*]

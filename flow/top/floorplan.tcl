@@ -14,11 +14,14 @@ set row_height  0.270
 # ----------------------------------------------------------------------------
 
 # Partition origins on a 0.432 um grid, common to the M5 tracks (0.048) and
-# the sites (0.054), so that every partition pin lands on a top M5 track.
+# the sites (0.054), so that every partition pin lands on a top M5 track. The
+# channel is the narrowest of at least 2 um that keeps the partition pitch on
+# that grid.
 set part_master  [[lindex [partitions] 0] getMaster]
 set part_width   [expr {[$part_master getWidth] / double($dbu)}]
 set part_height  [expr {[$part_master getHeight] / double($dbu)}]
-set part_gap     2.160
+set grid_step    0.432
+set part_gap     [expr {ceil((2.0 + $part_width) / $grid_step - 1e-6) * $grid_step - $part_width}]
 set edge_margin  0.432
 set strip_rows   4
 set band_rows    96
@@ -38,8 +41,8 @@ initialize_floorplan -site $site \
   -core_area [list 0 $rail_margin $die_width $band_top]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "die %.3f x %.3f um, strip %.3f um, band %.3f um" \
-  $die_width $die_height [expr {$strip_rows * $row_height}] [expr {$band_top - $band_bottom}]]
+puts [format "die %.3f x %.3f um, channel %.3f um, strip %.3f um, band %.3f um" \
+  $die_width $die_height $part_gap [expr {$strip_rows * $row_height}] [expr {$band_top - $band_bottom}]]
 
 # ----------------------------------------------------------------------------
 # Partitions

@@ -13,6 +13,8 @@ cross-trigger matrix, the configuration fabric and the counter readout to the
 
 ![Routed partition tm_part](runs/tm_part_layout.png)
 
+The routed top, on the partition's earlier views, is in `runs/lairg_tm_layout.png`.
+
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the physical design of the partition and the top in
 `doc/physical.rst` and `doc/top_physical.rst`, integration notes in
