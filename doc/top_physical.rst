@@ -14,21 +14,27 @@ reset and test pins leave the north edge near its centre.
 
 The outline follows from the partition's abstract and the grid shared by the
 M5 tracks (0.048 um) and the placement sites (0.054 um), whose common multiple
-is 0.432 um. The partition is 415 steps of that grid wide, and the partition
-origins lie on it, so every partition pin lands on a top M5 track. The table
-below gives the main sizes.
+is 0.432 um. The partition origins lie on that grid, so every partition pin
+lands on a top M5 track, and the channel is the narrowest of at least 2 um
+that keeps the partition pitch on it. The table below gives the main sizes
+for the partition's current outline.
 
 ========================  =====================  ===============================
 Item                      Value                  Derivation
 ========================  =====================  ===============================
-Partition                 179.280 x 108.000 um   partition floorplan (400 rows)
-Channel                   2.160 um               5 x 0.432 um, nearest to 2 um
+Partition                 173.880 x 104.760 um   partition floorplan (388 rows)
+Channel                   2.376 um               pitch 176.256 um = 408 x 0.432
 Edge margin, west/east    0.432 um               one grid step
 Rail margin, south/north  0.270 um               one row, keeps the outer rails inside the die
 South strip               1.080 um               4 rows
+Partition lift            0.054 um               clears the strip's top rail
 Top band                  25.920 um              96 rows (section 2)
-Die                       1450.224 x 135.540 um  2 x 0.432 + 8 x 179.280 + 7 x 2.160
+Die                       1408.536 x 132.570 um  2 x 0.432 + 8 x 173.880 + 7 x 2.376
 ========================  =====================  ===============================
+
+The routed database of section 7 was built on the earlier partition of
+179.280 x 108.000 um, with a channel of 2.160 um, no lift and a die of
+1450.224 x 135.540 um.
 
 No row exists beside the partitions, so the channels and edge margins never
 hold a cell. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um in every strip
@@ -120,9 +126,12 @@ the array.
 =====  =====  =======  =====================  ===========
 Net    Pads   Columns  Rows (y, um)           Feed points
 =====  =====  =======  =====================  ===========
-VDD    123    41       23.97, 59.01, 94.05    246
-VSS    123    41       41.49, 76.53, 111.57   246
+VDD    120    40       22.49, 57.53, 92.57    240
+VSS    120    40       40.01, 75.05, 110.09   240
 =====  =====  =======  =====================  ===========
+
+The routed database of section 7, on the wider die, has 123 pads and 246
+feed points on each rail.
 
 The power grid script writes the feed points as ``power.sources`` of the
 top's sign-off configuration.
@@ -194,18 +203,19 @@ chains invert at every flip-flop. The table below gives the chains.
 ======  ==================  ========================  ======
 Chains  Partition segments  Top segments              Length
 ======  ==================  ========================  ======
-0 to 2  8 x 1,117           274 core                  9,210
-3       8 x 1,117           124 APB, then 150 core    9,210
-4       8 x 1,116           282 core                  9,210
-5 to 7  8 x 1,116           281 core                  9,209
+0 to 2  8 x 1,117           276 core                  9,212
+3       8 x 1,117           124 APB, then 152 core    9,212
+4       8 x 1,117           276 core                  9,212
+5       8 x 1,117           275 core                  9,211
+6, 7    8 x 1,116           283 core                  9,211
 ======  ==================  ========================  ======
 
 The core segments are cut from the core flip-flops sorted west to east, and
 each runs toward the centre, where the ``scan_out`` pins are. There are 65
 lockup latches. The scan flip-flop's SI checks do not depend on SE, so mode
 ``func`` cuts the chain paths (SI pins, partition ``scan_in`` pins, lockup
-latch inputs and ``scan_out`` ports) by false paths, and mode ``shift`` times
-them. The flow frees ``scan_en`` and ``test_mode`` only for electrical repair,
+latch inputs and ``scan_out`` ports) for setup, and mode ``shift`` times
+them. Their hold is the same in both modes and stays timed. The flow frees ``scan_en`` and ``test_mode`` only for electrical repair,
 which gives both nets buffer trees, and repairs hold in both modes.
 
 6 Port budgets
@@ -220,22 +230,27 @@ and hold across the boundary is repaired on flat timing at the fast corner.
 7 Results
 =========
 
-The top flow has been run through placement on a stand-in partition abstract
-that takes its pins from the partition's floorplan database and its power
-pins from the partition grid plan. Paths into and out of the partitions are
-therefore not timed yet. The table below gives the figures.
+The top has been routed and streamed on the partition's routed views of
+179.28 x 108.00 um. Those views have since been replaced by views of a
+173.88 x 104.76 um outline, for which the floorplan gives a channel of
+2.376 um and a die of 1408.536 x 132.570 um, so the figures below are those
+of a database that must be rebuilt. The table below gives the sign-off
+figures of that database. drc was not run.
 
-=================================  ==============================
+=================================  ==========================================
 Figure                             Value
-=================================  ==============================
-Top cells after synthesis          8,712 (1,250 um2)
-Top cells after placement          16,031, with 2,513 port buffers and 2,644 taps
-Worst setup slack, func, SS        +2.1 ps (ideal clocks, placement parasitics)
-Worst hold slack, func, SS         +39.2 ps
-Slew violations after repair       on ``test_mode`` and ``scan_en`` only
-=================================  ==============================
+=================================  ==========================================
+Top cells after synthesis          8,706 (1,249 um2)
+Placed cells (fill, taps aside)    22,450 (3,276 um2), 5,727 of them hold buffers
+Taps, port buffers, lockup latches 3,216, 2,512, 65
+Worst setup slack, func            -176.2 ps (SS), +85.6 ps (FF)
+Worst hold slack, func             +0.7 ps (SS), -41.5 ps (FF)
+Worst hold slack, shift            -226.3 ps (SS), -181.3 ps (FF), SI paths
+Clock latency, skew (SS)           1,046 ps, 332 ps
+Routing                            565,210 um, no overflow, no router marker
+Static drop                        VDD 6.15%, VSS 266.7% (strip rail)
+=================================  ==========================================
 
-The static drop, the clock tree, routing and the shift mode have not been run
-at the top. The two test nets each run from one port buffer to all eight
-partitions and are not repaired, because their case analysis makes them
-constant in the flow's constraints.
+The shift-mode hold misses, the strip's VSS rail and the partition outline
+are faults of the flow or of its inputs that have been mended in the scripts
+and not yet run. The flat timing across the hierarchy has not been run.

@@ -8,3 +8,6 @@ tm_part_route_grid_5p4,tm_part,final,97949a7-dirty,7.5,0.0,0.6,0,0,8885,sign-off
 tm_part_route_grid_2p7,tm_part,final,97949a7-dirty,-3.2,-6.2,4.4,0,0,8906,grid halo 1.62 um and M5 pitch 2.7 um; flow's own extracted figures; sign-off stopped to rerun from global route
 tm_part_route,tm_part,final,97949a7-dirty,6.9,0.0,1.1,0,0,8906,sign-off figures; setup margin 10 ps at global route; ir 0.47% VSS 0.40% VDD; fails only rtl and gatesim (layout older than RTL) and mutants
 tm_part_route_5to3,tm_part,final,1560197,-4.2,-18.3,1.5,0,0,8863,outline 172.80 x 103.68 um; utilization 49.9%; sign-off fails slack and electrical only
+lairg_tm_place,lairg_tm,place,04d620d-dirty,-0.5,-0.5,-19.5,,,157737,real partition views of 179.28 x 108.00 um; die 1450.224 x 135.540 um; ideal clocks; port buffers fixed under north pins; chain paths cut in func
+lairg_tm_route_spine90,lairg_tm,final,04d620d-dirty,-54.9,-54.9,-109.9,0,0,,flow's own extracted figures; partition clock spine repeated every 90 um; bus ports split by synthesis; superseded
+lairg_tm_route,lairg_tm,final,58fbb70-dirty,-176.2,-12110,-226.3,0,,3276,sign-off figures on partition views since replaced (173.88 x 104.76 um); spine every 30 um; 5697 hold buffers; ir VDD 6.15%; drc not run

@@ -30,7 +30,12 @@ set band_rows    96
 # inside the die, where they can take vias.
 set rail_margin  $row_height
 set strip_height [expr {$rail_margin + $strip_rows * $row_height}]
-set part_rows    [expr {int(ceil($part_height / $row_height - 1e-6))}]
+
+# The partitions stand 54 nm above the strip, because the strip's top rail
+# lies on the row edge and would otherwise touch their M2 obstruction. The
+# band starts on the first row edge above them.
+set part_lift    0.054
+set part_rows    [expr {int(ceil(($part_lift + $part_height) / $row_height - 1e-6))}]
 set band_bottom  [expr {$strip_height + $part_rows * $row_height}]
 set band_top     [expr {$band_bottom + $band_rows * $row_height}]
 set die_width    [expr {2 * $edge_margin + 8 * $part_width + 7 * $part_gap}]
@@ -54,7 +59,7 @@ set index 0
 foreach inst [partitions] {
   set x [expr {$edge_margin + $index * ($part_width + $part_gap)}]
   $inst setOrient R0
-  $inst setLocation [to_dbu $x] [to_dbu $strip_height]
+  $inst setLocation [to_dbu $x] [to_dbu [expr {$strip_height + $part_lift}]]
   $inst setPlacementStatus FIRM
   incr index
 }

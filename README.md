@@ -29,9 +29,13 @@ check but two: setup at the slow corner misses by 4.2 ps on 8 endpoints, and
 one net is over the Liberty slew limit. Both stand in `signoff/pending`, and
 `runs/tm_part_eco.rst` records the repair stage on the routed database that
 was written for them and stops in the router's pin access. The top
-`lairg_tm` has been placed, given its clock tree and routed on the partition's
-earlier views, but has no whole `signoff` run yet, so none of its figures
-below are signed off. The B stepping has not been started.
+`lairg_tm` has been placed, given its clock tree, routed and run through
+`signoff` (drc aside) on the partition's earlier views of a 179.28 x 108.00 um
+outline. That run fails on setup (-176 ps at SS on the capture port), hold in
+shift mode, static drop (6.15% on VDD) and the partition's changed abstract,
+and every miss is listed in `signoff/pending` with its cause
+(`runs/lairg_tm_route.rst`). The top must be rebuilt on the current partition
+views (`make top-gds`) before its figures mean anything. The B stepping has not been started.
 
 The RTL is frozen at commit c8b7f52. After it, an RTL change needs a reason
 from a report, a review or a failing test.
