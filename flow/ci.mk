@@ -30,14 +30,8 @@ test-early: $(PART_BUILD)/6_stitch.odb top-synth
 
 .PHONY: signoff
 # A then B, each level built, signed off and checked, then the hand-off
-# views. Every verdict is collected, so a failing level does not hide the
+# views, with the branches side by side where their inputs allow (see the
+# script). Every verdict is collected, so a failing level does not hide the
 # others.
 signoff:
-	@status=0; \
-	$(MAKE) part && { signoff run signoff/tm_part.toml || status=1; } || status=1; \
-	$(MAKE) top-gds && { signoff run signoff/lairg_tm.toml || status=1; } || status=1; \
-	$(MAKE) part-b && { signoff run signoff/tm_part_b.toml --out build/signoff/tm_part_b || status=1; } || status=1; \
-	$(MAKE) topb-gds && { signoff run signoff/lairg_tm_b.toml --out build/signoff/lairg_tm_b || status=1; } || status=1; \
-	$(MAKE) checks checks-b || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
+	@MAKE="$(MAKE)" bash scripts/signoff_all.sh

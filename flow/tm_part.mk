@@ -64,7 +64,7 @@ $(PART_BUILD)/stamps/final: $(PART_BUILD)/10_eco.odb flow/final.tcl $(PART_LOAD)
 	$(stamp)
 $(PART_BUILD)/stamps/gds: $(PART_BUILD)/$(PART).def flow/stream_gds.py
 	$(stamp)
-$(PART_BUILD)/stamps/views: $(PART_BUILD)/11_final.odb $(PART_BUILD)/$(PART).spef flow/views.tcl constraints/$(PART)/views.sdc $(PART_LOAD)
+$(PART_BUILD)/stamps/views: $(PART_BUILD)/11_final.odb $(PART_BUILD)/$(PART).spef flow/views.tcl flow/view_arcs.tcl constraints/$(PART)/views.sdc $(PART_LOAD)
 	$(stamp)
 
 # ----------------------------------------------------------------------------

@@ -42,7 +42,7 @@ $(PART_B_BUILD)/stamps/final: $(PART_B_BUILD)/3_repair.odb eco/final.tcl $(PART_
 	$(stamp)
 $(PART_B_BUILD)/stamps/gds: $(PART_B_BUILD)/$(PART_B).def flow/stream_gds.py
 	$(stamp)
-$(PART_B_BUILD)/stamps/views: $(PART_B_BUILD)/4_final.odb $(PART_B_BUILD)/$(PART_B).spef eco/views.tcl \
+$(PART_B_BUILD)/stamps/views: $(PART_B_BUILD)/4_final.odb $(PART_B_BUILD)/$(PART_B).spef eco/views.tcl flow/view_arcs.tcl \
                               constraints/$(PART)/views.sdc $(PART_LOAD)
 	$(stamp)
 

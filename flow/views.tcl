@@ -38,6 +38,11 @@ file mkdir $build/views
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 
+# The model's setup and hold arcs leave out the derates: measure them again
+# with the derates loaded and write them into the view
+source flow/view_arcs.tcl
+view_arcs_patch $build/views/${design}_$corner.lib [view_arcs_measure]
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
 }

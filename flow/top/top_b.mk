@@ -35,7 +35,7 @@ define topb_stage
 	fi
 endef
 
-.PHONY: topb-floorplan topb-place topb-cts topb-route topb-final topb-gds
+.PHONY: topb-floorplan topb-place topb-cts topb-groute topb-route topb-final topb-gds
 
 # ----------------------------------------------------------------------------
 # Outline, grid and placement
@@ -64,9 +64,11 @@ topb-cts: topb-place
 	$(call topb_stage,8_cts,$(TOPB_RESULTS)/7_place.odb $(TOP_LOAD) flow/top/cts.tcl,\
 	  $(TOPB_ROUTE) flow/top/cts.tcl)
 
-topb-route: topb-cts
+topb-groute: topb-cts
 	$(call topb_stage,9_groute,$(TOPB_RESULTS)/8_cts.odb $(TOP_LOAD) flow/top/global_route.tcl,\
 	  $(TOPB_ROUTE) flow/top/global_route.tcl)
+
+topb-route: topb-groute
 	$(call topb_stage,10_route,$(TOPB_RESULTS)/9_groute.odb $(TOP_LOAD) flow/top/detail_route.tcl,\
 	  env TOP_ROUTE_ITERATIONS=$(TOPB_ROUTE_ITERATIONS) $(TOPB_ROUTE) flow/top/detail_route.tcl)
 

@@ -1,0 +1,123 @@
+#!/bin/bash
+# ============================================================================
+# signoff_all.sh : whole sign-off of both levels and both revisions
+# ============================================================================
+#
+# Called by 'make signoff'. Builds every level from the sources, signs each
+# off as soon as its layout exists, runs the own checks and writes the
+# hand-off views. The branches run side by side where their inputs allow:
+#
+#   tm_part        flow, then its sign-off beside everything below
+#   lairg_tm       flow on the partition's views, then sign-off and checks
+#   tm_part_b      ECO on the partition's final database, then sign-off
+#   lairg_tm_b     from the A placement and the B views up to global
+#                  route; its detailed route waits for A's, since two top
+#                  routes do not fit in memory together; then sign-off and
+#                  checks
+#
+# Every verdict is collected in build/signoff/verdicts, so a failing branch
+# does not hide the others, and the script exits 1 unless all passed.
+
+set -u
+cd "$(dirname "$0")/.."
+
+MAKE=${MAKE:-make}
+CORES=${SIGNOFF_CORES:-6}
+RECORD=${SIGNOFF_RECORD:---record}
+V=build/signoff/verdicts
+L=build/signoff/logs
+rm -rf "$V" "$L"
+mkdir -p "$V" "$L"
+
+say()  { echo "$(date -u +%H:%M:%S) $*"; }
+mark() { echo "$2" > "$V/$1"; say "$1: $2"; }
+
+# Wait for a mark; true only if it says ok
+wait_for() {
+    while [ ! -e "$V/$1" ]; do sleep 20; done
+    [ "$(cat "$V/$1")" = ok ]
+}
+
+step() {
+    local name=$1; shift
+    say "$name: started"
+    if "$@" > "$L/$name.log" 2>&1; then mark "$name" ok; else mark "$name" fail; return 1; fi
+}
+
+# A sign-off run's verdict is its last line
+judge() {
+    local name=$1 config=$2
+    say "signoff $name: started"
+    signoff run "$config" $RECORD -j "$CORES" --out "build/signoff/$name" > "$L/signoff_$name.log" 2>&1
+    local verdict
+    verdict=$(tail -1 "$L/signoff_$name.log")
+    case "$verdict" in
+        "SIGNOFF PASS"*) mark "signoff_$name" ok ;;
+        *)               mark "signoff_$name" "fail: $verdict" ;;
+    esac
+}
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+part() {
+    step part $MAKE part || return
+    judge tm_part signoff/tm_part.toml
+}
+
+top_a() {
+    wait_for part || { mark a_placed fail; mark a_routed fail; mark a_gds fail; return; }
+    step a_placed $MAKE top-place || { mark a_routed fail; mark a_gds fail; return; }
+    step a_routed $MAKE top-route || { mark a_gds fail; return; }
+    step a_gds $MAKE top-gds || return
+    # The checks follow the sign-off run, so that their flat sessions do not
+    # share the memory with B's detailed route and a sign-off run at once
+    judge lairg_tm signoff/lairg_tm.toml
+    step checks_a $MAKE checks
+}
+
+part_b() {
+    wait_for part || { mark part_b fail; return; }
+    step part_b $MAKE part-b || return
+    judge tm_part_b signoff/tm_part_b.toml
+}
+
+top_b() {
+    local cpus=${TOPB_SIGNOFF_CPUS:-7-14}
+    { wait_for a_placed && wait_for part_b; } || { mark b_groute fail; mark b_gds fail; return; }
+    step b_groute $MAKE topb-groute TOPB_CPUS=$cpus || { mark b_gds fail; return; }
+    wait_for a_routed || { mark b_gds fail; return; }
+    step b_gds $MAKE topb-gds TOPB_CPUS=$cpus || return
+    judge lairg_tm_b signoff/lairg_tm_b.toml &
+    step checks_b $MAKE checks-b
+    wait
+}
+
+say "whole sign-off: started at $(git rev-parse --short HEAD)"
+part &
+top_a &
+part_b &
+top_b &
+wait
+
+# Hand-off views once every layout stands
+if wait_for a_gds && wait_for b_gds && wait_for part_b; then
+    step handoff $MAKE handoff
+else
+    mark handoff "fail: a layout is missing"
+fi
+
+# ----------------------------------------------------------------------------
+# Verdicts
+# ----------------------------------------------------------------------------
+
+status=0
+for name in part a_placed a_routed a_gds part_b b_groute b_gds \
+            signoff_tm_part signoff_lairg_tm signoff_tm_part_b signoff_lairg_tm_b \
+            checks_a checks_b handoff; do
+    verdict=$(cat "$V/$name" 2>/dev/null || echo "not run")
+    printf '%-22s %s\n' "$name" "$verdict"
+    [ "$verdict" = ok ] || status=1
+done
+exit $status
