@@ -9,7 +9,8 @@ The plan was reviewed before design work by reviewers who had the
 requirements and the plan only, and again later on the plan alone. Each row
 below gives a failing case that was shown, its severity, the fix, and the test
 or run that covers it. Rows C1 to C4 come from the second reading. Rows T1
-to T4 come from the top's first sign-off run, and rows K1 to K11 from a
+to T4 come from the top's first sign-off run, row T5 from comparing the
+top's passing run with flat timing, and rows K1 to K11 from a
 review of the rebuilt clock section against the specification alone. Bench
 runs are named by their plusargs.
 
@@ -196,6 +197,18 @@ runs are named by their plusargs.
        and an M3 link to the rail of the same net two rows up feeds the
        rail instead. The router runs until it converges.
      - sign-off ``routing``, ``drc`` and ``lvs`` on the routed top
+   * - T5
+     - The top's sign-off read ``u_east_quarter`` into ``u_part7``
+       (``cfg_req_addr[1]``) at +30.4 ps of setup at SS, where flat timing
+       read -14.9 ps. The view's setup arc of that pin was 267.3 ps:
+       ``write_timing_model`` left the derates out of it (300.3 ps with
+       them) and wrote it at zero input transition (318.8 ps at 120 ps).
+       The top's timer derates delay arcs only, so no derate reached it.
+     - high
+     - The views' setup and hold values are measured again with the
+       derates loaded, setup at 120 ps of input transition and hold at
+       zero. The partition's north inputs take 360 ps in place of 300 ps.
+     - own flat timing against sign-off ``slack`` on the same layout
    * - K1
      - The clock section claims that each register group and the partition
        below it scale alike between corners, from the slow view's latency

@@ -27,7 +27,16 @@ Pins                   ``NAME_pins.csv``                               ``scripts
 A Liberty view written with several corners loaded gives the fast view the
 slow clock-to-output, which hides hold at the boundary, so every view is
 written in a session with its corner alone and from constraints without a
-driving cell. The cell name stays ``tm_part`` and ``lairg_tm`` in both
+driving cell. ``write_timing_model`` leaves the on-chip variation derates
+out of the setup and hold arcs of the input pins (``cfg_req_addr[1]`` read
+267.3 ps at SS, against 300.3 ps with the derates), and the top's timer
+derates only delay arcs, so the partition views' setup and hold values are
+measured again in the same session with the derates loaded
+(``flow/view_arcs.tcl``): setup at 120 ps of input transition, above the
+worst that the top delivered to a partition pin on its first passing run
+(104 ps at SS, read on that run's worst path), and hold at
+zero transition. The top's own views keep the model's values, which leave
+the derates out of their setup and hold arcs. The cell name stays ``tm_part`` and ``lairg_tm`` in both
 revisions, and the revision is chosen by the folder.
 
 2 Outlines

@@ -227,12 +227,20 @@ Repeated wire, 205 um      82     0.4 ps/um with repeaters on M6 and M7
 Last buffer                26     BUFx2 into the partition pin
 Clock offset               30     band register against the partition mean
 Band input path            202
-Partition input budget     300    about a third of the period
+Partition input budget     360    flat timing of the routed top, below
 Band output path           157    wire, OR stage and setup, with offset
 Partition output budget    300
 =========================  =====  ==========================================
 
-The partition keeps 611 ps from a north pin to its register. Hold on the
+The first closure gave the inputs 300 ps, about a third of the period.
+Flat timing of the routed top (own check ``check-flat``, func at SS) then
+read ``cfg_req_addr[1]`` from the band into ``u_part7`` 44 ps past it: the
+path missed by 14.9 ps where the partition's own run left it 28.8 ps. The
+band's path took 318 ps from its register's clock pin to its last buffer,
+against the table's 202 ps, on that run. The inputs now
+take 360 ps, which leaves that path some 16 ps, and the partition keeps
+551 ps from a north pin to its register. The outputs keep 300 ps: flat
+timing met every path out of a partition. Hold on the
 north ports is budgeted at 30 ps each way: an input arrives at least 30 ps
 after the clock (``-min 30``), and an output must not change within 30 ps
 of it (``-min -30``). The top repairs its own side on flat timing. The lane
