@@ -1,0 +1,81 @@
+==================================================
+Whole sign-off from a clean checkout, commit a5af184
+==================================================
+
+1 Run
+=====
+
+``make signoff`` ran in a clean clone of commit a5af184 with an empty
+``build/`` (``scripts/signoff_all.sh``). It was the first whole run with the
+partition views' setup and hold arcs measured with the derates
+(``flow/view_arcs.tcl``) and the partition's north inputs at 360 ps. The
+branches and their results:
+
+================  =====================================================
+Branch            Result
+================  =====================================================
+tm_part flow      routed, 0 router markers at the 3rd iteration (65 min
+                  beside the CI run)
+tm_part           SIGNOFF PASS: setup +9.2 ps at SS, hold +2.4 ps at FF,
+                  drop 0.45%, utilisation 50.0%
+tm_part release   ``signoff run --release``: SIGNOFF PASS
+tm_part_b         SIGNOFF PASS: setup +9.3 ps, hold +5.1 ps, drop 0.47%,
+                  173.88 x 98.28 um, utilisation 53.3%
+tm_part_b release stopped by hand after 20 min: with the B route and A's
+                  sign-off it brought the machine to 7 GB of free memory
+lairg_tm flow     router converged with 0 markers at the 25th iteration;
+                  200 SLVT swaps, 89 rail links
+lairg_tm          SIGNOFF FAIL on three items, below
+lairg_tm_b flow   detailed route held to 30 iterations ended with 1
+                  marker (``west_cfg_req_wdata[13]`` at ``u_part2``); the
+                  reroute stage stopped on it (``no net``), so B has no
+                  GDS and no sign-off from this run
+================  =====================================================
+
+2 lairg_tm misses
+=================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002904 ns, u_east_quarter/part_cfg_req_addr[5]$_DFF_P_/QN to u_part7/cfg_req_addr[5]
+   fail slew/func/SS: u_east_quarter/_576_/B 0.3583 ns, u_east_quarter/_592_/B 0.3452 ns (at most 0.32)
+   fail slew/func/TT (clocks): 60.987 ps (at most 60), cfg_req_valid[1]$_SDFF_PN0_/CLK; 2 of 2291 pins
+
+Every other check that had finished when this record was written passed:
+DRC was still running. LVS, routing, grid, IR drop (VDD 1.52%, VSS 1.87%),
+equivalence, bench, coverage and mutants passed.
+
+Causes, as read on the routed database (sessions on copies of
+``10_fix.odb``, ``10_eco.odb``, ``10_links.odb`` and ``11_final.odb``):
+
+- Setup. The swap session read the ``cfg_req_addr[5]`` path at +43.5 ps
+  and its worst path at +26.6 ps after swaps, where a session on the final
+  database read -2.9 ps, as sign-off did. The only change between
+  ``10_links`` and ``11_final`` that touches timing is that ``final.tcl``
+  renames the 81 nets that carry an instance's name; before that, their
+  extracted parasitics did not reach the timer, and these are the long
+  repeated wires of the band (``wire4444`` drives 131 ps on this path).
+- Slew. Two wires of 123 um from ``u_part6`` outputs to the east quarter's
+  OR stages, driven by the partition's port buffer (209 ps at the pin),
+  reach 358 and 345 ps at the far end. The slew repair after global
+  routing works on estimated wires. A fork into ``u_part7/cfg_req_addr[6]``
+  reaches 342 ps, which sign-off does not judge at a partition pin, but
+  which lies far past the 120 ps at which the view's setup arc is measured.
+- Clock slew at TT: two leaf pins of the ``cfg_req_valid`` registers, 1 ps
+  over. Not yet analysed further.
+
+3 Fixes written after the run
+=============================
+
+``flow/top/route_fix.tcl`` now renames the nets before any extraction, so
+that the swap stage sees the true wires, and buffers every input pin over
+300 ps at SS near its driver (one ``BUFx12f`` a net), legalises, and routes
+the touched nets again. On a copy of this run's A database it found 8 pins
+on 5 nets, moved 37 placed cells by legalisation and
+unrouted 76 nets. It also looks up a router marker's net with its bus
+escapes, which B's reroute stage lacked. When this record was committed, the reroute of that
+copy was still in the detailed router, and a copy of B's database had
+buffered one net (329.8 ps) and was in the router too. Neither fix has
+been through sign-off; the clock slew item has no fix yet. The own checks
+(``make checks``) of this run had not started, since they follow A's
+sign-off run.

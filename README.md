@@ -22,30 +22,31 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-The partition `tm_part` and its B stepping `tm_part_b` are signed off. The top
-`lairg_tm` of revision A is signed off: its whole `signoff` run on the layout
-routed at commit 8ffc96f and repaired at commit 837f9b8 ended in SIGNOFF PASS
-(`runs/lairg_tm_eco.rst`). The own checks pass on it but for flat timing,
-which reads -14.9 ps of setup at SS into one partition (listed in
-`signoff/pending`). The B top `lairg_tm_b` has its scripts and ran through
-placement, clock trees and global routing on the B views. Its detailed route
-ran out of memory once (27 GB, 4 markers left at the 53rd iteration), and the
-second route, held to 30 iterations, was stopped at the 8th for lack of time,
-so B has no routed top and no sign-off. Release 1.0 is therefore not named.
+The latest whole run is `make signoff` from a clean checkout of commit
+a5af184 (`runs/release_a5af184.rst`), the first with the partition views'
+setup and hold arcs measured with the derates and the partition's north
+inputs at 360 ps. In it:
 
-- `tm_part`: SIGNOFF PASS on the layout of commit 0ffebf9, run again at
-  commit 983b7c0 after the top's RTL changed (its testbench runs through the
-  top), `runs/tm_part_eco.rst`.
-- `tm_part_b`: SIGNOFF PASS at commit ec53bac, an ECO on A's final database
-  that cuts the 24-row north strip (173.88 x 98.28 um, 53.40% routed), with
-  the own pin check against A passing, `runs/tm_part_b_eco.rst`.
-- `lairg_tm`: SIGNOFF PASS at commit 837f9b8 (setup +30.4 ps at SS, hold +9.5
-  ps at FF, VDD drop 1.52%, VSS 1.87%, DRC, LVS and routing clean),
-  `runs/lairg_tm_trunk.rst` and `runs/lairg_tm_eco.rst`.
-- `lairg_tm_b`: built from A's placed netlist lowered by 6.48 um to
-  1408.536 x 126.090 um (`flow/top/floorplan_b.tcl`), grid in A's M8 phase
-  (`flow/top/pdn_b.tcl`). Its sign-off configuration is
-  `signoff/lairg_tm_b.toml`.
+- `tm_part`: SIGNOFF PASS (setup +9.2 ps at SS, hold +2.4 ps at FF), and
+  `signoff run --release` passes.
+- `tm_part_b`: SIGNOFF PASS (setup +9.3 ps, hold +5.1 ps), 173.88 x 98.28 um.
+  Its `--release` run was stopped for memory and has not been run again.
+- `lairg_tm`: SIGNOFF FAIL on three items: setup -2.9 ps at SS into
+  `u_part7/cfg_req_addr[5]`, slew at two east-quarter pins (358 and 345 ps
+  against 320 ps at SS), and clock slew at the `cfg_req_valid` registers
+  (60.99 ps against 60 ps at TT). LVS, routing and IR drop (VDD 1.52%,
+  VSS 1.87%) pass.
+- `lairg_tm_b`: routed with one marker left; the reroute stage stopped on
+  that net's bus name, so B has no GDS and no sign-off. B has never been
+  signed off.
+
+The causes of the first two A misses and of B's stop are found and their
+fixes are in `flow/top/route_fix.tcl` (see the run record). None of the
+fixes has been through sign-off, and the clock slew has no fix yet. The
+earlier A layout (routed at commit 8ffc96f, repaired at commit 837f9b8)
+passed sign-off with the views' underated arcs, and flat timing read
+-14.9 ps on it; that pass no longer stands for the current sources.
+Release 1.0 is not named.
 
 The top's clock was rebuilt as an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
@@ -71,22 +72,24 @@ measured figures. "signoff" names a level's whole run and its commit
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +15.3 ps; lairg_tm +30.4 ps; flat -14.9 ps (open) | tm_part_b +13.9 ps; top not signed off | signoff 0ffebf9, 837f9b8, ec53bac; own flat |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +4.2 ps; lairg_tm +9.5 ps; flat +4.2 ps | tm_part_b +5.1 ps | signoff; own flat |
-| Scan shift at 100 MHz | slack >= 0 | lairg_tm setup +216.1 ps, hold +9.5 ps; flat shift setup +216.1 ps, hold +4.2 ps | tm_part_b setup +5.39 ns | signoff; own flat |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm -2.9 ps (fails) | tm_part_b +9.3 ps; top not signed off | signoff a5af184 (clean run) |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm passes | tm_part_b +5.1 ps | signoff a5af184 |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm passes | tm_part_b setup +5.44 ns | signoff a5af184 |
+| Slew at SS | at most 320 ps | lairg_tm 358 ps at two east-quarter pins (fails) | top not run | signoff a5af184 |
+| Clock slew at TT | at most 60 ps | lairg_tm 60.99 ps at two `cfg_req_valid` registers (fails) | top not run | signoff a5af184 |
 | Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | signoff bench |
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | signoff bench |
-| Partition utilization, routed | 50%, 5:3 | 50.05%, 173.88 x 104.76 um (1.660) | 53.40%, 173.88 x 98.28 um (1.769) | own utilization, 0ffebf9, ec53bac |
+| Partition utilization, routed | 50%, 5:3 | 50.0%, 173.88 x 104.76 um (1.660) | 53.3%, 173.88 x 98.28 um (1.769) | signoff a5af184 |
 | Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | signoff goals |
 | Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels |
-| Clock at the partition pins (SS, FF) | within the port skew bound | 530 to 550 ps, 354 to 368 ps | not measured | own clock figures, 8ffc96f |
-| SLVT share | at most 35% | tm_part 0.49%, lairg_tm 0.97% | tm_part_b 0.49% | own SLVT |
-| Static IR drop, partition share | 0.5% | 0.40% | 0.42% | signoff ir |
-| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | not run | signoff ir |
-| DRC and LVS | no marker | tm_part pass; lairg_tm pass, 0 router markers | tm_part_b pass | signoff |
+| Clock at the partition pins (SS, FF) | within the port skew bound | 530 to 550 ps, 354 to 368 ps (earlier layout) | not measured | own clock figures, 8ffc96f |
+| SLVT share | at most 35% | tm_part 0.49%, lairg_tm 0.97% (earlier layouts) | tm_part_b 0.49% | own SLVT, 0ffebf9, 837f9b8 |
+| Static IR drop, partition share | 0.5% | 0.45% | 0.47% | signoff a5af184 |
+| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | not run | signoff a5af184 |
+| DRC and LVS | no marker | tm_part pass; lairg_tm LVS pass, 0 router markers, DRC still running when written | tm_part_b pass | signoff a5af184 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 99.6%, 99.4% | signoff |
 | Mutants | 26 of 30, 14 of 20 | pass at both levels | 96.7%, 90% | signoff |
-| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | tm_part_b 1,116 to 1,117, shift passes | own scan |
+| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains (earlier layout) | tm_part_b 1,116 to 1,117, shift passes | own scan, 837f9b8, ec53bac |
 | Four-state reset run | no control output unknown | 0 unknown (RTL, both revisions) | the same | own xcheck |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
