@@ -67,15 +67,21 @@ Causes, as read on the routed database (sessions on copies of
 3 Fixes written after the run
 =============================
 
-``flow/top/route_fix.tcl`` now renames the nets before any extraction, so
-that the swap stage sees the true wires, and buffers every input pin over
-300 ps at SS near its driver (one ``BUFx12f`` a net), legalises, and routes
-the touched nets again. On a copy of this run's A database it found 8 pins
-on 5 nets, moved 37 placed cells by legalisation and
-unrouted 76 nets. It also looks up a router marker's net with its bus
-escapes, which B's reroute stage lacked. When this record was committed, the reroute of that
-copy was still in the detailed router, and a copy of B's database had
-buffered one net (329.8 ps) and was in the router too. Neither fix has
-been through sign-off; the clock slew item has no fix yet. The own checks
-(``make checks``) of this run had not started, since they follow A's
-sign-off run.
+``flow/top/route_fix.tcl`` now renames the nets (``flow/top/names.tcl``)
+before the swap stage's extraction, so that the swap stage sees the true
+wires, and looks up a router marker's net with its bus escapes, which B's
+reroute stage lacked.
+
+A slew repair was tried in the same stage on copies of both databases: it
+buffers every input pin over 300 ps at SS near its driver (one
+``BUFx12f`` a net), legalises and routes the touched nets again in the
+session. On A it found 8 pins on 5 nets (the three above among them),
+legalisation moved 37 placed cells, and 76 nets were unrouted. The
+detailed router then reported 413,214 violations at 30% of its first
+iteration and B's copy, with one net to route, 313,984; both were stopped.
+The reroute of this stage therefore does not work from a fresh session,
+which also means that B's one marker cannot be cleared by it. The slew
+repair was taken out again; the two slew items and B's marker stay open.
+None of these changes has been through sign-off, and the clock slew item
+has no fix yet. The own checks (``make checks``) of this run had not
+started when this record was written, since they follow A's sign-off run.

@@ -20,17 +20,9 @@ check_placement -verbose
 # Net names
 # ----------------------------------------------------------------------------
 
-# The clock stage names each new net after the buffer that drives it, and
-# Verilog allows no wire and cell of one name, so those nets are renamed
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "nets renamed apart from their drivers: $renamed"
+# Nets named as their drivers (names.tcl)
+source flow/top/names.tcl
+puts "nets renamed apart from their drivers: [rename_nets]"
 
 # ----------------------------------------------------------------------------
 # Database and hand-off files

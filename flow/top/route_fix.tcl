@@ -79,68 +79,24 @@ foreach net [$block getNets] {
 # u_east_quarter into u_part7 (cfg_req_addr[5]) at +43.5 ps, where sign-off
 # and a session on the final database, whose nets are renamed, read -2.9 ps.
 # The nets are therefore renamed here, before the first extraction.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "route_fix: $renamed nets renamed apart from their drivers"
+source flow/top/names.tcl
+puts "route_fix: [rename_nets] nets renamed apart from their drivers"
 
 # ----------------------------------------------------------------------------
 # Slew on the routed wires
 # ----------------------------------------------------------------------------
 
-# The slew repair after global routing works on estimated wires. Once routed
-# and extracted, two wires from partition outputs to the east quarter's OR
-# stages reached 358 and 345 ps at SS against the 320 ps limit, and a fork to
-# a partition input 342 ps, where the partition's view is measured at 120 ps
-# (run of commit a5af184). Every input pin over the threshold below at SS
-# gets a buffer near the driver, one a net for all its pins over it, which is
-# legalised; the nets of
-# the buffer and of any cell that legalisation moved are routed again.
-set slew_threshold 300.0
-set slew_buffer    BUFx12f_ASAP7_75t_L
+# Two routed wires from partition outputs to the east quarter reach 358 and
+# 345 ps at SS against the 320 ps limit (run of commit a5af184). Buffering
+# them here, with the touched nets routed again in this session, was tried
+# on a copy of that database: the router then reported over 400,000
+# violations in its first iteration, as it did on B's copy with a single
+# net to route, so the reroute of this stage does not work from a fresh
+# session and the buffers are not inserted. The slew stays open.
 
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route_fix.spef
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $results/route_fix.spef
-}
-
-set slow_pins {}
-foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew ne "INF" && $slew > $slew_threshold} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [string match clock* [get_full_name $net]] || [string match clk* [get_full_name $net]]} continue
-    lappend slow_pins [list [get_full_name $pin] $slew]
-  }
-}
-puts "route_fix: [llength $slow_pins] input pins over $slew_threshold ps at SS"
-
-proc pin_xy {name} {
-  set iterm [$::block findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "route_fix: no pin $name"
-  }
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
+# ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
 
 proc unroute_all {names} {
   set count 0
@@ -158,101 +114,9 @@ proc unroute_all {names} {
   return $count
 }
 
-set slew_nets [dict create]
-if {[llength $slow_pins]} {
-  global_route -start_incremental
-  set by_net [dict create]
-  foreach entry $slow_pins {
-    lassign $entry name slew
-    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $entry
-  }
-  set index 0
-  dict for {net_name entries} $by_net {
-    set net [get_nets $net_name]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      error "route_fix: net $net_name has [llength $drivers] drivers"
-    }
-    lassign [pin_xy [get_full_name $drivers]] dx dy
-    set sx 0.0
-    set sy 0.0
-    set pins {}
-    foreach entry $entries {
-      lassign [pin_xy [lindex $entry 0]] lx ly
-      set sx [expr {$sx + $lx}]
-      set sy [expr {$sy + $ly}]
-      lappend pins [get_pins [lindex $entry 0]]
-    }
-    set lx [expr {$sx / [llength $entries]}]
-    set ly [expr {$sy / [llength $entries]}]
-    set x [expr {($dx + 0.1 * ($lx - $dx)) / double($dbu)}]
-    set y [expr {($dy + 0.1 * ($ly - $dy)) / double($dbu)}]
-    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] -buffer_name eco_slew_$index
-    set added {}
-    foreach inst [$block getInsts] {
-      if {![dict exists $places [$inst getName]]} {
-        lappend added $inst
-        dict set places [$inst getName] [$inst getLocation]
-      }
-    }
-    if {[llength $added] != 1} {
-      error "route_fix: insert_buffer on $net_name added [llength $added] instances"
-    }
-    set buffer [lindex $added 0]
-    foreach iterm [$buffer getITerms] {
-      set buffer_net [$iterm getNet]
-      if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND}} {
-        dict set slew_nets [$buffer_net getName] 1
-      }
-    }
-    puts [format "route_fix: net %s, %d loads over the threshold (worst %.1f ps), buffer %s at (%.2f, %.2f) um" \
-            $net_name [llength $entries] [tcl::mathfunc::max {*}[lmap e $entries {lindex $e 1}]] [$buffer getName] $x $y]
-    incr index
-  }
-  detailed_placement
-  check_placement -verbose
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
-      incr moved
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set slew_nets [$net getName] 1
-        }
-      }
-    }
-  }
-  if {$moved > 200} {
-    error "route_fix: legalisation moved $moved cells"
-  }
-  puts "route_fix: legalisation moved $moved placed cells"
-  puts "route_fix: [unroute_all [dict keys $slew_nets]] nets unrouted for the slew buffers"
-  global_route -end_incremental
-}
-foreach name [dict keys $slew_nets] {
-  dict set nets $name 1
-}
-
-# ----------------------------------------------------------------------------
-# Reroute
-# ----------------------------------------------------------------------------
-
 proc unroute {names} {
   global_route -start_incremental
-  set count 0
-  foreach name $names {
-    set net [find_net $name]
-    if {$net eq "NULL"} {
-      error "route_fix: no net $name"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
+  set count [unroute_all $names]
   global_route -end_incremental
   puts "route_fix: $count nets unrouted"
 }

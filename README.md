@@ -40,19 +40,22 @@ inputs at 360 ps. In it:
   that net's bus name, so B has no GDS and no sign-off. B has never been
   signed off.
 
-The causes of the first two A misses and of B's stop are found and their
-fixes are in `flow/top/route_fix.tcl` (see the run record). None of the
-fixes has been through sign-off, and the clock slew has no fix yet. The
-earlier A layout (routed at commit 8ffc96f, repaired at commit 837f9b8)
-passed sign-off with the views' underated arcs, and flat timing read
--14.9 ps on it; that pass no longer stands for the current sources.
-Release 1.0 is not named.
+The cause of the A setup miss is found: the swap stage's extraction did not
+reach 81 nets named as instances, and `flow/top/route_fix.tcl` now renames
+them first. B's stop is fixed in the net lookup, but the stage's own
+reroute, tried for a slew repair, does not converge from a fresh session
+(`runs/release_a5af184.rst`), so B's marker and the two slew misses stay
+open, and the clock slew has no fix yet. None of this has been through
+sign-off. The earlier A layout (routed at commit 8ffc96f, repaired at
+commit 837f9b8) passed sign-off with the views' underated arcs, and flat
+timing read -14.9 ps on it; that pass no longer stands for the current
+sources. Release 1.0 is not named.
 
 The top's clock was rebuilt as an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
 M3 in place of via stacks at the north pins, and its last capture-port
 setup misses were closed by LVT to SLVT swaps on the routed database. The
-A layout of this session was made by the committed stages in turn, with the
+earlier passing A layout was made by the committed stages in turn, with the
 last three stages (swaps, rail links, final) run at commit 837f9b8 on the
 routed database of commit 8ffc96f. Since the constraints changed between the
 two, `make` would rebuild the A top from its floorplan.
