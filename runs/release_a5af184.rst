@@ -25,7 +25,7 @@ tm_part_b release stopped by hand after 20 min: with the B route and A's
                   sign-off it brought the machine to 7 GB of free memory
 lairg_tm flow     router converged with 0 markers at the 25th iteration;
                   200 SLVT swaps, 89 rail links
-lairg_tm          SIGNOFF FAIL on three items, below
+lairg_tm          SIGNOFF FAIL on three items, below; 26 checks pass
 lairg_tm_b flow   detailed route held to 30 iterations ended with 1
                   marker (``west_cfg_req_wdata[13]`` at ``u_part2``); the
                   reroute stage stopped on it (``no net``), so B has no
@@ -41,9 +41,10 @@ lairg_tm_b flow   detailed route held to 30 iterations ended with 1
    fail slew/func/SS: u_east_quarter/_576_/B 0.3583 ns, u_east_quarter/_592_/B 0.3452 ns (at most 0.32)
    fail slew/func/TT (clocks): 60.987 ps (at most 60), cfg_req_valid[1]$_SDFF_PN0_/CLK; 2 of 2291 pins
 
-Every other check that had finished when this record was written passed:
-DRC was still running. LVS, routing, grid, IR drop (VDD 1.52%, VSS 1.87%),
-equivalence, bench, coverage and mutants passed.
+The run ended in SIGNOFF FAIL with 26 checks passed and these three failed.
+Hold at FF read +4.7 ps, scan shift setup +208.4 ps, clock latency 721 ps
+and skew 188 ps at SS, power 602.6 mW. DRC, LVS, routing, grid, IR drop
+(VDD 1.52%, VSS 1.87%), equivalence, bench, coverage and mutants passed.
 
 Causes, as read on the routed database (sessions on copies of
 ``10_fix.odb``, ``10_eco.odb``, ``10_links.odb`` and ``11_final.odb``):
@@ -70,7 +71,17 @@ Causes, as read on the routed database (sessions on copies of
 ``flow/top/route_fix.tcl`` now renames the nets (``flow/top/names.tcl``)
 before the swap stage's extraction, so that the swap stage sees the true
 wires, and looks up a router marker's net with its bus escapes, which B's
-reroute stage lacked.
+reroute stage lacked. On a copy of this run's routed A database, the
+reroute stage and the swap stage with the renaming gave:
+
+.. code-block:: text
+
+   route_fix: 81 nets renamed apart from their drivers
+   eco before: setup -3.3 ps (SS), hold 5.9 ps (FF)
+   eco after: setup 23.9 ps (SS), hold 6.5 ps (FF), 206 cells swapped
+
+The swap stage's own session now reads the miss that sign-off read, and
+its hold figure at FF falls from 15.6 to 5.9 ps for the same reason.
 
 A slew repair was tried in the same stage on copies of both databases: it
 buffers every input pin over 300 ps at SS near its driver (one

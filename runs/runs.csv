@@ -24,5 +24,5 @@ lairg_tm_trunk_eco,lairg_tm,final,837f9b8,30.4,0.0,9.5,0,0,3168,sign-off figures
 ci_clean_a5af184,all,test,a5af184,,,,,,,.ci/run on a clean clone with an empty HOME beside the partition flow: make test passes in 23 min
 rel_tm_part,tm_part,final,a5af184,9.2,0.0,2.4,0,0,7200,make signoff from a clean checkout with the 360 ps north input budget and derated view arcs; router reached 0 markers at the 3rd iteration; SIGNOFF PASS; signoff --release PASS
 rel_tm_part_b,tm_part_b,final,a5af184,9.3,0.0,5.1,0,0,7201,make signoff from a clean checkout; ECO on the rel_tm_part database; SIGNOFF PASS
-rel_lairg_tm,lairg_tm,final,a5af184,-2.9,-2.9,,0,0,,make signoff from a clean checkout; router converged at the 25th iteration; fails setup -2.9 ps (cfg_req_addr[5] into u_part7; the swap session read it +43.5 ps before nets were renamed) and slew at 2 quarter pins (358 and 345 ps) and clock slew at TT (60.99 ps); VDD 1.52% VSS 1.87%; LVS and routing pass
+rel_lairg_tm,lairg_tm,final,a5af184,-2.9,-2.9,4.7,0,0,3196,make signoff from a clean checkout; router converged at the 25th iteration; fails setup -2.9 ps (cfg_req_addr[5] into u_part7; the swap session read it +43.5 ps before nets were renamed) and slew at 2 quarter pins (358 and 345 ps) and clock slew at TT (60.99 ps); VDD 1.52% VSS 1.87%; LVS and routing pass
 rel_lairg_tm_b,lairg_tm_b,route,a5af184,,,,,1,,detailed route held to 30 iterations left 1 marker on west_cfg_req_wdata[13]; the reroute stage stopped on the bus name; no GDS

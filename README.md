@@ -34,8 +34,8 @@ inputs at 360 ps. In it:
 - `lairg_tm`: SIGNOFF FAIL on three items: setup -2.9 ps at SS into
   `u_part7/cfg_req_addr[5]`, slew at two east-quarter pins (358 and 345 ps
   against 320 ps at SS), and clock slew at the `cfg_req_valid` registers
-  (60.99 ps against 60 ps at TT). LVS, routing and IR drop (VDD 1.52%,
-  VSS 1.87%) pass.
+  (60.99 ps against 60 ps at TT). Hold (+4.7 ps at FF), DRC, LVS, routing
+  and IR drop (VDD 1.52%, VSS 1.87%) pass, with 26 of 29 checks passed.
 - `lairg_tm_b`: routed with one marker left; the reroute stage stopped on
   that net's bus name, so B has no GDS and no sign-off. B has never been
   signed off.
@@ -76,8 +76,8 @@ measured figures. "signoff" names a level's whole run and its commit
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm -2.9 ps (fails) | tm_part_b +9.3 ps; top not signed off | signoff a5af184 (clean run) |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm passes | tm_part_b +5.1 ps | signoff a5af184 |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm passes | tm_part_b setup +5.44 ns | signoff a5af184 |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +4.7 ps | tm_part_b +5.1 ps | signoff a5af184 |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +208.4 ps, hold +4.7 ps | tm_part_b setup +5.44 ns | signoff a5af184 |
 | Slew at SS | at most 320 ps | lairg_tm 358 ps at two east-quarter pins (fails) | top not run | signoff a5af184 |
 | Clock slew at TT | at most 60 ps | lairg_tm 60.99 ps at two `cfg_req_valid` registers (fails) | top not run | signoff a5af184 |
 | Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | signoff bench |
@@ -89,7 +89,7 @@ measured figures. "signoff" names a level's whole run and its commit
 | SLVT share | at most 35% | tm_part 0.49%, lairg_tm 0.97% (earlier layouts) | tm_part_b 0.49% | own SLVT, 0ffebf9, 837f9b8 |
 | Static IR drop, partition share | 0.5% | 0.45% | 0.47% | signoff a5af184 |
 | Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | not run | signoff a5af184 |
-| DRC and LVS | no marker | tm_part pass; lairg_tm LVS pass, 0 router markers, DRC still running when written | tm_part_b pass | signoff a5af184 |
+| DRC and LVS | no marker | tm_part pass; lairg_tm DRC and LVS pass, 0 router markers | tm_part_b pass | signoff a5af184 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 99.6%, 99.4% | signoff |
 | Mutants | 26 of 30, 14 of 20 | pass at both levels | 96.7%, 90% | signoff |
 | Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains (earlier layout) | tm_part_b 1,116 to 1,117, shift passes | own scan, 837f9b8, ec53bac |
