@@ -289,31 +289,41 @@ runs are named by their plusargs.
 ======
 
 The table below gives the state of the rows that a layout run covers. The
-partition's figures are from its passing sign-off run on the layout of
-commit 0ffebf9, B's from its passing run at commit ec53bac, and the top's
-from its run on the layout routed at commit 8ffc96f and repaired at commit
-837f9b8.
+figures are from the whole run of commit a5af184 from a clean checkout
+(``runs/release_a5af184.rst``), where it reached them; rows that it did
+not reach keep the earlier figures, named with their commits: the
+partition's passing run on the layout of commit 0ffebf9, B's at commit
+ec53bac, and the top's layout routed at commit 8ffc96f and repaired at
+commit 837f9b8.
 
 ====  ==================================================================
 Row   State
 ====  ==================================================================
 R8    north strip of 24 rows empty on the routed partition; B cut it at
       ec53bac and passes sign-off, with the own pin check against A
-R9    partition drop 0.40% (B 0.42%); top drop VDD 1.52%, VSS 1.87%
-      against 2.0%
-R10   the top's ``electrical`` check passes, the quarter-point stages'
-      slew included
-R11   flat timing reads hold +4.2 ps at FF in both modes; setup -14.9 ps at
-      SS from ``u_east_quarter`` into ``u_part7``, open
-R12   routed utilization 50.05% (B 53.40%)
+R9    partition drop 0.45% (B 0.47%); top drop VDD 1.52%, VSS 1.87%
+      against 2.0% (a5af184)
+R10   open: at a5af184 the top's ``electrical`` check fails on two
+      east-quarter pins (358 and 345 ps at SS), fed over 123 um from
+      ``u_part6`` outputs; a routed-database buffer repair was tried and
+      taken out, its reroute did not converge
+R11   open: on the 837f9b8 layout flat timing read setup -14.9 ps at SS
+      into ``u_part7``; at a5af184, with derated view arcs, sign-off
+      itself reads -2.9 ps on ``cfg_req_addr[5]`` into ``u_part7``; flat
+      timing of that layout had not run when this was written
+R12   routed utilization 50.0% (B 53.3%), sign-off figures at a5af184
 T1    pins 530 to 550 ps at SS and 354 to 368 ps at FF (spread 20 and
       14 ps, against 56 and 80 ps on the spine); top registers at a mean of
       772 ps at SS against 842 ps
-T2    sign-off setup +30.4 ps at SS and hold +9.5 ps at FF, the capture
-      port and the lane inputs included
-T3    flat hold passes in both modes; flat setup -14.9 ps, open (R11)
-T4    0 router markers, with the router converging on its own at the 32nd
-      iteration; sign-off ``routing`` and ``lvs`` pass, and ``drc`` passes
+T2    837f9b8: sign-off setup +30.4 ps at SS and hold +9.5 ps at FF;
+      a5af184: setup -2.9 ps (R11), hold +4.7 ps, no capture-port miss
+T3    open (R11)
+T4    0 router markers, the router converging on its own at the 25th
+      iteration at a5af184; sign-off ``routing``, ``lvs`` and ``drc`` pass
+T5    at a5af184 sign-off and the partition views agree with a session
+      on the final database (-2.9 ps); the swap stage's extraction did not
+      reach 81 nets named as instances, now renamed first; own flat
+      timing of that layout not run when this was written
 K1    group against partition at SS and FF is in the clock figures of the
       trunk run record; hold at FF passes
 K2    setup and hold across groups pass in sign-off
@@ -321,5 +331,6 @@ K3    latency and port slacks in the trunk and repair run records
 K5    shift hold +9.5 ps at FF in sign-off; own scan shift passes through
       all eight chains
 K6    pin spread 20 ps at SS, 14 ps at FF after routing
-K8    sign-off ``clocks`` passes (slew at TT within 60 ps)
+K8    open: at a5af184 the clock slew at TT reads 60.99 ps at two
+      ``cfg_req_valid`` registers against 60 ps
 ====  ==================================================================
