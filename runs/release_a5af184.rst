@@ -83,6 +83,13 @@ reroute stage and the swap stage with the renaming gave:
 The swap stage's own session now reads the miss that sign-off read, and
 its hold figure at FF falls from 15.6 to 5.9 ps for the same reason.
 
+The rail link and final stages were then run on that copy, and
+``signoff run signoff/lairg_tm.toml --only slack,electrical,clocks`` on the
+result, with the partition views of this run: ``slack`` passes, 36 of 36
+items (worst setup +23.9 ps at SS, worst hold +9.2 ps at FF in its
+reports), and ``electrical`` fails on the same two slew pins. This is a
+partial run on a database made outside ``make``, not a sign-off.
+
 A slew repair was tried in the same stage on copies of both databases: it
 buffers every input pin over 300 ps at SS near its driver (one
 ``BUFx12f`` a net), legalises and routes the touched nets again in the

@@ -42,7 +42,9 @@ inputs at 360 ps. In it:
 
 The cause of the A setup miss is found: the swap stage's extraction did not
 reach 81 nets named as instances, and `flow/top/route_fix.tcl` now renames
-them first. B's stop is fixed in the net lookup, but the stage's own
+them first; on a copy of the routed database, the swap stage then closes
+setup and a partial `signoff --only slack` run passes (+23.9 ps at SS).
+B's stop is fixed in the net lookup, but the stage's own
 reroute, tried for a slew repair, does not converge from a fresh session
 (`runs/release_a5af184.rst`), so B's marker and the two slew misses stay
 open, and the clock slew has no fix yet. None of this has been through
