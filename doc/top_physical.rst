@@ -347,3 +347,29 @@ Verdict                            SIGNOFF PASS
 The own flat timing of both levels reads setup -14.9 ps at SS on the
 configuration fabric into ``u_part7``, which the partition views time as
 met. It is listed as open.
+
+That pass rested on partition views whose setup and hold arcs left out the
+derates. The whole run of commit a5af184, with the views measured again
+and the partition's north inputs at 360 ps, rebuilt the top from synthesis
+and ended in SIGNOFF FAIL (``runs/release_a5af184.rst``):
+
+=================================  ==========================================
+Figure                             Value (a5af184)
+=================================  ==========================================
+Worst setup slack, func (SS)       -2.9 ps, ``cfg_req_addr[5]`` into ``u_part7``
+Worst hold slack (FF)              +4.7 ps
+Worst slack, shift                 setup +208.4 ps, hold +4.7 ps
+Clock latency, skew                720.6 ps, 188.3 ps (SS)
+Clock slew (TT)                    60.99 ps, over the 60 ps limit
+Slew (SS)                          358 and 345 ps at two east-quarter pins
+Routing                            546,906 um, 0 router markers (25th iteration)
+Power (TT workload)                602.6 mW
+Static drop                        VDD 1.52%, VSS 1.87%
+DRC, LVS                           pass
+Verdict                            SIGNOFF FAIL (slack, electrical, clocks)
+=================================  ==========================================
+
+The setup miss came from the swap stage's extraction, which did not reach
+the nets named as instances; they are now renamed before it, and on a copy
+of this database the swap stage and a partial sign-off run close it at
++23.9 ps. The two slew misses and the clock slew are open.
