@@ -63,7 +63,11 @@ Causes, as read on the routed database (sessions on copies of
   reaches 342 ps, which sign-off does not judge at a partition pin, but
   which lies far past the 120 ps at which the view's setup arc is measured.
 - Clock slew at TT: two leaf pins of the ``cfg_req_valid`` registers, 1 ps
-  over. Not yet analysed further.
+  over. Their leaf buffer ``clkbuf_leaf_48_clock_group_3`` (BUFx12 at
+  x = 627 um) drives 11 sinks with 17.6 fF of wire, and the two registers
+  stand 60 to 70 um west of it (x = 558 and 568 um); 67.5 ps at SS in a
+  session on the copy below. The clock stage's leaf clusters span too far
+  there; no fix was written.
 
 3 Fixes written after the run
 =============================
