@@ -307,23 +307,23 @@ R10   open: at a5af184 the top's ``electrical`` check fails on two
       east-quarter pins (358 and 345 ps at SS), fed over 123 um from
       ``u_part6`` outputs; a routed-database buffer repair was tried and
       taken out, its reroute did not converge
-R11   open: on the 837f9b8 layout flat timing read setup -14.9 ps at SS
-      into ``u_part7``; at a5af184, with derated view arcs, sign-off
-      itself reads -2.9 ps on ``cfg_req_addr[5]`` into ``u_part7``; flat
-      timing of that layout had not run when this was written
+R11   a5af184: own flat timing passes in both modes, setup +6.0 ps at SS
+      (``cfg_req_addr[5]`` into ``u_part7``), hold +2.4 ps at FF; the
+      views read that path at -2.9 ps in sign-off, now on the safe side
+      (the 837f9b8 layout read -14.9 ps flat)
 R12   routed utilization 50.0% (B 53.3%), sign-off figures at a5af184
 T1    pins 530 to 550 ps at SS and 354 to 368 ps at FF (spread 20 and
       14 ps, against 56 and 80 ps on the spine); top registers at a mean of
       772 ps at SS against 842 ps
 T2    837f9b8: sign-off setup +30.4 ps at SS and hold +9.5 ps at FF;
       a5af184: setup -2.9 ps (R11), hold +4.7 ps, no capture-port miss
-T3    open (R11)
+T3    a5af184: flat setup and hold pass in both modes (R11)
 T4    0 router markers, the router converging on its own at the 25th
       iteration at a5af184; sign-off ``routing``, ``lvs`` and ``drc`` pass
 T5    at a5af184 sign-off and the partition views agree with a session
       on the final database (-2.9 ps); the swap stage's extraction did not
-      reach 81 nets named as instances, now renamed first; own flat
-      timing of that layout not run when this was written
+      reach 81 nets named as instances, now renamed first; flat timing
+      reads +6.0 ps on the same layout
 K1    group against partition at SS and FF is in the clock figures of the
       trunk run record; hold at FF passes
 K2    setup and hold across groups pass in sign-off

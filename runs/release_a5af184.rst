@@ -104,6 +104,37 @@ iteration and B's copy, with one net to route, 313,984; both were stopped.
 The reroute of this stage therefore does not work from a fresh session,
 which also means that B's one marker cannot be cleared by it. The slew
 repair was taken out again; the two slew items and B's marker stay open.
-None of these changes has been through sign-off, and the clock slew item
-has no fix yet. The own checks (``make checks``) of this run had not
-started when this record was written, since they follow A's sign-off run.
+None of these changes has been through a whole sign-off run, and the
+clock slew item has no fix yet.
+
+4 Own checks
+============
+
+``make checks`` on this run's A layout passed every check: scan shift
+through all eight chains of both levels, the four-state reset run (0
+unknown control outputs), utilisation 50.00% and outline 1.6598, the seven
+channels at 2.376 um, SLVT 0.62% (partition) and 0.99% (top), and flat
+timing of both levels' netlists and SPEF:
+
+==========  ==================  ==================
+Run         Setup (worst)       Hold (worst)
+==========  ==================  ==================
+func, SS    +6.0 ps             +22.8 ps
+func, FF    +162.6 ps           +2.4 ps
+shift, SS   +208.4 ps           +23.0 ps
+shift, FF   +501.1 ps           +2.4 ps
+==========  ==================  ==================
+
+Flat timing now reads the ``cfg_req_addr[5]`` path into ``u_part7`` at
++6.0 ps where sign-off on the views reads -2.9 ps: the views' arcs are
+measured at 120 ps of input transition and the pin sees 98 ps. The
+own-check row of flat timing was removed from ``signoff/pending``; the two
+slew items are listed there instead. B's checks did not run, and the
+hand-off stopped for want of B's layout. The run's verdict table:
+
+.. code-block:: text
+
+   part ok, a_placed ok, a_routed ok, a_gds ok, part_b ok, b_groute ok,
+   b_gds fail, signoff_tm_part ok, signoff_lairg_tm fail (slack, clocks,
+   electrical), signoff_tm_part_b ok, signoff_lairg_tm_b not run,
+   checks_a ok, checks_b not run, handoff fail: a layout is missing

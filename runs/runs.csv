@@ -26,3 +26,5 @@ rel_tm_part,tm_part,final,a5af184,9.2,0.0,2.4,0,0,7200,make signoff from a clean
 rel_tm_part_b,tm_part_b,final,a5af184,9.3,0.0,5.1,0,0,7201,make signoff from a clean checkout; ECO on the rel_tm_part database; SIGNOFF PASS
 rel_lairg_tm,lairg_tm,final,a5af184,-2.9,-2.9,4.7,0,0,3196,make signoff from a clean checkout; router converged at the 25th iteration; fails setup -2.9 ps (cfg_req_addr[5] into u_part7; the swap session read it +43.5 ps before nets were renamed) and slew at 2 quarter pins (358 and 345 ps) and clock slew at TT (60.99 ps); VDD 1.52% VSS 1.87%; LVS and routing pass
 rel_lairg_tm_b,lairg_tm_b,route,a5af184,,,,,1,,detailed route held to 30 iterations left 1 marker on west_cfg_req_wdata[13]; the reroute stage stopped on the bus name; no GDS
+ci_clean_407eb29,all,test,407eb29,,,,,,,.ci/run on a clean clone with an empty HOME beside the own checks: make test passes in 23 min
+rel_lairg_tm_checks,lairg_tm,final,a5af184,6.0,0.0,2.4,,,,own checks of the clean run's A layout: all pass; flat timing func SS setup +6.0 ps and FF hold +2.4 ps; shift passes

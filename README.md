@@ -36,6 +36,8 @@ inputs at 360 ps. In it:
   against 320 ps at SS), and clock slew at the `cfg_req_valid` registers
   (60.99 ps against 60 ps at TT). Hold (+4.7 ps at FF), DRC, LVS, routing
   and IR drop (VDD 1.52%, VSS 1.87%) pass, with 26 of 29 checks passed.
+- Own checks (`make checks`) on that A layout: all pass, flat timing
+  included (setup +6.0 ps at SS, hold +2.4 ps at FF).
 - `lairg_tm_b`: routed with one marker left; the reroute stage stopped on
   that net's bus name, so B has no GDS and no sign-off. B has never been
   signed off.
@@ -48,10 +50,11 @@ B's stop is fixed in the net lookup, but the stage's own
 reroute, tried for a slew repair, does not converge from a fresh session
 (`runs/release_a5af184.rst`), so B's marker and the two slew misses stay
 open, and the clock slew has no fix yet. None of this has been through
-sign-off. The earlier A layout (routed at commit 8ffc96f, repaired at
-commit 837f9b8) passed sign-off with the views' underated arcs, and flat
-timing read -14.9 ps on it; that pass no longer stands for the current
-sources. Release 1.0 is not named.
+sign-off. The two slew items are listed in `signoff/pending`. The earlier
+A layout (routed at commit 8ffc96f, repaired at commit 837f9b8) passed
+sign-off with the views' underated arcs, and flat timing read -14.9 ps on
+it; that pass no longer stands for the current sources. The hand-off views
+were not built, since the run's B layout is missing. Release 1.0 is not named.
 
 The top's clock was rebuilt as an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
@@ -77,8 +80,8 @@ measured figures. "signoff" names a level's whole run and its commit
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm -2.9 ps (fails) | tm_part_b +9.3 ps; top not signed off | signoff a5af184 (clean run) |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +4.7 ps | tm_part_b +5.1 ps | signoff a5af184 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm -2.9 ps (fails); flat +6.0 ps | tm_part_b +9.3 ps; top not signed off | signoff and own flat, a5af184 (clean run) |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +4.7 ps; flat +2.4 ps | tm_part_b +5.1 ps | signoff and own flat, a5af184 |
 | Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +208.4 ps, hold +4.7 ps | tm_part_b setup +5.44 ns | signoff a5af184 |
 | Slew at SS | at most 320 ps | lairg_tm 358 ps at two east-quarter pins (fails) | top not run | signoff a5af184 |
 | Clock slew at TT | at most 60 ps | lairg_tm 60.99 ps at two `cfg_req_valid` registers (fails) | top not run | signoff a5af184 |
@@ -86,15 +89,15 @@ measured figures. "signoff" names a level's whole run and its commit
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | signoff bench |
 | Partition utilization, routed | 50%, 5:3 | 50.0%, 173.88 x 104.76 um (1.660) | 53.3%, 173.88 x 98.28 um (1.769) | signoff a5af184 |
 | Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | signoff goals |
-| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels |
+| Channels between partitions | at most 10 um | 2.376 um | 2.376 um (ec53bac) | own channels, a5af184 |
 | Clock at the partition pins (SS, FF) | within the port skew bound | 530 to 550 ps, 354 to 368 ps (earlier layout) | not measured | own clock figures, 8ffc96f |
-| SLVT share | at most 35% | tm_part 0.49%, lairg_tm 0.97% (earlier layouts) | tm_part_b 0.49% | own SLVT, 0ffebf9, 837f9b8 |
+| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.99% | tm_part_b 0.49% (ec53bac) | own SLVT, a5af184 |
 | Static IR drop, partition share | 0.5% | 0.45% | 0.47% | signoff a5af184 |
 | Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | not run | signoff a5af184 |
 | DRC and LVS | no marker | tm_part pass; lairg_tm DRC and LVS pass, 0 router markers | tm_part_b pass | signoff a5af184 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 99.6%, 99.4% | signoff |
 | Mutants | 26 of 30, 14 of 20 | pass at both levels | 96.7%, 90% | signoff |
-| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains (earlier layout) | tm_part_b 1,116 to 1,117, shift passes | own scan, 837f9b8, ec53bac |
+| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | tm_part_b 1,116 to 1,117, shift passes (ec53bac) | own scan, a5af184 |
 | Four-state reset run | no control output unknown | 0 unknown (RTL, both revisions) | the same | own xcheck |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
