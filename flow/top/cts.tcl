@@ -124,6 +124,50 @@ clock_tree_synthesis -clk_nets [concat $group_nets [$apb_root getName]] \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
+
+# The clustering can leave a leaf whose sinks spread well past its diameter:
+# on the run of commit a5af184, clkbuf_leaf_48_clock_group_3 stood at the
+# centroid of eleven sinks spread over 100 um, and the two farthest
+# (cfg_req_valid[1:0], 60 to 70 um away) saw 61 ps of clock slew at TT
+# against 60 ps. The flow times only SS and FF, where the kit's clock limit
+# is not set, so no repair sees it. Sinks farther than the radius from their
+# leaf buffer get a sibling buffer of the same cell at their centroid, fed
+# from the same parent net, so that their latency stays that of the leaf.
+proc split_far_leaves {radius} {
+  set limit [to_dbu $radius]
+  set count 0
+  foreach net [$::block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set total 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr total
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far] || [llength $far] == $total} continue
+    set leaf [$driver getInst]
+    set sibling [clock_buffer [$leaf getName]_far [[$leaf getMaster] getName] [centroid $far]]
+    [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
+    set out [clock_net [$net getName]_far]
+    [$sibling findITerm Y] connect $out
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    puts [format "cts: leaf %s, %d of %d sinks past %.0f um to %s" \
+      [$net getName] [llength $far] $total $radius [$sibling getName]]
+    incr count
+  }
+  return $count
+}
+puts "cts: [split_far_leaves 35.0] leaves split"
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
