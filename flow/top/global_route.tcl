@@ -63,11 +63,10 @@ read_mode func
 unset_dont_touch $port_nets
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 
-# Hold is repaired last. The setup pass above, with buffer removal allowed,
-# took out buffers on cap_ready's cone and left the capture registers at
-# -5.4 ps of hold at the estimate of the first run that cut wires at
-# 100 um, and no stage
-# after routing repairs hold; setup is closed after routing by cell swaps.
+# Hold is repaired last. With buffer removal allowed, the last setup pass
+# took buffers off cap_ready's cone and left the capture registers at
+# -5.4 ps of hold in the first run that cut wires at 100 um. No stage after
+# routing repairs hold, while setup is closed there by cell swaps.
 set_dont_touch $port_nets
 repair_timing -hold -hold_margin 20 -max_buffer_percent 60
 read_mode shift
