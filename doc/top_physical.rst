@@ -180,7 +180,7 @@ Same, 1.9 um M8 and M9 on 5.875 um pairs                       0.94%   2.17%
 Same, bump rows a quarter pitch lower (the grid above)         1.37%   1.50%
 =============================================================  ======  ======
 
-The figures of the ``ir`` check on the routed top are in section 7.
+The figures of the ``ir`` check on the routed top are in section 8.
 
 4 Clocks
 ========
@@ -226,8 +226,14 @@ of its registers. Its root hangs on the group's leaf through a chain of
 BUFx4 stages, set so that the group's mean arrival is the partitions' mean
 internal latency behind their mean pin arrival. The first stage of the chain
 is then sized among BUFx2 to BUFx6f to take up the remainder of a stage.
-Leaf clusters hold at most 16 registers within 30 um. The lockup latches
-above a partition take its leaf through a BUFx4 of their own.
+Leaf clusters hold at most 16 registers within 30 um. The clustering can
+still leave a leaf whose registers spread far wider, as it did in group 3,
+where one BUFx12 served eleven registers over 100 um and the two farthest
+saw 61 ps of clock slew at TT against the 60 ps limit. The flow times only
+SS and FF, where that limit is not set, so registers more than 35 um from
+their leaf buffer are moved to a second buffer of the same cell at their
+centroid, driven from the same parent net. The lockup latches above a
+partition take its leaf through a BUFx4 of their own.
 
 A register and the partition below it share the whole trunk, and the 5%
 derates fall only on the chain and the register tree on one side and on the
@@ -310,7 +316,30 @@ to the core segment stays bounded as a crossing.
 The flow frees ``scan_en`` and ``test_mode`` only for electrical repair,
 which gives both nets buffer trees, and repairs hold in both modes.
 
-6 Port budgets
+6 Routing
+=========
+
+After global routing the flow repairs slew and capacitance, then setup at
+SS and hold at FF in both modes, and routes the repaired netlist globally
+once more. Hold is repaired last, since a setup pass that may remove
+buffers took the hold buffers off ``cap_ready``'s cone and left the capture
+registers at -5.4 ps. The last setup misses are closed after detailed
+routing by swapping LVT cells to SLVT on extracted parasitics.
+
+The routed estimate leaves out the coupling within the buses between the
+partitions and the quarter stages. In the run of commit a5af184, partition
+outputs that the estimate put at under 200 ps at their loads read 345 and
+358 ps once extracted, on wires of 123 and 126 um, against the 320 ps limit.
+The slew repair therefore also cuts every wire longer than 100 um, which
+added 2,199 buffers on 2,173 nets of the A top at commit dd70aef.
+
+The partition abstract blocks M3 up to its north edge, and a via from the
+first M2 track above that edge to M3 falls 13 nm from it, under the M3
+spacing. B's first route kept one such marker from its 21st iteration to
+its 30th, so a 30 nm strip of M3 blockage runs along each partition's north
+edge. The partitions' pins are on M5 and M6.
+
+7 Port budgets
 ==============
 
 The top's port budgets are the specification's and are given in its port
@@ -319,7 +348,7 @@ about 1.4 um of M5, so the partition's lane budgets are the top's plus the
 strip buffer delay. The partition's north ports carry a 30 ps hold budget,
 and hold across the boundary is repaired on flat timing at the fast corner.
 
-7 Results
+8 Results
 =========
 
 The top was rebuilt from synthesis on the partition's routed views and
