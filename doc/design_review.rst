@@ -263,7 +263,9 @@ runs are named by their plusargs.
    * - K8
      - Clock slew at the far ends of the trunk and the groups is not given.
      - medium
-     - Leaf clusters hold at most 16 registers within 30 um.
+     - Leaf clusters hold at most 16 registers within 30 um, and registers
+       more than 35 um from their leaf buffer move to a second buffer of
+       the same cell at their centroid.
      - sign-off ``clocks`` (slew at TT)
    * - K9
      - The trunk's layer and its non-default rule are not checked, and
@@ -303,10 +305,9 @@ R8    north strip of 24 rows empty on the routed partition; B cut it at
       ec53bac and passes sign-off, with the own pin check against A
 R9    partition drop 0.45% (B 0.47%); top drop VDD 1.52%, VSS 1.87%
       against 2.0% (a5af184)
-R10   open: at a5af184 the top's ``electrical`` check fails on two
-      east-quarter pins (358 and 345 ps at SS), fed over 123 um from
-      ``u_part6`` outputs; a routed-database buffer repair was tried and
-      taken out, its reroute did not converge
+R10   a0596f9: the top's ``electrical`` check passes with wires over
+      100 um cut in the slew repair; at a5af184 two east-quarter pins read
+      358 and 345 ps at SS
 R11   a5af184: own flat timing passes in both modes, setup +6.0 ps at SS
       (``cfg_req_addr[5]`` into ``u_part7``), hold +2.4 ps at FF; the
       views read that path at -2.9 ps in sign-off, now on the safe side
@@ -316,10 +317,12 @@ T1    pins 530 to 550 ps at SS and 354 to 368 ps at FF (spread 20 and
       14 ps, against 56 and 80 ps on the spine); top registers at a mean of
       772 ps at SS against 842 ps
 T2    837f9b8: sign-off setup +30.4 ps at SS and hold +9.5 ps at FF;
-      a5af184: setup -2.9 ps (R11), hold +4.7 ps, no capture-port miss
+      a5af184: setup -2.9 ps (R11), hold +4.7 ps, no capture-port miss;
+      a0596f9: setup +25.5 ps, hold +15.6 ps
 T3    a5af184: flat setup and hold pass in both modes (R11)
-T4    0 router markers, the router converging on its own at the 25th
-      iteration at a5af184; sign-off ``routing``, ``lvs`` and ``drc`` pass
+T4    0 router markers, the router converging on its own at the 11th
+      iteration (A) and the 16th (B) at dd70aef, at the 25th at a5af184;
+      sign-off ``routing``, ``lvs`` and ``drc`` pass
 T5    at a5af184 sign-off and the partition views agree with a session
       on the final database (-2.9 ps); the swap stage's extraction did not
       reach 81 nets named as instances, now renamed first; flat timing
@@ -331,6 +334,7 @@ K3    latency and port slacks in the trunk and repair run records
 K5    shift hold +9.5 ps at FF in sign-off; own scan shift passes through
       all eight chains
 K6    pin spread 20 ps at SS, 14 ps at FF after routing
-K8    open: at a5af184 the clock slew at TT reads 60.99 ps at two
-      ``cfg_req_valid`` registers against 60 ps
+K8    clock slew 42.6 ps at TT on the dd70aef layout (partial sign-off
+      ``clocks`` run), after the far leaf of group 3 was split; 60.99 ps
+      at a5af184
 ====  ==================================================================

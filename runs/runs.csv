@@ -28,3 +28,7 @@ rel_lairg_tm,lairg_tm,final,a5af184,-2.9,-2.9,4.7,0,0,3196,make signoff from a c
 rel_lairg_tm_b,lairg_tm_b,route,a5af184,,,,,1,,detailed route held to 30 iterations left 1 marker on west_cfg_req_wdata[13]; the reroute stage stopped on the bus name; no GDS
 ci_clean_407eb29,all,test,407eb29,,,,,,,.ci/run on a clean clone with an empty HOME beside the own checks: make test passes in 23 min
 rel_lairg_tm_checks,lairg_tm,final,a5af184,6.0,0.0,2.4,,,,own checks of the clean run's A layout: all pass; flat timing func SS setup +6.0 ps and FF hold +2.4 ps; shift passes
+top_groute_cut_wires,lairg_tm,groute,dd70aef,-18.6,-105.0,18.9,0,,149435,wires over 100 um cut (2199 buffers); hold repaired last; clock leaf split; first try without the last hold repair read hold -5.4 ps and was stopped
+top_route_dd70aef,lairg_tm,route,dd70aef,25.5,0.0,9.4,,0,,router converged at the 11th iteration in 1 h 34; swap stage +0.7 to +25.5 ps with 212 swaps
+topb_route_dd70aef,lairg_tm_b,route,dd70aef,28.2,0.0,9.2,,0,,router converged at the 16th iteration in 2 h 15; M3 strip above the partitions; swap stage -5.0 to +28.2 ps
+top_signoff_a0596f9,lairg_tm,signoff,a0596f9,25.5,0.0,15.6,,0,3619,28 checks pass; FAIL on levels (partition run not in the working build); power and drop figures not valid

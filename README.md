@@ -13,7 +13,7 @@ cross-trigger matrix, the configuration fabric and the counter readout to the
 
 ![Routed partition tm_part](runs/tm_part_layout.png)
 
-The routed top is in `runs/lairg_tm_layout.png`.
+The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the physical design of the partition and the top in
@@ -22,39 +22,41 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-The latest whole run is `make signoff` from a clean checkout of commit
-a5af184 (`runs/release_a5af184.rst`), the first with the partition views'
-setup and hold arcs measured with the derates and the partition's north
-inputs at 360 ps. In it:
+The partitions were last built and signed off in `make signoff` from a
+clean checkout of commit a5af184 (`runs/release_a5af184.rst`):
 
 - `tm_part`: SIGNOFF PASS (setup +9.2 ps at SS, hold +2.4 ps at FF), and
   `signoff run --release` passes.
 - `tm_part_b`: SIGNOFF PASS (setup +9.3 ps, hold +5.1 ps), 173.88 x 98.28 um.
   Its `--release` run was stopped for memory and has not been run again.
-- `lairg_tm`: SIGNOFF FAIL on three items: setup -2.9 ps at SS into
-  `u_part7/cfg_req_addr[5]`, slew at two east-quarter pins (358 and 345 ps
-  against 320 ps at SS), and clock slew at the `cfg_req_valid` registers
-  (60.99 ps against 60 ps at TT). Hold (+4.7 ps at FF), DRC, LVS, routing
-  and IR drop (VDD 1.52%, VSS 1.87%) pass, with 26 of 29 checks passed.
-- Own checks (`make checks`) on that A layout: all pass, flat timing
-  included (setup +6.0 ps at SS, hold +2.4 ps at FF).
-- `lairg_tm_b`: routed with one marker left; the reroute stage stopped on
-  that net's bus name, so B has no GDS and no sign-off. B has never been
-  signed off.
 
-The cause of the A setup miss is found: the swap stage's extraction did not
-reach 81 nets named as instances, and `flow/top/route_fix.tcl` now renames
-them first; on a copy of the routed database, the swap stage then closes
-setup and a partial `signoff --only slack` run passes (+23.9 ps at SS).
-B's stop is fixed in the net lookup, but the stage's own
-reroute, tried for a slew repair, does not converge from a fresh session
-(`runs/release_a5af184.rst`), so B's marker and the two slew misses stay
-open, and the clock slew has no fix yet. None of this has been through
-sign-off. The two slew items are listed in `signoff/pending`. The earlier
-A layout (routed at commit 8ffc96f, repaired at commit 837f9b8) passed
-sign-off with the views' underated arcs, and flat timing read -14.9 ps on
-it; that pass no longer stands for the current sources. The hand-off views
-were not built, since the run's B layout is missing. Release 1.0 is not named.
+The partition sources have not changed since. Both tops were then rebuilt
+from their clock stage at commit dd70aef in the working build, on those
+partition databases (`runs/lairg_tm_repair_dd70aef.rst`). The flow now cuts
+wires over 100 um in its slew repair, splits clock leaves whose registers
+lie past 35 um, keeps M3 off the first track above the partitions, and
+repairs hold last. Both routers converged with no marker (A at the 11th
+iteration, B at the 16th). In the sign-off runs of those layouts:
+
+- `lairg_tm` (commit a0596f9): 28 checks pass, setup +25.5 ps at SS and
+  hold +15.6 ps at FF among them, with slew, clock slew (42.6 ps at TT),
+  DRC and LVS. The run still ended in SIGNOFF FAIL on `levels`, since the
+  partition's own sign-off run was not in the working build; without it,
+  the run also counted no power inside the partitions, so its power and
+  IR-drop figures are not valid. With the partition run copied in, a
+  partial `levels` run passes. A whole run again was started and had not
+  ended when this was written.
+- `lairg_tm_b`: its sign-off run was started before the partition runs were
+  copied in, so its power and IR-drop figures leave out the partitions.
+  Its result is in the run record when it ends.
+- The hand-off views of all four configurations were built by
+  `make handoff` from these layouts.
+
+No `make signoff` from a clean checkout has been run on these sources, and
+release 1.0 is not named. The reroute path of `flow/top/route_fix.tcl`
+does not work from a fresh session (the router sweeps the whole die), so a
+route that ends with markers cannot yet be repaired; both routes here
+needed none.
 
 The top's clock was rebuilt as an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
@@ -80,11 +82,11 @@ measured figures. "signoff" names a level's whole run and its commit
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm -2.9 ps (fails); flat +6.0 ps | tm_part_b +9.3 ps; top not signed off | signoff and own flat, a5af184 (clean run) |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +4.7 ps; flat +2.4 ps | tm_part_b +5.1 ps | signoff and own flat, a5af184 |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +208.4 ps, hold +4.7 ps | tm_part_b setup +5.44 ns | signoff a5af184 |
-| Slew at SS | at most 320 ps | lairg_tm 358 ps at two east-quarter pins (fails) | top not run | signoff a5af184 |
-| Clock slew at TT | at most 60 ps | lairg_tm 60.99 ps at two `cfg_req_valid` registers (fails) | top not run | signoff a5af184 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.5 ps (a0596f9, run ended FAIL on `levels` alone); flat +6.0 ps on the a5af184 layout | tm_part_b +9.3 ps; lairg_tm_b in the run record | signoff a5af184 (partitions), a0596f9 (top) |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.6 ps (a0596f9); flat +2.4 ps on the a5af184 layout | tm_part_b +5.1 ps | signoff a5af184, a0596f9 |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +206.2 ps, hold +15.6 ps | tm_part_b setup +5.44 ns | signoff a5af184, a0596f9 |
+| Slew at SS | at most 320 ps | lairg_tm passes (358 ps at a5af184) | in the run record | signoff a0596f9 |
+| Clock slew at TT | at most 60 ps | lairg_tm 42.6 ps (60.99 ps at a5af184) | in the run record | partial signoff `clocks`, dd70aef layout |
 | Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | signoff bench |
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | signoff bench |
 | Partition utilization, routed | 50%, 5:3 | 50.0%, 173.88 x 104.76 um (1.660) | 53.3%, 173.88 x 98.28 um (1.769) | signoff a5af184 |
