@@ -10,10 +10,13 @@
 #   tm_part        flow, then its sign-off beside everything below
 #   lairg_tm       flow on the partition's views, then sign-off and checks
 #   tm_part_b      ECO on the partition's final database, then sign-off
-#   lairg_tm_b     from the A placement and the B views up to global
-#                  route; its detailed route waits for A's, since two top
-#                  routes do not fit in memory together; then sign-off and
-#                  checks
+#   lairg_tm_b     from the A placement and the B views to GDS, its
+#                  detailed route beside A's; then sign-off and checks
+#
+# The two top routes and A's sign-off together came to 3 GB of free memory
+# (run of commit 3417396: A's route peaked at 24.0 GB, B's at 25.7 GB), so
+# B's branch sets its own out-of-memory score to the highest: should memory
+# run out, the kernel stops B's route and A's branch goes on.
 #
 # Every verdict is collected in build/signoff/verdicts, so a failing branch
 # does not hide the others, and the script exits 1 unless all passed.
@@ -85,9 +88,9 @@ part_b() {
 
 top_b() {
     local cpus=${TOPB_SIGNOFF_CPUS:-7-14}
+    echo 1000 > /proc/self/oom_score_adj
     { wait_for a_placed && wait_for part_b; } || { mark b_groute fail; mark b_gds fail; return; }
     step b_groute $MAKE topb-groute TOPB_CPUS=$cpus || { mark b_gds fail; return; }
-    wait_for a_routed || { mark b_gds fail; return; }
     step b_gds $MAKE topb-gds TOPB_CPUS=$cpus || return
     judge lairg_tm_b signoff/lairg_tm_b.toml &
     step checks_b $MAKE checks-b
