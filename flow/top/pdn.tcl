@@ -51,6 +51,11 @@ set half_pitch [expr {$bump_pitch / 2}]
 set rows       [expr {int(floor(($die_height - $pad_size - $half_pitch) / $bump_pitch))}]
 set first_y    [expr {($die_height - $rows * $bump_pitch - $half_pitch) / 2.0}]
 set pad_y      [expr {$first_y - $bump_pitch / 4}]
+# A revision may lower its bump rows (pad_lowering, in um)
+if {[info exists ::pad_lowering]} {
+  set pad_y [expr {$pad_y - $::pad_lowering}]
+  puts "pdn: bump rows lowered by $::pad_lowering um"
+}
 set first_x    [expr {$first_centre - floor(($first_centre - $pad_size / 2) / $bump_pitch) * $bump_pitch}]
 set columns    [expr {int(floor(($die_width - $pad_size / 2 - $first_x) / $bump_pitch))}]
 
