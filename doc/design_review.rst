@@ -291,50 +291,48 @@ runs are named by their plusargs.
 ======
 
 The table below gives the state of the rows that a layout run covers. The
-figures are from the whole run of commit a5af184 from a clean checkout
-(``runs/release_a5af184.rst``), where it reached them; rows that it did
-not reach keep the earlier figures, named with their commits: the
-partition's passing run on the layout of commit 0ffebf9, B's at commit
-ec53bac, and the top's layout routed at commit 8ffc96f and repaired at
-commit 837f9b8.
+figures are from the whole run of commit 3417396 from a clean checkout
+(``runs/release_3417396.rst``), and for B's top from its sign-off run on
+the bump rows of commit 2f5c667 on that run's layout; earlier figures are
+named with their commits.
 
 ====  ==================================================================
 Row   State
 ====  ==================================================================
-R8    north strip of 24 rows empty on the routed partition; B cut it at
-      ec53bac and passes sign-off, with the own pin check against A
+R8    north strip of 24 rows empty on the routed partition; B cuts it and
+      passes sign-off, with the own pin check against A (3417396)
 R9    partition drop 0.45% (B 0.47%); top drop VDD 1.52%, VSS 1.87%
-      against 2.0% (a5af184)
-R10   a0596f9: the top's ``electrical`` check passes with wires over
-      100 um cut in the slew repair; at a5af184 two east-quarter pins read
-      358 and 345 ps at SS
-R11   a5af184: own flat timing passes in both modes, setup +6.0 ps at SS
-      (``cfg_req_addr[5]`` into ``u_part7``), hold +2.4 ps at FF; the
-      views read that path at -2.9 ps in sign-off, now on the safe side
-      (the 837f9b8 layout read -14.9 ps flat)
-R12   routed utilization 50.0% (B 53.3%), sign-off figures at a5af184
-T1    pins 530 to 550 ps at SS and 354 to 368 ps at FF (spread 20 and
-      14 ps, against 56 and 80 ps on the spine); top registers at a mean of
-      772 ps at SS against 842 ps
-T2    837f9b8: sign-off setup +30.4 ps at SS and hold +9.5 ps at FF;
-      a5af184: setup -2.9 ps (R11), hold +4.7 ps, no capture-port miss;
-      a0596f9: setup +25.5 ps, hold +15.6 ps
-T3    a5af184: flat setup and hold pass in both modes (R11)
-T4    0 router markers, the router converging on its own at the 11th
-      iteration (A) and the 16th (B) at dd70aef, at the 25th at a5af184;
-      sign-off ``routing``, ``lvs`` and ``drc`` pass
-T5    at a5af184 sign-off and the partition views agree with a session
+      against 2.0% (3417396); B's top read VSS 2.305% with rows placed
+      from its die's middle and VDD 1.70%, VSS 1.93% (partial run) with the rows lowered (2f5c667)
+R10   3417396: worst slew 258.5 ps at SS in the top's sign-off run, with
+      wires over 100 um cut; at a5af184 two east-quarter pins read 358 and
+      345 ps
+R11   3417396: own flat timing passes in both modes at both revisions, A
+      setup +9.2 ps at SS and hold +2.4 ps at FF, B +9.3 ps and +5.3 ps;
+      sign-off on the views reads A's top at +25.1 ps (the 837f9b8 layout
+      read -14.9 ps flat)
+R12   routed utilization 50.00% (B 53.34%), own check at 3417396
+T1    pins 512.8 to 525.8 ps at SS and 339.9 to 349.7 ps at FF (spread 13
+      and 10 ps, against 56 and 80 ps on the spine), 3417396
+T2    3417396: sign-off setup +25.1 ps at SS and hold +15.8 ps at FF, hold
+      at the capture port +36.8 ps (SS); no capture-port miss
+T3    3417396: flat setup and hold pass in both modes at both revisions
+      (R11)
+T4    0 router markers, the router converging on its own at the 18th
+      iteration (A) and the 13th (B) at 3417396; sign-off ``routing``,
+      ``lvs`` and ``drc`` pass at both revisions
+T5    at a5af184 sign-off and the partition views agreed with a session
       on the final database (-2.9 ps); the swap stage's extraction did not
-      reach 81 nets named as instances, now renamed first; flat timing
-      reads +6.0 ps on the same layout
+      reach 81 nets named as instances, now renamed first; at 3417396 the
+      swap stage read +25.1 ps and sign-off +25.1 ps
 K1    group against partition at SS and FF is in the clock figures of the
       trunk run record; hold at FF passes
 K2    setup and hold across groups pass in sign-off
-K3    latency and port slacks in the trunk and repair run records
-K5    shift hold +9.5 ps at FF in sign-off; own scan shift passes through
-      all eight chains
-K6    pin spread 20 ps at SS, 14 ps at FF after routing
-K8    clock slew 42.6 ps at TT on the dd70aef layout (partial sign-off
-      ``clocks`` run), after the far leaf of group 3 was split; 60.99 ps
-      at a5af184
+K3    latency and port slacks in the trunk and repair run records; at
+      3417396 latency 708 ps and port skew 36.2 ps at SS
+K5    shift hold +15.8 ps at FF in sign-off; own scan shift passes through
+      all eight chains at both revisions (3417396)
+K6    pin spread 13 ps at SS, 10 ps at FF after routing (3417396)
+K8    clock slew 47.19 ps at TT at 3417396, after the far leaf of group 3
+      was split; 60.99 ps at a5af184
 ====  ==================================================================

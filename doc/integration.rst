@@ -92,14 +92,17 @@ synchronised inside the block. Inside the top, ``core_clk`` reaches the
 eight partition clock pins through an H-tree of eight BUFx12 stages, and
 the top's registers through a delay chain and a tree below the leaf of the
 partition under them (top physical design, section 4). The table below
-gives the routed arrivals of revision A with the chip's source latency at
-0, from the clock figures script on the final database and SPEF.
+gives the routed arrivals of both revisions with the chip's source latency
+at 0, from the clock figures script on each final database and SPEF of the
+clean run of commit 3417396, one corner a session.
 
 =============================  ===================  ===================
 Arrival                        SS                   FF
 =============================  ===================  ===================
-Partition clock pins           530.2 to 550.4 ps    354.2 to 368.1 ps
-Top registers                  751.0 to 806.6 ps    482.6 to 521.0 ps
+A, partition clock pins        512.8 to 525.8 ps    339.9 to 349.7 ps
+A, top registers               732.0 to 790.9 ps    467.3 to 509.6 ps
+B, partition clock pins        507.3 to 529.5 ps    336.0 to 352.1 ps
+B, top registers               732.2 to 798.3 ps    466.7 to 513.2 ps
 =============================  ===================  ===================
 
 Inside a partition the registers lie 200.3 to 267.1 ps (SS) behind its
@@ -113,9 +116,20 @@ straps through V6. It is fed from two square bump arrays on M9, each of
 16 um pads at a pitch of 35.251 um (a fifth of the partition pitch), the VSS
 array offset from the VDD array by half a pitch both ways. Every M9 strap of
 the pad's net under a pad is a feed point. The static drop is shared as 0.5%
-inside a partition and 2.0% in the top. Each SRAM is counted at 3 mW. The
-B grid is laid out again for the lower die and keeps A's M8 phase against
-the south strip.
+inside a partition and 2.0% in the top. Each SRAM is counted at 3 mW, so
+the power and drop figures are estimates. The B grid is laid out again for
+the lower die and keeps A's M8 phase against the south strip; B's bump rows
+stand 5.40 um lower than A's (VDD rows at 8.01, 43.26, 78.51 and
+113.76 um, VSS rows at 25.63, 60.89 and 96.14 um), which keeps them at A's
+distance from the partitions' supply centre.
+
+=========================  ======================  ======================
+Figure (sign-off)          A                       B
+=========================  ======================  ======================
+Power (TT workload)        602.7 mW                602.7 mW
+Drop inside a partition    VDD 0.42%, VSS 0.45%    VDD 0.42%, VSS 0.47%
+Drop in the top            VDD 1.52%, VSS 1.87%    VDD 1.70%, VSS 1.93% (partial run)
+=========================  ======================  ======================
 
 6 Scan and test
 ===============
@@ -136,14 +150,14 @@ B changes no logic, pin order or lane pin. The partition is A's routed
 database with its north strip cut off, its north pins lowered and the nets
 that touched the strip rerouted, with hold repaired by buffers only. The top
 is A's placed netlist with the band lowered, its grid and bump array laid
-out again and its clock tree rebuilt on the B views. Its detailed routing
-has not been completed, so the B top's views cannot be built yet.
+out again and its clock tree rebuilt on the B views, then routed and
+repaired by sizing and buffers only. Its north edge, band and north pins
+are 6.48 um lower; its lane pins are where A has them.
 
 8 Not checked
 =============
 
-The B top is not routed and not signed off, and the clock figures above are
-A's. Figures that rest on the SRAM's typical-only timing view are estimates. No
+Figures that rest on the SRAM's typical-only timing view are estimates. No
 check of the project analyses crosstalk, electromigration or antenna rules
 (the kit has none). The sign-off DRC of the top runs on a sample of its
 windows.

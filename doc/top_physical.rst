@@ -158,6 +158,23 @@ VSS    117    31.03, 66.29, 101.54               351
 The power grid script writes the feed points as ``power.sources`` of the
 top's sign-off configuration.
 
+In revision B the rows are placed from the lower die's middle, which puts
+them 3.24 um lower, and then 2.16 um lower again. The drop analysis draws a
+partition's current at the centre of its supply pins, and the cut moved
+that centre 5.40 um down (y = 48.357 um against 53.757 um in A). With the
+rows lowered by 3.24 um alone, the nearest VSS row stood 14.69 um above the
+centre against 12.53 um in A, and B's first sign-off run read 2.305% on VSS
+(``runs/release_3417396.rst``). With the further 2.16 um, both rails stand
+against the partitions as in A. The pads are feed points only, so the grid
+and the layout are the same either way.
+
+=====  =====  =================================  ===========
+Net    Pads   Rows in B (y, um)                  Feed points
+=====  =====  =================================  ===========
+VDD    160    8.01, 43.26, 78.51, 113.76         320
+VSS    117    25.63, 60.89, 96.14                351
+=====  =====  =================================  ===========
+
 3.3 Static drop
 ---------------
 
@@ -351,54 +368,33 @@ and hold across the boundary is repaired on flat timing at the fast corner.
 8 Results
 =========
 
-The top was rebuilt from synthesis on the partition's routed views and
-routed at commit 8ffc96f. Its routed database was then repaired by the swap
-and rail link stages and finished at commit 837f9b8, and that layout was run
-through every sign-off check (repair run record). The table below gives its
-figures.
+``make signoff`` built both tops from synthesis in a clean checkout of
+commit 3417396, on the partitions' views of the same run
+(``runs/release_3417396.rst``). The table below gives the sign-off figures.
+B's figures are those of its run on the lowered bump rows (section 3.2).
 
-=================================  ==========================================
-Figure                             Value
-=================================  ==========================================
-Top cells after synthesis          8,734
-Cell area (fill, taps aside)       3,168 um2
-Worst setup slack, func (SS)       +30.4 ps
-Worst hold slack (FF)              +9.5 ps
-Worst slack, shift                 setup +216.1 ps, hold +9.5 ps
-Clock latency, skew                722.8 ps, 185.4 ps (SS)
-Port skew, clock slew              36.3 ps (SS), 59.5 ps (TT)
-Routing                            546,957 um, no overflow, 0 router markers
-Power (TT workload)                602.3 mW
-Static drop                        VDD 1.52%, VSS 1.87%
-Verdict                            SIGNOFF PASS
-=================================  ==========================================
+=================================  ======================  ======================
+Figure                             A                       B
+=================================  ======================  ======================
+Top cells after synthesis          8,734                   8,734
+Cell area (fill, taps aside)       3,623 um2               3,611 um2
+Worst setup slack, func (SS)       +25.1 ps                +10.3 ps (3417396)
+Worst hold slack (FF)              +15.8 ps                +9.2 ps (3417396)
+Worst setup slack, shift (SS)      +215.0 ps               in the run record
+Worst slew (SS)                    258.5 ps                passes (3417396)
+Clock latency, skew (SS)           708 ps, 188 ps          n/a
+Port skew (SS), clock slew (TT)    36.2 ps, 47.19 ps       n/a
+Routing                            547,347 um, 0 markers   546,799 um, 0 markers
+                                   (18th iteration)        (13th iteration)
+Power (TT workload)                602.7 mW                602.7 mW
+Static drop                        VDD 1.52%, VSS 1.87%    VDD 1.70%, VSS 1.93% (partial run)
+DRC, LVS                           pass                    pass (3417396)
+Verdict                            SIGNOFF PASS            FAIL on ``ir`` (3417396); run on the lowered rows under way
+=================================  ======================  ======================
 
-The own flat timing of both levels reads setup -14.9 ps at SS on the
-configuration fabric into ``u_part7``, which the partition views time as
-met. It is listed as open.
-
-That pass rested on partition views whose setup and hold arcs left out the
-derates. The whole run of commit a5af184, with the views measured again
-and the partition's north inputs at 360 ps, rebuilt the top from synthesis
-and ended in SIGNOFF FAIL (``runs/release_a5af184.rst``):
-
-=================================  ==========================================
-Figure                             Value (a5af184)
-=================================  ==========================================
-Worst setup slack, func (SS)       -2.9 ps, ``cfg_req_addr[5]`` into ``u_part7``
-Worst hold slack (FF)              +4.7 ps
-Worst slack, shift                 setup +208.4 ps, hold +4.7 ps
-Clock latency, skew                720.6 ps, 188.3 ps (SS)
-Clock slew (TT)                    60.99 ps, over the 60 ps limit
-Slew (SS)                          358 and 345 ps at two east-quarter pins
-Routing                            546,906 um, 0 router markers (25th iteration)
-Power (TT workload)                602.6 mW
-Static drop                        VDD 1.52%, VSS 1.87%
-DRC, LVS                           pass
-Verdict                            SIGNOFF FAIL (slack, electrical, clocks)
-=================================  ==========================================
-
-The setup miss came from the swap stage's extraction, which did not reach
-the nets named as instances; they are now renamed before it, and on a copy
-of this database the swap stage and a partial sign-off run close it at
-+23.9 ps. The two slew misses and the clock slew are open.
+Earlier layouts: the top routed at commit 8ffc96f and repaired at 837f9b8
+passed on partition views without derates (setup +30.4 ps); the whole run
+of commit a5af184 on measured views failed on setup (-2.9 ps, nets named
+as instances hidden from the swap stage), slew (358 ps) and clock slew
+(60.99 ps); the stages added at commits 065ccd3 and dd70aef close all
+three (``runs/lairg_tm_repair_dd70aef.rst``).

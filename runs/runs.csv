@@ -32,3 +32,12 @@ top_groute_cut_wires,lairg_tm,groute,dd70aef,-18.6,-105.0,18.9,0,,149435,wires o
 top_route_dd70aef,lairg_tm,route,dd70aef,25.5,0.0,9.4,,0,,router converged at the 11th iteration in 1 h 34; swap stage +0.7 to +25.5 ps with 212 swaps
 topb_route_dd70aef,lairg_tm_b,route,dd70aef,28.2,0.0,9.2,,0,,router converged at the 16th iteration in 2 h 15; M3 strip above the partitions; swap stage -5.0 to +28.2 ps
 top_signoff_a0596f9,lairg_tm,signoff,a0596f9,25.5,0.0,15.6,,0,3619,28 checks pass; FAIL on levels (partition run not in the working build); power and drop figures not valid
+rel3417396_tm_part,tm_part,signoff,3417396,9.2,0.0,2.4,,0,18216,clean run (make signoff); SIGNOFF PASS; same figures as at a5af184
+rel3417396_tm_part_b,tm_part_b,signoff,3417396,9.3,0.0,5.1,,0,17089,clean run; SIGNOFF PASS; 53.34% routed
+rel3417396_top_groute,lairg_tm,groute,3417396,-16.4,-134.9,16.6,0,,149439,clean run; no overflow
+rel3417396_top_route,lairg_tm,route,3417396,25.1,0.0,15.8,,0,,clean run; router converged at the 18th iteration in 49 min (peak 24.0 GB); swap stage -15.6 to +25.1 ps with 219 swaps
+rel3417396_top_signoff,lairg_tm,signoff,3417396,25.1,0.0,15.8,,0,3623,clean run; SIGNOFF PASS with 28 checks; drop VDD 1.52% VSS 1.87%; clock slew 47.19 ps
+rel3417396_topb_groute,lairg_tm_b,groute,3417396,-16.2,-60.1,12.6,0,,140413,clean run; no overflow
+rel3417396_topb_route,lairg_tm_b,route,3417396,28.2,0.0,9.2,,0,,clean run; router converged at the 13th iteration in 43 min beside A's route (peak 25.7 GB); swap stage -5.0 to +28.2 ps with 212 swaps
+rel3417396_topb_signoff,lairg_tm_b,signoff,3417396,10.3,0.0,9.2,,0,3611,clean run; SIGNOFF FAIL on ir alone: VSS 2.305% (VDD 1.27%); 28 checks pass
+rel3417396_checks,lairg_tm,final,3417396,9.2,0.0,2.4,,,,own checks of A and B all pass; flat func SS setup A +9.2 B +9.3 ps; FF hold A +2.4 B +5.3 ps

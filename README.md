@@ -22,50 +22,37 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-The partitions were last built and signed off in `make signoff` from a
-clean checkout of commit a5af184 (`runs/release_a5af184.rst`):
+`make signoff` ran from a clean checkout of commit 3417396 with an empty
+`build/`, in 3 h 45 min (`runs/release_3417396.rst`). B's detailed route
+was started beside A's by hand, which the script now does itself (commit
+e4dd0f9). Its verdicts:
 
-- `tm_part`: SIGNOFF PASS (setup +9.2 ps at SS, hold +2.4 ps at FF), and
-  `signoff run --release` passes.
-- `tm_part_b`: SIGNOFF PASS (setup +9.3 ps, hold +5.1 ps), 173.88 x 98.28 um.
-  Its `--release` run was stopped for memory and has not been run again.
+- `tm_part`: SIGNOFF PASS, setup +9.2 ps at SS, hold +2.4 ps at FF.
+- `lairg_tm`: SIGNOFF PASS, 28 checks: setup +25.1 ps at SS, hold
+  +15.8 ps at FF, shift setup +215.0 ps, clock slew 47.19 ps at TT, static
+  drop VDD 1.52% and VSS 1.87%, DRC and LVS clean, 0 router markers.
+- `tm_part_b`: SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, 173.88 x 98.28 um.
+- `lairg_tm_b`: SIGNOFF FAIL on static drop alone, VSS 2.305% against
+  2.0%, with 28 checks passed. This was the first B run that counted the
+  partitions' power. The cause was B's bump rows, placed from the die's
+  middle, which stood 2.16 um further from the partitions' supply centre
+  than in A. Commit 2f5c667 lowers them. The pads are feed points only, so
+  the layout is unchanged byte for byte. B's whole sign-off run on the lowered rows was under way when this was written; a partial `ir` run on the same layout read VDD 1.70% and VSS 1.93%.
+- Every own check passed at both revisions: scan shift through all eight
+  chains, the four-state reset run, flat timing at SS and FF in both modes,
+  utilization and outline, channels, SLVT, and B's pin check.
+- `make handoff` wrote the views of all four configurations.
 
-The partition sources have not changed since. Both tops were then rebuilt
-from their clock stage at commit dd70aef in the working build, on those
-partition databases (`runs/lairg_tm_repair_dd70aef.rst`). The flow now cuts
-wires over 100 um in its slew repair, splits clock leaves whose registers
-lie past 35 um, keeps M3 off the first track above the partitions, and
-repairs hold last. Both routers converged with no marker (A at the 11th
-iteration, B at the 16th). In the sign-off runs of those layouts:
+Release 1.0 is not named: B's result rests on the clean run's layout with its grid stage rerun at commit 2f5c667, not on a clean run of that commit. `signoff run --release` passed for `tm_part_b`; the release run of `lairg_tm` was under way.
 
-- `lairg_tm` (commit a0596f9): 28 checks pass, setup +25.5 ps at SS and
-  hold +15.6 ps at FF among them, with slew, clock slew (42.6 ps at TT),
-  DRC and LVS. The run still ended in SIGNOFF FAIL on `levels`, since the
-  partition's own sign-off run was not in the working build; without it,
-  the run also counted no power inside the partitions, so its power and
-  IR-drop figures are not valid. With the partition run copied in, a
-  partial `levels` run passes. A whole run again was started and had not
-  ended when this was written.
-- `lairg_tm_b`: its sign-off run was started before the partition runs were
-  copied in, so its power and IR-drop figures leave out the partitions.
-  Its result is in the run record when it ends.
-- The hand-off views of all four configurations were built by
-  `make handoff` from these layouts.
-
-No `make signoff` from a clean checkout has been run on these sources, and
-release 1.0 is not named. The reroute path of `flow/top/route_fix.tcl`
-does not work from a fresh session (the router sweeps the whole die), so a
-route that ends with markers cannot yet be repaired; both routes here
-needed none.
-
-The top's clock was rebuilt as an H-tree over the partition pins
+The top's clock is an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
-M3 in place of via stacks at the north pins, and its last capture-port
-setup misses were closed by LVT to SLVT swaps on the routed database. The
-earlier passing A layout was made by the committed stages in turn, with the
-last three stages (swaps, rail links, final) run at commit 837f9b8 on the
-routed database of commit 8ffc96f. Since the constraints changed between the
-two, `make` would rebuild the A top from its floorplan.
+M3 in place of via stacks at the north pins, wires over 100 um are cut in
+the slew repair, and its last setup misses are closed by LVT to SLVT swaps
+on the routed database (`runs/lairg_tm_repair_dd70aef.rst`). The reroute
+path of `flow/top/route_fix.tcl` does not work from a fresh session (the
+router sweeps the whole die), so a route that ends with markers cannot yet
+be repaired; the routes of the clean run needed none.
 
 The RTL was frozen at commit 12f5517. One change followed, with a reason
 from the top's sign-off run: the readout gives a transferred capture word
@@ -82,25 +69,25 @@ measured figures. "signoff" names a level's whole run and its commit
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.5 ps (a0596f9, run ended FAIL on `levels` alone); flat +6.0 ps on the a5af184 layout | tm_part_b +9.3 ps; lairg_tm_b in the run record | signoff a5af184 (partitions), a0596f9 (top) |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.6 ps (a0596f9); flat +2.4 ps on the a5af184 layout | tm_part_b +5.1 ps | signoff a5af184, a0596f9 |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +206.2 ps, hold +15.6 ps | tm_part_b setup +5.44 ns | signoff a5af184, a0596f9 |
-| Slew at SS | at most 320 ps | lairg_tm passes (358 ps at a5af184) | in the run record | signoff a0596f9 |
-| Clock slew at TT | at most 60 ps | lairg_tm 42.6 ps (60.99 ps at a5af184) | in the run record | partial signoff `clocks`, dd70aef layout |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.1 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +10.3 ps (3417396); flat +9.3 ps | signoff 3417396 (B top: 2f5c667 run under way), own flat 3417396 |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.8 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +9.2 ps (3417396); flat +5.3 ps | the same |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +215.0 ps, hold +15.8 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup in the run record | signoff 3417396, 2f5c667 run under way |
+| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 258.5 ps | tm_part_b 275.9 ps; lairg_tm_b passes (3417396) | signoff 3417396, 2f5c667 run under way |
+| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 47.19 ps | tm_part_b 52.5 ps; lairg_tm_b passes (3417396) | signoff 3417396, 2f5c667 run under way |
 | Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | signoff bench |
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | signoff bench |
-| Partition utilization, routed | 50%, 5:3 | 50.0%, 173.88 x 104.76 um (1.660) | 53.3%, 173.88 x 98.28 um (1.769) | signoff a5af184 |
-| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | signoff goals |
-| Channels between partitions | at most 10 um | 2.376 um | 2.376 um (ec53bac) | own channels, a5af184 |
-| Clock at the partition pins (SS, FF) | within the port skew bound | 530 to 550 ps, 354 to 368 ps (earlier layout) | not measured | own clock figures, 8ffc96f |
-| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.99% | tm_part_b 0.49% (ec53bac) | own SLVT, a5af184 |
-| Static IR drop, partition share | 0.5% | 0.45% | 0.47% | signoff a5af184 |
-| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | not run | signoff a5af184 |
-| DRC and LVS | no marker | tm_part pass; lairg_tm DRC and LVS pass, 0 router markers | tm_part_b pass | signoff a5af184 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 99.6%, 99.4% | signoff |
-| Mutants | 26 of 30, 14 of 20 | pass at both levels | 96.7%, 90% | signoff |
-| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | tm_part_b 1,116 to 1,117, shift passes (ec53bac) | own scan, a5af184 |
-| Four-state reset run | no control output unknown | 0 unknown (RTL, both revisions) | the same | own xcheck |
+| Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | own utilization, 3417396 |
+| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | signoff goals, 3417396 |
+| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, 3417396 |
+| Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | 507.3 to 529.5 ps, 336.0 to 352.1 ps | own clock figures, 3417396 |
+| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.98% | tm_part_b 0.62%, lairg_tm_b 0.95% | own SLVT, 3417396 |
+| Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | signoff 3417396 |
+| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% (partial run); VSS 2.305% with the rows of 3417396 | signoff 3417396, 2f5c667 run under way |
+| DRC and LVS | no marker | pass at both levels, 0 router markers | tm_part_b pass; lairg_tm_b pass (3417396), 0 router markers | signoff 3417396, 2f5c667 run under way |
+| Coverage | 90% lines and branches | lairg_tm 99.7% lines, 99.6% branches; tm_part 99.6%, 99.4% | the same | signoff 3417396 |
+| Mutants | 26 of 30, 14 of 20 | lairg_tm 96.7%, 100%; tm_part 96.7%, 90% | tm_part_b 96.7%, 90% | signoff 3417396 |
+| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | the same, shift passes | own scan, 3417396 |
+| Four-state reset run | no control output unknown | 0 unknown | 0 unknown | own xcheck, 3417396 |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 flat timing reads both levels' final netlists and SPEF, every partition
