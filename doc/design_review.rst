@@ -303,7 +303,7 @@ R8    north strip of 24 rows empty on the routed partition; B cuts it and
       passes sign-off, with the own pin check against A (3417396)
 R9    partition drop 0.45% (B 0.47%); top drop VDD 1.52%, VSS 1.87%
       against 2.0% (3417396); B's top read VSS 2.305% with rows placed
-      from its die's middle and VDD 1.70%, VSS 1.93% (partial run) with the rows lowered (2f5c667)
+      from its die's middle and VDD 1.70%, VSS 1.93% with the rows lowered (2f5c667)
 R10   3417396: worst slew 258.5 ps at SS in the top's sign-off run, with
       wires over 100 um cut; at a5af184 two east-quarter pins read 358 and
       345 ps

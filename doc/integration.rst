@@ -128,7 +128,7 @@ Figure (sign-off)          A                       B
 =========================  ======================  ======================
 Power (TT workload)        602.7 mW                602.7 mW
 Drop inside a partition    VDD 0.42%, VSS 0.45%    VDD 0.42%, VSS 0.47%
-Drop in the top            VDD 1.52%, VSS 1.87%    VDD 1.70%, VSS 1.93% (partial run)
+Drop in the top            VDD 1.52%, VSS 1.87%    VDD 1.70%, VSS 1.93%
 =========================  ======================  ======================
 
 6 Scan and test

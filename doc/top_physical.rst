@@ -378,18 +378,18 @@ Figure                             A                       B
 =================================  ======================  ======================
 Top cells after synthesis          8,734                   8,734
 Cell area (fill, taps aside)       3,623 um2               3,611 um2
-Worst setup slack, func (SS)       +25.1 ps                +10.3 ps (3417396)
-Worst hold slack (FF)              +15.8 ps                +9.2 ps (3417396)
-Worst setup slack, shift (SS)      +215.0 ps               in the run record
-Worst slew (SS)                    258.5 ps                passes (3417396)
-Clock latency, skew (SS)           708 ps, 188 ps          n/a
-Port skew (SS), clock slew (TT)    36.2 ps, 47.19 ps       n/a
+Worst setup slack, func (SS)       +25.1 ps                +10.3 ps
+Worst hold slack (FF)              +15.8 ps                +9.2 ps
+Worst setup slack, shift (SS)      +215.0 ps               +223.0 ps
+Worst slew (SS)                    258.5 ps                265.7 ps
+Clock latency, skew (SS)           708 ps, 188 ps          712 ps, 199 ps
+Port skew (SS), clock slew (TT)    36.2 ps, 47.19 ps       39.1 ps, 39.35 ps
 Routing                            547,347 um, 0 markers   546,799 um, 0 markers
                                    (18th iteration)        (13th iteration)
 Power (TT workload)                602.7 mW                602.7 mW
-Static drop                        VDD 1.52%, VSS 1.87%    VDD 1.70%, VSS 1.93% (partial run)
-DRC, LVS                           pass                    pass (3417396)
-Verdict                            SIGNOFF PASS            FAIL on ``ir`` (3417396); run on the lowered rows under way
+Static drop                        VDD 1.52%, VSS 1.87%    VDD 1.70%, VSS 1.93%
+DRC, LVS                           pass                    pass
+Verdict                            SIGNOFF PASS            SIGNOFF PASS (2f5c667 rows)
 =================================  ======================  ======================
 
 Earlier layouts: the top routed at commit 8ffc96f and repaired at 837f9b8

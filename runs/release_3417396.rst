@@ -168,4 +168,19 @@ process held 14.3 GB), so three top-size runs side by side do not fit. It
 was started again at 03:49, with the two release runs and a CI run marked
 as the first to stop.
 
-The restarted run had not ended when this record was written. ``signoff run --release`` of ``tm_part_b`` ended in SIGNOFF PASS (29 checks).
+It ended in SIGNOFF PASS with 29 checks passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+           drop/VDD 1.699 %, drop/VSS 1.926 % (at most 2)
+   setup/func/SS 0.010269 ns (at least 0), u_east_quarter/part_cfg_req_addr[4]$_DFF_P_/QN to u_part7/cfg_req_addr[4]
+
+Its other figures: hold +9.2 ps at FF, shift setup +223.0 ps, worst
+slew 265.7 ps at SS, clock slew 39.35 ps at TT, latency 712 ps and
+skew 199 ps at SS, port skew 39.1 ps, power 602.7 mW. Its setup slack
+at SS is +10.3 ps where B's swap stage read +28.2 ps; A's two figures agree
+to 0.1 ps, and the cause of B's gap has not been looked into.
+
+``signoff run --release`` ended in SIGNOFF PASS for ``lairg_tm`` (29
+checks) and for ``tm_part_b`` (29 checks).

@@ -41,3 +41,4 @@ rel3417396_topb_groute,lairg_tm_b,groute,3417396,-16.2,-60.1,12.6,0,,140413,clea
 rel3417396_topb_route,lairg_tm_b,route,3417396,28.2,0.0,9.2,,0,,clean run; router converged at the 13th iteration in 43 min beside A's route (peak 25.7 GB); swap stage -5.0 to +28.2 ps with 212 swaps
 rel3417396_topb_signoff,lairg_tm_b,signoff,3417396,10.3,0.0,9.2,,0,3611,clean run; SIGNOFF FAIL on ir alone: VSS 2.305% (VDD 1.27%); 28 checks pass
 rel3417396_checks,lairg_tm,final,3417396,9.2,0.0,2.4,,,,own checks of A and B all pass; flat func SS setup A +9.2 B +9.3 ps; FF hold A +2.4 B +5.3 ps
+b_rows_2f5c667,lairg_tm_b,signoff,2f5c667,10.3,0.0,9.2,,0,3611,bump rows lowered 2.16 um on the clean build (grid stage rerun; layout unchanged); SIGNOFF PASS with 29 checks; drop VDD 1.70% VSS 1.93%; release runs of lairg_tm and tm_part_b pass

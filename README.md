@@ -32,18 +32,18 @@ e4dd0f9). Its verdicts:
   +15.8 ps at FF, shift setup +215.0 ps, clock slew 47.19 ps at TT, static
   drop VDD 1.52% and VSS 1.87%, DRC and LVS clean, 0 router markers.
 - `tm_part_b`: SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, 173.88 x 98.28 um.
-- `lairg_tm_b`: SIGNOFF FAIL on static drop alone, VSS 2.305% against
+- `lairg_tm_b`: in the clean run, SIGNOFF FAIL on static drop alone, VSS 2.305% against
   2.0%, with 28 checks passed. This was the first B run that counted the
   partitions' power. The cause was B's bump rows, placed from the die's
   middle, which stood 2.16 um further from the partitions' supply centre
   than in A. Commit 2f5c667 lowers them. The pads are feed points only, so
-  the layout is unchanged byte for byte. B's whole sign-off run on the lowered rows was under way when this was written; a partial `ir` run on the same layout read VDD 1.70% and VSS 1.93%.
+  the layout is unchanged byte for byte. The whole run of B on the lowered rows at commit 2f5c667, on the clean run's build with the grid stage rerun by make, ended in SIGNOFF PASS: setup +10.3 ps, hold +9.2 ps, drop VDD 1.70% and VSS 1.93%.
 - Every own check passed at both revisions: scan shift through all eight
   chains, the four-state reset run, flat timing at SS and FF in both modes,
   utilization and outline, channels, SLVT, and B's pin check.
 - `make handoff` wrote the views of all four configurations.
 
-Release 1.0 is not named: B's result rests on the clean run's layout with its grid stage rerun at commit 2f5c667, not on a clean run of that commit. `signoff run --release` passed for `tm_part_b`; the release run of `lairg_tm` was under way.
+`signoff run --release` passed for `lairg_tm` and `tm_part_b` on the layouts of this run; `tm_part` passed it at commit a5af184 on the same GDS. Release 1.0 is not named yet: B's result rests on the clean run's layout with its grid stage rerun at commit 2f5c667, and no clean `make signoff` of a commit that holds 2f5c667 has been run.
 
 The top's clock is an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
@@ -69,11 +69,11 @@ measured figures. "signoff" names a level's whole run and its commit
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.1 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +10.3 ps (3417396); flat +9.3 ps | signoff 3417396 (B top: 2f5c667 run under way), own flat 3417396 |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.8 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +9.2 ps (3417396); flat +5.3 ps | the same |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +215.0 ps, hold +15.8 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup in the run record | signoff 3417396, 2f5c667 run under way |
-| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 258.5 ps | tm_part_b 275.9 ps; lairg_tm_b passes (3417396) | signoff 3417396, 2f5c667 run under way |
-| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 47.19 ps | tm_part_b 52.5 ps; lairg_tm_b passes (3417396) | signoff 3417396, 2f5c667 run under way |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.1 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +10.3 ps; flat +9.3 ps | signoff 3417396 (B top: 2f5c667 on the clean build), own flat 3417396 |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.8 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +9.2 ps; flat +5.3 ps | the same |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +215.0 ps, hold +15.8 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +223.0 ps | signoff 3417396, 2f5c667 on the clean build |
+| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 258.5 ps | tm_part_b 275.9 ps; lairg_tm_b 265.7 ps | signoff 3417396, 2f5c667 on the clean build |
+| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 47.19 ps | tm_part_b 52.5 ps; lairg_tm_b 39.35 ps | signoff 3417396, 2f5c667 on the clean build |
 | Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | signoff bench |
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | signoff bench |
 | Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | own utilization, 3417396 |
@@ -82,8 +82,8 @@ measured figures. "signoff" names a level's whole run and its commit
 | Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | 507.3 to 529.5 ps, 336.0 to 352.1 ps | own clock figures, 3417396 |
 | SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.98% | tm_part_b 0.62%, lairg_tm_b 0.95% | own SLVT, 3417396 |
 | Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | signoff 3417396 |
-| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% (partial run); VSS 2.305% with the rows of 3417396 | signoff 3417396, 2f5c667 run under way |
-| DRC and LVS | no marker | pass at both levels, 0 router markers | tm_part_b pass; lairg_tm_b pass (3417396), 0 router markers | signoff 3417396, 2f5c667 run under way |
+| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93%; VSS 2.305% with the rows of 3417396 | signoff 3417396, 2f5c667 on the clean build |
+| DRC and LVS | no marker | pass at both levels, 0 router markers | tm_part_b pass; lairg_tm_b pass, 0 router markers | signoff 3417396, 2f5c667 on the clean build |
 | Coverage | 90% lines and branches | lairg_tm 99.7% lines, 99.6% branches; tm_part 99.6%, 99.4% | the same | signoff 3417396 |
 | Mutants | 26 of 30, 14 of 20 | lairg_tm 96.7%, 100%; tm_part 96.7%, 90% | tm_part_b 96.7%, 90% | signoff 3417396 |
 | Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | the same, shift passes | own scan, 3417396 |
