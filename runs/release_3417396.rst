@@ -159,7 +159,7 @@ Top registers, FF        467.3 to 509.6 ps  466.7 to 513.2 ps
 ===============
 
 On the run's build, at commit 2f5c667, make reran B's grid stage and found
-the rest unchanged, and these runs followed, each into its own folder:
+the rest unchanged. The runs below followed, each into its own folder.
 
 The first whole run of B on the new sources was started at 03:16 beside
 ``signoff run --release`` of ``lairg_tm`` and of ``tm_part_b``. The kernel
