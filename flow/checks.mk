@@ -14,10 +14,12 @@ CHECK_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Inputs
 # ----------------------------------------------------------------------------
 
-# Newest database of each level, and its netlist unless the flow wrote a
-# final one. Parasitics are read only where the routed flow wrote them.
-PART_CHECK_DB  ?= $(shell ls -t build/tm_part/*.odb 2>/dev/null | head -1)
-TOP_CHECK_DB   ?= $(shell ls -t build/lairg_tm/*.odb 2>/dev/null | head -1)
+# Each level's final database where the flow wrote one, else its newest (a
+# stage rerun by hand is newer than the final database, so the final one
+# goes first), and its netlist unless the flow wrote a final one.
+# Parasitics are read only where the routed flow wrote them.
+PART_CHECK_DB  ?= $(firstword $(wildcard build/tm_part/11_final.odb) $(shell ls -t build/tm_part/*.odb 2>/dev/null | head -1))
+TOP_CHECK_DB   ?= $(firstword $(wildcard build/lairg_tm/11_final.odb) $(shell ls -t build/lairg_tm/*.odb 2>/dev/null | head -1))
 PART_NETLIST   ?= $(firstword $(wildcard build/tm_part/tm_part.v) $(CHECKS)/tm_part/netlist.v)
 TOP_NETLIST    ?= $(firstword $(wildcard build/lairg_tm/11_final.v) $(CHECKS)/lairg_tm/netlist.v)
 PART_SPEF      ?= $(wildcard build/tm_part/tm_part.spef)
@@ -175,7 +177,7 @@ check-slvt-bad:
 # The same checks on the B partition and top. The four-state reset run reads
 # the RTL, which both revisions share, so it runs once above.
 PARTB_CHECK_DB ?= build/tm_part_b/4_final.odb
-TOPB_CHECK_DB  ?= $(shell ls -t build/lairg_tm_b/*.odb 2>/dev/null | head -1)
+TOPB_CHECK_DB  ?= $(firstword $(wildcard build/lairg_tm_b/11_final.odb) $(shell ls -t build/lairg_tm_b/*.odb 2>/dev/null | head -1))
 PARTB_NETLIST  ?= build/tm_part_b/tm_part_b.v
 TOPB_NETLIST   ?= build/lairg_tm_b/11_final.v
 PARTB_SPEF     ?= build/tm_part_b/tm_part_b.spef

@@ -77,7 +77,7 @@ top_a() {
     # The checks follow the sign-off run, so that their flat sessions do not
     # share the memory with B's detailed route and a sign-off run at once
     judge lairg_tm signoff/lairg_tm.toml
-    step checks_a $MAKE checks
+    step checks_a $MAKE -k checks
 }
 
 part_b() {
@@ -93,7 +93,7 @@ top_b() {
     step b_groute $MAKE topb-groute TOPB_CPUS=$cpus || { mark b_gds fail; return; }
     step b_gds $MAKE topb-gds TOPB_CPUS=$cpus || return
     judge lairg_tm_b signoff/lairg_tm_b.toml &
-    step checks_b $MAKE checks-b
+    step checks_b $MAKE -k checks-b
     wait
 }
 
