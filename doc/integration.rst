@@ -39,6 +39,16 @@ zero transition. The top's own views keep the model's values, which leave
 the derates out of their setup and hold arcs. The cell name stays ``tm_part`` and ``lairg_tm`` in both
 revisions, and the revision is chosen by the folder.
 
+The tops' SPEF names ``|`` as its hierarchy divider. Their databases are
+flat, and many cell and net names keep their module's prefix with a ``/``
+(``u_east_quarter/_385_``), which is part of the name. A timer that reads
+the netlist takes the file as it is. A session on a database that knows no
+modules, as the B top's (rebuilt from A's placement in DEF), sets its own
+divider to ``|`` while it reads (``scripts/flat_spef.tcl``): read with the
+divider ``/``, the B top lost the wires of 2,254 nets and part of 2,035 more
+(``report_parasitic_annotation`` on the release build of commit 3417396).
+The partitions' names hold no ``/``, and their SPEF keeps the divider ``/``.
+
 2 Outlines
 ==========
 

@@ -13,7 +13,8 @@ foreach group {AO_LVT_%_nldm_211120 INVBUF_LVT_%_nldm_220122 OA_LVT_%_nldm_21112
 }
 read_liberty $::env(CLOCK_PART_VIEWS)/tm_part_$corner.lib
 read_db $::env(CLOCK_DB)
-read_spef $::env(CLOCK_SPEF)
+source scripts/flat_spef.tcl
+flat_spef_read $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/lairg_tm/func.sdc
 set_propagated_clock [all_clocks]

@@ -16,7 +16,8 @@ foreach lib $::env(SDC_LIBS) {
 }
 
 read_db $::env(SDC_DB)
-read_spef $::env(SDC_SPEF)
+source scripts/flat_spef.tcl
+flat_spef_read $::env(SDC_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]

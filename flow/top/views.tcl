@@ -25,7 +25,8 @@ read_liberty $::env(TOP_PART_VIEWS)/tm_part_$corner.lib
 read_db $results/11_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/lairg_tm/func.sdc
-read_spef $results/lairg_tm.spef
+source scripts/flat_spef.tcl
+flat_spef_read $results/lairg_tm.spef
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
