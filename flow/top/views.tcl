@@ -24,7 +24,24 @@ read_liberty $::env(TOP_PART_VIEWS)/tm_part_$corner.lib
 
 read_db $results/11_final.odb
 set ::clock_tree_built 1
+
+# The port constraints give every input a driving cell, which
+# write_timing_model counts into every arc: at SS it put 14.3 ps of BUFx2
+# ahead of the clock tree (A top, release build of commit 3417396). No later
+# command takes a driving cell away (set_input_transition and set_drive
+# leave it), so the constraints are read with set_driving_cell set aside,
+# and the one call that they make is counted.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::views_drivers_skipped
+}
+set ::views_drivers_skipped 0
 read_sdc constraints/lairg_tm/func.sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+if {$::views_drivers_skipped != 1} {
+  error "views: the constraints made $::views_drivers_skipped set_driving_cell calls, not one"
+}
 source scripts/flat_spef.tcl
 flat_spef_read $results/lairg_tm.spef
 set_propagated_clock [all_clocks]
@@ -35,9 +52,8 @@ set_propagated_clock [all_clocks]
 
 file mkdir $results/views
 
-# The chip adds its own source latency and drivers. An input transition in
-# place of the port constraints' driving cell keeps the driver out of every
-# arc.
+# The chip adds its own source latency and drivers: the views are written
+# with an input transition of 10 ps at every input and no driving cell.
 set_clock_latency -source 0 [all_clocks]
 set_input_transition 10 [all_inputs]
 write_timing_model -library_name lairg_tm_$corner -cell_name lairg_tm $results/views/lairg_tm_$corner.lib
