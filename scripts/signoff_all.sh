@@ -26,7 +26,15 @@ cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
 CORES=${SIGNOFF_CORES:-6}
-RECORD=${SIGNOFF_RECORD:---record}
+# Each level's run writes its figures to runs/signoff.csv, or with
+# SIGNOFF_RELEASE=1 applies the release bars instead. signoff refuses both in
+# one run (a release compares its figures with the record), so a release is
+# judged against the record that an earlier run wrote.
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    JUDGE_OPTION=--release
+else
+    JUDGE_OPTION=--record
+fi
 V=build/signoff/verdicts
 L=build/signoff/logs
 rm -rf "$V" "$L"
@@ -51,7 +59,7 @@ step() {
 judge() {
     local name=$1 config=$2
     say "signoff $name: started"
-    signoff run "$config" $RECORD -j "$CORES" --out "build/signoff/$name" > "$L/signoff_$name.log" 2>&1
+    signoff run "$config" $JUDGE_OPTION -j "$CORES" --out "build/signoff/$name" > "$L/signoff_$name.log" 2>&1
     local verdict
     verdict=$(tail -1 "$L/signoff_$name.log")
     case "$verdict" in
