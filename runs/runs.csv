@@ -42,3 +42,10 @@ rel3417396_topb_route,lairg_tm_b,route,3417396,28.2,0.0,9.2,,0,,clean run; route
 rel3417396_topb_signoff,lairg_tm_b,signoff,3417396,10.3,0.0,9.2,,0,3611,clean run; SIGNOFF FAIL on ir alone: VSS 2.305% (VDD 1.27%); 28 checks pass
 rel3417396_checks,lairg_tm,final,3417396,9.2,0.0,2.4,,,,own checks of A and B all pass; flat func SS setup A +9.2 B +9.3 ps; FF hold A +2.4 B +5.3 ps
 b_rows_2f5c667,lairg_tm_b,signoff,2f5c667,10.3,0.0,9.2,,0,3611,bump rows lowered 2.16 um on the clean build (grid stage rerun; layout unchanged); SIGNOFF PASS with 29 checks; drop VDD 1.70% VSS 1.93%; release runs of lairg_tm and tm_part_b pass
+rel146a4ce_part,tm_part,signoff,146a4ce,9.2,0.0,2.4,,0,7200,release 1.0 clean run; signoff --release SIGNOFF PASS 28 checks; same figures as 3417396
+rel146a4ce_part_b,tm_part_b,signoff,146a4ce,9.3,0.0,5.1,,0,7201,release 1.0 clean run; signoff --release SIGNOFF PASS 29 checks
+rel146a4ce_top_route,lairg_tm,route,146a4ce,,,,,0,,release 1.0 clean run; router converged at the 18th iteration in 56 min (peak 24.0 GB); 219 swaps
+rel146a4ce_top_signoff,lairg_tm,signoff,146a4ce,25.1,0.0,15.8,,0,3623,release 1.0 clean run; signoff --release SIGNOFF PASS 29 checks; drop VDD 1.52% VSS 1.87%; clock slew 47.19 ps
+rel146a4ce_topb_route,lairg_tm_b,route,146a4ce,,,,,0,,release 1.0 clean run; router converged at the 5th iteration in 43 min beside A's (peak 21.6 GB); 210 swaps
+rel146a4ce_topb_signoff,lairg_tm_b,signoff,146a4ce,25.1,0.0,14.4,,0,3609,release 1.0 clean run; signoff --release SIGNOFF PASS 30 checks; drop VDD 1.70% VSS 1.93%; clock slew 58.65 ps (limit 60)
+rel146a4ce_checks,lairg_tm,final,146a4ce,9.2,0.0,2.4,,,,own checks of A pass in the run; B's rerun alone after an OOM stop of its scan build passes; flat func SS setup A +9.2 B +9.3 ps; FF hold A +2.4 B +5.3 ps

@@ -22,28 +22,54 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-`make signoff` ran from a clean checkout of commit 3417396 with an empty
-`build/`, in 3 h 45 min (`runs/release_3417396.rst`). B's detailed route
-was started beside A's by hand, which the script now does itself (commit
-e4dd0f9). Its verdicts:
+**Release 1.0 is commit 146a4ce.** `make signoff` ran from a clean clone of
+that commit with an empty `build/`, and `signoff run --release` gave SIGNOFF
+PASS at all four configurations on the layouts of that run
+(`runs/release_146a4ce.rst`):
 
-- `tm_part`: SIGNOFF PASS, setup +9.2 ps at SS, hold +2.4 ps at FF.
-- `lairg_tm`: SIGNOFF PASS, 28 checks: setup +25.1 ps at SS, hold
-  +15.8 ps at FF, shift setup +215.0 ps, clock slew 47.19 ps at TT, static
-  drop VDD 1.52% and VSS 1.87%, DRC and LVS clean, 0 router markers.
-- `tm_part_b`: SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, 173.88 x 98.28 um.
-- `lairg_tm_b`: in the clean run, SIGNOFF FAIL on static drop alone, VSS 2.305% against
-  2.0%, with 28 checks passed. This was the first B run that counted the
-  partitions' power. The cause was B's bump rows, placed from the die's
-  middle, which stood 2.16 um further from the partitions' supply centre
-  than in A. Commit 2f5c667 lowers them. The pads are feed points only, so
-  the layout is unchanged byte for byte. The whole run of B on the lowered rows at commit 2f5c667, on the clean run's build with the grid stage rerun by make, ended in SIGNOFF PASS: setup +10.3 ps, hold +9.2 ps, drop VDD 1.70% and VSS 1.93%.
+- `tm_part`: SIGNOFF PASS, 28 checks: setup +9.2 ps at SS, hold +2.4 ps at FF.
+- `tm_part_b`: SIGNOFF PASS, 29 checks: setup +9.3 ps, hold +5.1 ps,
+  173.88 x 98.28 um.
+- `lairg_tm`: SIGNOFF PASS, 29 checks: setup +25.1 ps at SS, hold +15.8 ps
+  at FF, shift setup +215.0 ps, clock slew 47.19 ps at TT, static drop VDD
+  1.52% and VSS 1.87%, DRC and LVS clean, 0 router markers.
+- `lairg_tm_b`: SIGNOFF PASS, 30 checks: setup +25.1 ps, hold +14.4 ps,
+  shift setup +228.6 ps, clock slew 58.65 ps at TT (limit 60 ps), drop VDD
+  1.70% and VSS 1.93%, DRC and LVS clean, 0 router markers.
 - Every own check passed at both revisions: scan shift through all eight
   chains, the four-state reset run, flat timing at SS and FF in both modes,
-  utilization and outline, channels, SLVT, and B's pin check.
+  utilization and outline, channels, SLVT, and B's pin check. B's checks
+  ran again alone on the same build after the kernel had stopped one of
+  them for want of memory beside the two top sign-off runs.
 - `make handoff` wrote the views of all four configurations.
 
-`signoff run --release` passed for `lairg_tm` and `tm_part_b` on the layouts of this run; `tm_part` passed it at commit a5af184 on the same GDS. Release 1.0 is not named yet: B's result rests on the clean run's layout with its grid stage rerun at commit 2f5c667, and no clean `make signoff` of a commit that holds 2f5c667 has been run.
+How the run went, plainly: the script's own sign-off steps were given both
+`--record` and `--release`, which signoff refuses, so each level was judged
+by hand with `--release` on the same build at the point where the script
+would have judged it. No `--record` was written in that run, so
+`runs/signoff.csv` holds the figures of commit 3417396 (B: 2f5c667), with
+which the release runs compared theirs. `make signoff SIGNOFF_RELEASE=1`
+now runs the release bars itself (commit 97f079d).
+
+Open at release 1.0, and not signed off by anything:
+
+- The tops' Liberty views carried the port constraints' BUFx2 driving cell
+  in every arc (14.3 ps at SS on the clock), and B's top views, B's hand-off
+  constraints and B's clock figures were made from a SPEF reading that lost
+  the wires of 2,254 nets. Both are corrected after the release (commits
+  b2e1bc9 and d688d92); make on the release build then reran only the tops'
+  SPEF, view and hand-off stages, and the databases and GDS stayed the same
+  byte for byte (`runs/release_146a4ce.rst`, section 7).
+- B's swap stage still reads its own SPEF with the divider `/`, so it sees
+  B's slack too high (+28.2 ps at 3417396 where sign-off read +10.3 ps).
+  Changing it changes B's layout, which needs another whole run.
+- B's clock slew at TT is 58.65 ps against a limit of 60 ps, and its VSS
+  drop 1.93% against 2.0%: both pass with thin margins.
+- The tops' own Liberty views keep the model's setup and hold arcs, which
+  leave out the derates (integration notes, section 1).
+- Figures that rest on the SRAM's typical-only timing view are estimates.
+  No check analyses crosstalk or electromigration; the kit has no antenna
+  rules; the sign-off DRC of a top runs on a sample of its windows.
 
 The top's clock is an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
@@ -62,32 +88,34 @@ bench, coverage and mutants pass with it.
 
 ## Targets and measured results
 
-The table below compares the targets of the specification with the latest
-measured figures. "signoff" names a level's whole run and its commit
-(`runs/signoff.csv`), "own" a project check of the same layout
-(`make checks`, `make checks-b`).
+The table below compares the targets of the specification with the figures
+of release 1.0. "release" names the `signoff run --release` of each level on
+the layouts of the clean run of commit 146a4ce (`runs/release_146a4ce.rst`),
+"own" a project check of the same layout (`make checks`, `make checks-b`).
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.1 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +10.3 ps; flat +9.3 ps | signoff 3417396 (B top: 2f5c667 on the clean build), own flat 3417396 |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.8 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +9.2 ps; flat +5.3 ps | the same |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +215.0 ps, hold +15.8 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +223.0 ps | signoff 3417396, 2f5c667 on the clean build |
-| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 258.5 ps | tm_part_b 275.9 ps; lairg_tm_b 265.7 ps | signoff 3417396, 2f5c667 on the clean build |
-| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 47.19 ps | tm_part_b 52.5 ps; lairg_tm_b 39.35 ps | signoff 3417396, 2f5c667 on the clean build |
-| Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | signoff bench |
-| Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | signoff bench |
-| Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | own utilization, 3417396 |
-| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | signoff goals, 3417396 |
-| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, 3417396 |
-| Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | 507.3 to 529.5 ps, 336.0 to 352.1 ps | own clock figures, 3417396 |
-| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.98% | tm_part_b 0.62%, lairg_tm_b 0.95% | own SLVT, 3417396 |
-| Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | signoff 3417396 |
-| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93%; VSS 2.305% with the rows of 3417396 | signoff 3417396, 2f5c667 on the clean build |
-| DRC and LVS | no marker | pass at both levels, 0 router markers | tm_part_b pass; lairg_tm_b pass, 0 router markers | signoff 3417396, 2f5c667 on the clean build |
-| Coverage | 90% lines and branches | lairg_tm 99.7% lines, 99.6% branches; tm_part 99.6%, 99.4% | the same | signoff 3417396 |
-| Mutants | 26 of 30, 14 of 20 | lairg_tm 96.7%, 100%; tm_part 96.7%, 90% | tm_part_b 96.7%, 90% | signoff 3417396 |
-| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | the same, shift passes | own scan, 3417396 |
-| Four-state reset run | no control output unknown | 0 unknown | 0 unknown | own xcheck, 3417396 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.1 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +25.1 ps; flat +9.3 ps | release 146a4ce, own flat 146a4ce |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.8 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +14.4 ps; flat +5.3 ps | the same |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +215.0 ps, hold +15.8 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +228.6 ps, hold +14.4 ps | release 146a4ce |
+| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 258.5 ps | tm_part_b 275.9 ps; lairg_tm_b 261.4 ps | release 146a4ce |
+| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 47.19 ps | tm_part_b 52.5 ps; lairg_tm_b 58.65 ps | release 146a4ce |
+| Port skew, core_clk at SS | at most 47.05 ps | tm_part 21.7 ps; lairg_tm 36.2 ps | tm_part_b 21.2 ps; lairg_tm_b 39.3 ps | release 146a4ce |
+| Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | release bench |
+| Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | release bench |
+| Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | own utilization, 146a4ce |
+| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | release goals, 146a4ce |
+| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, 146a4ce |
+| Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | not measured on the release build; at 3417396, read with the lossy SPEF: 507.3 to 529.5 ps, 336.0 to 352.1 ps | own clock figures, 3417396 |
+| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.98% | tm_part_b 0.62%, lairg_tm_b 0.94% | own SLVT, 146a4ce |
+| Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | release 146a4ce |
+| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% | release 146a4ce |
+| Power, top | | 602.7 mW | 602.7 mW | release 146a4ce |
+| DRC and LVS | no marker | pass at both levels, 0 router markers | pass at both levels, 0 router markers | release 146a4ce |
+| Coverage | 90% lines and branches | lairg_tm 99.7% lines, 99.6% branches; tm_part 99.6%, 99.4% | the same | signoff 3417396 (the release runs passed the same check) |
+| Mutants | 26 of 30, 14 of 20 | lairg_tm 96.7%, 100%; tm_part 96.7%, 90% | tm_part_b 96.7%, 90% | signoff 3417396 (the release runs passed the same check) |
+| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | the same, shift passes | own scan, 146a4ce |
+| Four-state reset run | no control output unknown | 0 unknown | 0 unknown | own xcheck, 146a4ce |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 flat timing reads both levels' final netlists and SPEF, every partition
@@ -121,6 +149,6 @@ database there and is redone when the content of its inputs changes.
 | `make checks-b` | the same checks on revision B, with the pin check against A |
 | `make handoff` | hand-off views of both levels and revisions in `build/handoff/` |
 | `make checks-bad` | each own check on its bad input, which must fail |
-| `make signoff` | A and then B from a clean checkout to GDS, `signoff` of all four, the own checks and the hand-off views |
+| `make signoff` | A and then B from a clean checkout to GDS, `signoff` of all four (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), the own checks and the hand-off views |
 
 CI runs `.ci/run`, which calls `make test`.
