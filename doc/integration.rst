@@ -103,16 +103,19 @@ eight partition clock pins through an H-tree of eight BUFx12 stages, and
 the top's registers through a delay chain and a tree below the leaf of the
 partition under them (top physical design, section 4). The table below
 gives the routed arrivals of both revisions with the chip's source latency
-at 0, from the clock figures script on each final database and SPEF of the
-clean run of commit 3417396, one corner a session.
+at 0, from the clock figures script (``scripts/clock_figures.tcl``), one
+corner a session: A's on the final database and SPEF of the clean run of
+commit 3417396, whose A layout release 1.0 repeats; B's on those of the
+release build of commit 146a4ce, with the SPEF of commit b2e1bc9 (every
+net annotated).
 
 =============================  ===================  ===================
 Arrival                        SS                   FF
 =============================  ===================  ===================
 A, partition clock pins        512.8 to 525.8 ps    339.9 to 349.7 ps
 A, top registers               732.0 to 790.9 ps    467.3 to 509.6 ps
-B, partition clock pins        507.3 to 529.5 ps    336.0 to 352.1 ps
-B, top registers               732.2 to 798.3 ps    466.7 to 513.2 ps
+B, partition clock pins        507.0 to 526.8 ps    336.3 to 350.5 ps
+B, top registers               732.4 to 797.9 ps    468.0 to 513.8 ps
 =============================  ===================  ===================
 
 Inside a partition the registers lie 200.3 to 267.1 ps (SS) behind its

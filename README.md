@@ -55,8 +55,8 @@ Open at release 1.0, and not signed off by anything:
 
 - The tops' Liberty views carried the port constraints' BUFx2 driving cell
   in every arc (14.3 ps at SS on the clock), and B's top views, B's hand-off
-  constraints and B's clock figures were made from a SPEF reading that lost
-  the wires of 2,254 nets. Both are corrected after the release (commits
+  constraints and B's clock figures of commit 3417396 were made from a SPEF
+  reading that lost the wires of 2,254 nets. Both are corrected after the release (commits
   b2e1bc9 and d688d92); make on the release build then reran only the tops'
   SPEF, view and hand-off stages, and the databases and GDS stayed the same
   byte for byte (`runs/release_146a4ce.rst`, section 7).
@@ -106,7 +106,7 @@ the layouts of the clean run of commit 146a4ce (`runs/release_146a4ce.rst`),
 | Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | own utilization, 146a4ce |
 | Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | release goals, 146a4ce |
 | Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, 146a4ce |
-| Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | not measured on the release build; at 3417396, read with the lossy SPEF: 507.3 to 529.5 ps, 336.0 to 352.1 ps | own clock figures, 3417396 |
+| Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | 507.0 to 526.8 ps, 336.3 to 350.5 ps | own clock figures: A 3417396 (the same A layout), B release build of 146a4ce with the SPEF of b2e1bc9 |
 | SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.98% | tm_part_b 0.62%, lairg_tm_b 0.94% | own SLVT, 146a4ce |
 | Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | release 146a4ce |
 | Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% | release 146a4ce |
