@@ -105,7 +105,7 @@ partition under them (top physical design, section 4). The table below
 gives the routed arrivals of both revisions with the chip's source latency
 at 0, from the clock figures script (``scripts/clock_figures.tcl``), one
 corner a session: A's on the final database and SPEF of the clean run of
-commit 3417396, whose A layout release 1.0 repeats; B's on those of the
+commit 3417396, whose A figures release 1.0 repeats to the last digit; B's on those of the
 release build of commit 146a4ce, with the SPEF of commit b2e1bc9 (every
 net annotated).
 

@@ -392,6 +392,15 @@ DRC, LVS                           pass                    pass
 Verdict                            SIGNOFF PASS            SIGNOFF PASS (2f5c667 rows)
 =================================  ======================  ======================
 
+The clean run of release 1.0 (commit 146a4ce, ``runs/release_146a4ce.rst``)
+built A again with the same swaps, route iterations and figures, and passed
+``signoff run --release``. B's top came out otherwise: 210 swaps, its route
+converged at the 5th iteration (546,760 um), cell area 3,609 um2, and its
+release run read setup +25.1 ps, hold +14.4 ps, shift setup +228.6 ps,
+slew 261.4 ps, port skew 39.3 ps and clock slew 58.65 ps at TT (limit
+60 ps), with the same drop, SIGNOFF PASS. Why B's build differs from the
+one above was not looked into.
+
 Earlier layouts: the top routed at commit 8ffc96f and repaired at 837f9b8
 passed on partition views without derates (setup +30.4 ps); the whole run
 of commit a5af184 on measured views failed on setup (-2.9 ps, nets named
