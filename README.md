@@ -13,7 +13,7 @@ cross-trigger matrix, the configuration fabric and the counter readout to the
 
 ![Routed partition tm_part](runs/tm_part_layout.png)
 
-The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png`.
+The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png` (pictures of the clean run of commit 3417396; release 1.0 repeats A's layout figures, and its B top differs in its swaps and routing).
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the physical design of the partition and the top in
