@@ -387,8 +387,10 @@ The abstract, the Liberty views and the GDS keep the cell name ``tm_part``,
 so the top's RTL is unchanged for B, and the revision is chosen by the
 folder that the top reads (``build/tm_part/views`` or
 ``build/tm_part_b/views``). The netlist and SPEF of B are named
-``tm_part_b``. The pin file ``tm_part.pins`` lists each signal pin with its
-layer, edge and box in um, followed by the M6 supply pins.
+``tm_part_b``. Its hand-off holds one pin file, ``tm_part_b_pins.csv``,
+written for every level alike from the final database
+(``scripts/write_pins.tcl``): each pin's name, direction, layer, edge,
+centre and size in um.
 
 9.6 Results
 -----------

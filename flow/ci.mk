@@ -4,6 +4,8 @@
 
 CI_OUT   := build/signoff/ci
 CI_CORES ?= 12
+# Each step logs its start, end and seconds
+CI_STEP  := scripts/ci_step.sh
 
 .PHONY: test test-function test-place test-early
 
@@ -13,16 +15,17 @@ test:
 
 # Function: lock, design, bench, coverage and mutants of both levels
 test-function:
-	signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lairg_tm
-	signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/tm_part
+	$(CI_STEP) function_lairg_tm signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lairg_tm
+	$(CI_STEP) function_tm_part signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/tm_part
 
 # Partition through global placement, with the floorplan and scan check
-test-place: ci-place check-floorplan-bad
+test-place: $(PART_BUILD)/6_stitch.odb
+	$(CI_STEP) place_checks $(MAKE) ci-place check-floorplan-bad
 
 # Constraints and taps before routing, on every level
 test-early: $(PART_BUILD)/6_stitch.odb top-synth
-	signoff run signoff/tm_part.toml --early $(PART_BUILD)/6_stitch.odb --out $(CI_OUT)/tm_part.early
-	signoff run signoff/lairg_tm.toml --early build/lairg_tm/synth.v --out $(CI_OUT)/lairg_tm.early
+	$(CI_STEP) early_tm_part signoff run signoff/tm_part.toml --early $(PART_BUILD)/6_stitch.odb --out $(CI_OUT)/tm_part.early
+	$(CI_STEP) early_lairg_tm signoff run signoff/lairg_tm.toml --early build/lairg_tm/synth.v --out $(CI_OUT)/lairg_tm.early
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, every level from the sources

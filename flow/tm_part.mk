@@ -35,7 +35,8 @@ endef
 define run_openroad
 	@mkdir -p $(PART_LOGS)
 	@echo "$(PART): $(1)"
-	@$(OPENROAD) flow/$(1).tcl > $(PART_LOGS)/$(1).log 2>&1 || { tail -20 $(PART_LOGS)/$(1).log; exit 1; }
+	@start=$$(date +%s); $(OPENROAD) flow/$(1).tcl > $(PART_LOGS)/$(1).log 2>&1 || { tail -20 $(PART_LOGS)/$(1).log; exit 1; }; \
+	  echo "$(PART): $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
 $(PART_BUILD)/stamps/synth: $(PART_RTL) flow/synth.tcl flow/strip_liberty.tcl
@@ -98,7 +99,8 @@ $(PART_BUILD)/lib/synth_seq.lib: flow/strip_liberty.tcl | $(PART_LIBS)
 $(PART_BUILD)/1_synth.v: $(PART_BUILD)/stamps/synth | $(PART_BUILD)/lib/synth_logic.lib $(PART_BUILD)/lib/synth_seq.lib
 	@mkdir -p $(PART_LOGS)
 	@echo "$(PART): synth"
-	@RTL_FILES="$(PART_RTL)" $(YOSYS) -c flow/synth.tcl -l $(PART_LOGS)/synth.log > /dev/null 2>&1 || { tail -20 $(PART_LOGS)/synth.log; exit 1; }
+	@start=$$(date +%s); RTL_FILES="$(PART_RTL)" $(YOSYS) -c flow/synth.tcl -l $(PART_LOGS)/synth.log > /dev/null 2>&1 || { tail -20 $(PART_LOGS)/synth.log; exit 1; }; \
+	  echo "$(PART): synth done in $$(( $$(date +%s) - start )) s"
 
 $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/stamps/floorplan | $(PART_LIBS)
 	$(call run_openroad,floorplan)

@@ -97,7 +97,7 @@ $(PART_B_BUILD)/$(PART_B).gds: $(PART_B_BUILD)/stamps/gds $(PART_B_TECH)
 
 # The abstract and the Liberty keep the cell name tm_part, and the folder
 # tells the revisions apart. One OpenROAD session a corner, as for A.
-PART_B_VIEWS := $(PART_B_BUILD)/views/$(PART).lef $(PART_B_BUILD)/views/$(PART).pins \
+PART_B_VIEWS := $(PART_B_BUILD)/views/$(PART).lef \
                 $(foreach corner,$(VIEW_CORNERS),$(PART_B_BUILD)/views/$(PART)_$(corner).lib)
 
 $(PART_B_VIEWS) &: $(PART_B_BUILD)/stamps/views | $(PART_B_LIBS)

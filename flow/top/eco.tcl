@@ -26,12 +26,17 @@ set max_rounds   40
 # Routed parasitics
 # ----------------------------------------------------------------------------
 
+# The SPEF is written and read as the views read the final one
+# (flat_spef.tcl): read with the divider "/", B's database, which knows no
+# modules, lost the wires of 2,254 nets, and this stage then read B's setup
+# at +28.2 ps where sign-off read +10.3 ps (build of commit 3417396).
+source scripts/flat_spef.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_before.spef
+flat_spef_write $results/eco_before.spef
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $results/eco_before.spef
+  flat_spef_read $results/eco_before.spef -corner $corner
 }
 
 proc worst {kind corner} {

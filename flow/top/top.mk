@@ -47,7 +47,8 @@ define top_stage
 	else \
 	  rm -f $(TOP_RESULTS)/$(1).stamp; \
 	  echo "$(1): running, log in $(TOP_SCRATCH)/$(1).log"; \
-	  $(3) > $(TOP_SCRATCH)/$(1).log 2>&1 || { tail -20 $(TOP_SCRATCH)/$(1).log; exit 1; }; \
+	  start=$$(date +%s); $(3) > $(TOP_SCRATCH)/$(1).log 2>&1 || { tail -20 $(TOP_SCRATCH)/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	  echo "$$key" > $(TOP_RESULTS)/$(1).stamp; \
 	fi
 endef

@@ -30,7 +30,8 @@ define topb_stage
 	else \
 	  rm -f $(TOPB_RESULTS)/$(1).stamp; \
 	  echo "b $(1): running, log in $(TOPB_SCRATCH)/$(1).log"; \
-	  taskset -c $(TOPB_CPUS) $(3) > $(TOPB_SCRATCH)/$(1).log 2>&1 || { tail -20 $(TOPB_SCRATCH)/$(1).log; exit 1; }; \
+	  start=$$(date +%s); taskset -c $(TOPB_CPUS) $(3) > $(TOPB_SCRATCH)/$(1).log 2>&1 || { tail -20 $(TOPB_SCRATCH)/$(1).log; exit 1; }; \
+	  echo "b $(1): done in $$(( $$(date +%s) - start )) s"; \
 	  echo "$$key" > $(TOPB_RESULTS)/$(1).stamp; \
 	fi
 endef
