@@ -3,19 +3,26 @@
 # ============================================================================
 
 CI_OUT   := build/signoff/ci
-CI_CORES ?= 12
+CI_CORES ?= 6
 # Each step logs its start, end and seconds
 CI_STEP  := scripts/ci_step.sh
 
-.PHONY: test test-function test-place test-early
+.PHONY: test test-function test-function-top test-function-part test-place test-early
 
-# The three groups run side by side, which keeps CI under 20 minutes
+# The four groups run side by side. Both levels' function runs build the
+# whole chip's testbench, and their Verilator builds compile on four cores
+# whatever the run's -j. One after the other they took 1,279 s and 882 s of
+# a 36 min CI run beside a layout build.
 test:
-	$(MAKE) -j 3 test-function test-place test-early
+	$(MAKE) -j 4 test-function-top test-function-part test-place test-early
 
 # Function: lock, design, bench, coverage and mutants of both levels
-test-function:
+test-function: test-function-top test-function-part
+
+test-function-top:
 	$(CI_STEP) function_lairg_tm signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lairg_tm
+
+test-function-part:
 	$(CI_STEP) function_tm_part signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/tm_part
 
 # Partition through global placement, with the floorplan and scan check
