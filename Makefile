@@ -12,3 +12,4 @@ include flow/top/top_b.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/ci.mk
+include flow/pictures.mk

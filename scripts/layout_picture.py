@@ -2,7 +2,7 @@
 # layout_picture.py : small PNG of a layout for the run records
 # ============================================================================
 # Run as: klayout -zz -r scripts/layout_picture.py -rd gds=IN -rd png=OUT [-rd lyp=LAYERS] [-rd width=PIXELS]
-#     or: klayout -zz -r scripts/layout_picture.py -rd in_def=IN -rd tech=LYT -rd png=OUT -rd shown="235/0 60/0 ..." [-rd dropped="FILLER DECAP"]
+#     or: klayout -zz -r scripts/layout_picture.py -rd in_def=IN -rd tech=LYT -rd png=OUT -rd shown="235/0 60/0 ..." [-rd dropped="FILLER DECAP"] [-rd macros="fakeregfile"]
 
 import klayout.db as pya
 import klayout.lay as lay
@@ -35,9 +35,23 @@ if "dropped" in globals() and dropped:
     for instance in gone:
         instance.delete()
 
+# Outlines of the named macros go on a layer of their own, drawn last, since
+# the kit's SRAM has no layout and its LEF outline is hard to see
+if "macros" in globals() and macros:
+    layout = view.active_cellview().layout()
+    top = view.active_cellview().cell
+    outline = layout.layer(1000, 0)
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(tuple(macros.split())):
+            top.shapes(outline).insert(instance.bbox())
+    shown = (shown + " 1000/0").strip() if "shown" in globals() and shown else "1000/0"
+    view.add_missing_layers()
+
 # Only the listed layers, each in its own colour, outlines unfilled
 if "shown" in globals() and shown:
     palette = [0xc8c8c8, 0x1f77b4, 0xd62728, 0x2ca02c, 0x9467bd, 0xff7f0e]
+    if "macros" in globals() and macros:
+        palette[(len(shown.split()) - 1) % len(palette)] = 0xff7f0e
     wanted = shown.split()
     layers = view.begin_layers()
     while not layers.at_end():
