@@ -3,7 +3,8 @@
 # ============================================================================
 
 CI_OUT   := build/signoff/ci
-CI_CORES ?= 6
+CI_TOP_CORES  ?= 9
+CI_PART_CORES ?= 6
 # Each step logs its start, end and seconds
 CI_STEP  := scripts/ci_step.sh
 
@@ -12,7 +13,8 @@ CI_STEP  := scripts/ci_step.sh
 # The four groups run side by side. Both levels' function runs build the
 # whole chip's testbench, and their Verilator builds compile on four cores
 # whatever the run's -j. One after the other they took 1,279 s and 882 s of
-# a 36 min CI run beside a layout build.
+# a 36 min CI run beside a layout build. The top's mutant runs end last,
+# alone, so they take more cores.
 test:
 	$(MAKE) -j 4 test-function-top test-function-part test-place test-early
 
@@ -20,10 +22,10 @@ test:
 test-function: test-function-top test-function-part
 
 test-function-top:
-	$(CI_STEP) function_lairg_tm signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/lairg_tm
+	$(CI_STEP) function_lairg_tm signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(CI_OUT)/lairg_tm
 
 test-function-part:
-	$(CI_STEP) function_tm_part signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/tm_part
+	$(CI_STEP) function_tm_part signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_PART_CORES) --out $(CI_OUT)/tm_part
 
 # Partition through global placement, with the floorplan and scan check
 test-place: $(PART_BUILD)/6_stitch.odb
