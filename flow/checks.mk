@@ -72,9 +72,9 @@ define fails
 endef
 
 .PHONY: checks checks-bad
-checks: check-scan check-xcheck check-flat check-utilization check-channels check-slvt
+checks: check-scan check-xcheck check-flat check-utilization check-channels check-slvt check-loads
 checks-bad: check-scan-bad check-xcheck-bad check-flat-bad check-utilization-bad check-channels-bad check-slvt-bad \
-            check-pins-b-bad
+            check-pins-b-bad check-loads-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -170,6 +170,17 @@ check-slvt-bad:
 	$(call fails,slvt_bad,env CHECK_DB=$(PART_CHECK_DB) CHECK_CASE=tests/cases/slvt_swapped.tcl \
 	    $(CHECK_OPENROAD) scripts/check_slvt.tcl)
 
+# Buffers and inverters of the top that drive nothing. The partition is left
+# out: its synthesised netlist holds 1,835 BUFx2 whose outputs drive nothing,
+# which its frozen layout keeps.
+.PHONY: check-loads check-loads-bad check-loads-b
+check-loads:
+	$(call checked,loads_top,env CHECK_DB=$(TOP_CHECK_DB) $(CHECK_OPENROAD) scripts/check_loads.tcl)
+
+check-loads-bad:
+	$(call fails,loads_bad,env CHECK_DB=$(TOP_CHECK_DB) CHECK_CASE=tests/cases/buffer_unloaded.tcl \
+	    $(CHECK_OPENROAD) scripts/check_loads.tcl)
+
 # ----------------------------------------------------------------------------
 # Revision B
 # ----------------------------------------------------------------------------
@@ -189,7 +200,7 @@ FLATB_ENV = FLAT_TOP=lairg_tm FLAT_TOP_NETLIST=$(TOPB_NETLIST) FLAT_PART=tm_part
 
 .PHONY: checks-b check-scan-b check-flat-b check-channels-b check-slvt-b $(addprefix check-flat-b-,$(FLAT_RUNS))
 .PHONY: check-utilization-b check-pins-b check-pins-b-bad
-checks-b: check-scan-b check-flat-b check-channels-b check-slvt-b check-utilization-b check-pins-b
+checks-b: check-scan-b check-flat-b check-channels-b check-slvt-b check-utilization-b check-pins-b check-loads-b
 
 check-scan-b: $(CHECK_LIBERTY)
 	$(call checked,scan_part_b,$(SCAN_PART) --netlist $(PARTB_NETLIST) --work $(CHECKS)/scan_part_b)
@@ -207,6 +218,9 @@ check-channels-b:
 check-slvt-b:
 	$(call checked,slvt_part_b,env CHECK_DB=$(PARTB_CHECK_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl)
 	$(call checked,slvt_top_b,env CHECK_DB=$(TOPB_CHECK_DB) $(CHECK_OPENROAD) scripts/check_slvt.tcl)
+
+check-loads-b:
+	$(call checked,loads_top_b,env CHECK_DB=$(TOPB_CHECK_DB) $(CHECK_OPENROAD) scripts/check_loads.tcl)
 
 # B's utilization against the specification's 55% and its own outline
 check-utilization-b:

@@ -365,6 +365,41 @@ dict for {group driver} $group_driver {
   $input disconnect
   $input connect [lindex $leaf_nets $group]
 }
+
+# repair_clock_nets buffered the core clock's wire while all eight group
+# drivers hung on it. With the drivers on their leaves, the branches of that
+# chain toward them drive nothing, and they are taken out. Left in, two
+# BUFx12 ended each top without a load (wire6994 and wire6998 in A, wire1
+# and wire5 in B, release build of commit 146a4ce).
+proc remove_dead_buffers {} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach inst [$::block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "cts: [remove_dead_buffers] buffers without a load removed"
 estimate_parasitics -placement
 
 proc tune_groups {} {
@@ -556,5 +591,8 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+if {[set dead [remove_dead_buffers]]} {
+  error "cts: repair left $dead buffers without a load"
+}
 global_connect
 write_db $results/8_cts.odb
