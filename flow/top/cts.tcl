@@ -131,8 +131,12 @@ set_propagated_clock [all_clocks]
 # (cfg_req_valid[1:0], 60 to 70 um away) saw 61 ps of clock slew at TT
 # against 60 ps. The flow times only SS and FF, where the kit's clock limit
 # is not set, so no repair sees it. Sinks farther than the radius from their
-# leaf buffer get a sibling buffer of the same cell at their centroid, fed
-# from the same parent net, so that their latency stays that of the leaf.
+# leaf buffer get sibling buffers of the same cell, fed from the same parent
+# net, so that their latency stays that of the leaf. The far sinks are cut
+# west to east into clusters no wider than the radius, with a sibling at the
+# centroid of each. A single sibling at the centroid of all of them left
+# u_readout.current[0] 66 um from it, at 47.19 ps in A and 58.65 ps in B
+# (release build of commit 146a4ce).
 proc split_far_leaves {radius} {
   set limit [to_dbu $radius]
   set count 0
@@ -148,21 +152,43 @@ proc split_far_leaves {radius} {
       incr total
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $dx) + abs($y - $dy) > $limit} {
-        lappend far $iterm
+        lappend far [list $x $y $iterm]
       }
     }
     if {![llength $far] || [llength $far] == $total} continue
-    set leaf [$driver getInst]
-    set sibling [clock_buffer [$leaf getName]_far [[$leaf getMaster] getName] [centroid $far]]
-    [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
-    set out [clock_net [$net getName]_far]
-    [$sibling findITerm Y] connect $out
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $out
+
+    set clusters {}
+    set cluster {}
+    foreach entry [lsort -integer -index 0 $far] {
+      lassign $entry x y iterm
+      if {[llength $cluster] && abs($x - $first_x) + abs($y - $first_y) > $limit} {
+        lappend clusters $cluster
+        set cluster {}
+      }
+      if {![llength $cluster]} {
+        set first_x $x
+        set first_y $y
+      }
+      lappend cluster $iterm
     }
-    puts [format "cts: leaf %s, %d of %d sinks past %.0f um to %s" \
-      [$net getName] [llength $far] $total $radius [$sibling getName]]
+    lappend clusters $cluster
+
+    set leaf [$driver getInst]
+    set index 0
+    foreach cluster $clusters {
+      set suffix [expr {$index ? "_far$index" : "_far"}]
+      set sibling [clock_buffer [$leaf getName]$suffix [[$leaf getMaster] getName] [centroid $cluster]]
+      [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
+      set out [clock_net [$net getName]$suffix]
+      [$sibling findITerm Y] connect $out
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      incr index
+    }
+    puts [format "cts: leaf %s, %d of %d sinks past %.0f um to %d siblings" \
+      [$net getName] [llength $far] $total $radius [llength $clusters]]
     incr count
   }
   return $count
