@@ -248,9 +248,19 @@ still leave a leaf whose registers spread far wider, as it did in group 3,
 where one BUFx12 served eleven registers over 100 um and the two farthest
 saw 61 ps of clock slew at TT against the 60 ps limit. The flow times only
 SS and FF, where that limit is not set, so registers more than 35 um from
-their leaf buffer are moved to a second buffer of the same cell at their
-centroid, driven from the same parent net. The lockup latches above a
-partition take its leaf through a BUFx4 of their own.
+their leaf buffer are moved to sibling buffers of the same cell, driven from
+the same parent net. The far registers are cut west to east into clusters
+no wider than 35 um, each with a sibling at its centroid. A single sibling
+at the centroid of all far registers had left ``u_readout.current[0]`` 66 um
+from its buffer, at 47.19 ps in A and 58.65 ps in B at release 1.0. The
+lockup latches above a partition take its leaf through a BUFx4 of their own.
+
+The register trees are built while every group's root still hangs on the
+core clock's net, and the clock net repair then buffers that net's wire to
+the eight group roots. Once the roots move to their leaves those repeaters
+drive nothing, and the clock stage removes them (eight BUFx12 on A's
+placed top). At release 1.0 two of them remained in each top without a
+load.
 
 A register and the partition below it share the whole trunk, and the 5%
 derates fall only on the chain and the register tree on one side and on the

@@ -48,7 +48,8 @@ proc flat_spef_write {path} {
 # Reads PATH on the loaded database with the file's own divider, then holds
 # that every net with a driver got its wires. A driver whose net reaches no
 # other pin has no wire to annotate and is left out: the tree's dummy loads
-# (clkload*) and, on both tops, two buffers without a load.
+# (clkload*), and on a top built before its clock stage removed them, two
+# buffers without a load.
 proc flat_spef_read {path args} {
   set handle [open $path r]
   set divider ""

@@ -137,13 +137,13 @@ top-route: top-cts
 top-final: top-route
 	$(call top_stage,10_fix,$(TOP_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl,\
 	  $(TOP_ROUTE) flow/top/route_fix.tcl)
-	$(call top_stage,10_eco,$(TOP_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl,\
+	$(call top_stage,10_eco,$(TOP_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl scripts/flat_spef.tcl,\
 	  $(TOP_ROUTE) flow/top/eco.tcl && $(TOP_ROUTE) flow/top/eco_apply.tcl)
 	$(call top_stage,10_links,$(TOP_RESULTS)/10_eco.odb flow/top/rails.tcl flow/top/free_columns.py flow/top/rail_links.tcl,\
 	  $(TOP_ROUTE) flow/top/rail_links.tcl)
 	$(call top_stage,11_final,$(TOP_RESULTS)/10_links.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/names.tcl flow/top/final.tcl,\
 	  $(TOP_ROUTE) flow/top/final.tcl)
-	$(call top_stage,11_spef,$(TOP_RESULTS)/11_final.odb $(TOP_LOAD) flow/top/spef.tcl,\
+	$(call top_stage,11_spef,$(TOP_RESULTS)/11_final.odb $(TOP_LOAD) flow/top/spef.tcl scripts/flat_spef.tcl,\
 	  $(TOP_ROUTE) flow/top/spef.tcl)
 
 # ----------------------------------------------------------------------------

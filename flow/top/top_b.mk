@@ -76,13 +76,13 @@ topb-route: topb-groute
 topb-final: topb-route
 	$(call topb_stage,10_fix,$(TOPB_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl,\
 	  $(TOPB_ROUTE) flow/top/route_fix.tcl)
-	$(call topb_stage,10_eco,$(TOPB_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl,\
+	$(call topb_stage,10_eco,$(TOPB_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl scripts/flat_spef.tcl,\
 	  $(TOPB_ROUTE) flow/top/eco.tcl && $(TOPB_ROUTE) flow/top/eco_apply.tcl)
 	$(call topb_stage,10_links,$(TOPB_RESULTS)/10_eco.odb flow/top/rails.tcl flow/top/free_columns.py flow/top/rail_links.tcl,\
 	  $(TOPB_ROUTE) flow/top/rail_links.tcl)
 	$(call topb_stage,11_final,$(TOPB_RESULTS)/10_links.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/names.tcl flow/top/final.tcl,\
 	  $(TOPB_ROUTE) flow/top/final.tcl)
-	$(call topb_stage,11_spef,$(TOPB_RESULTS)/11_final.odb $(TOP_LOAD) flow/top/spef.tcl,\
+	$(call topb_stage,11_spef,$(TOPB_RESULTS)/11_final.odb $(TOP_LOAD) flow/top/spef.tcl scripts/flat_spef.tcl,\
 	  $(TOPB_ROUTE) flow/top/spef.tcl)
 
 # ----------------------------------------------------------------------------
