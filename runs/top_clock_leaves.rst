@@ -34,13 +34,13 @@ its input net.
 2 Results
 =========
 
-The clock stage of commit fa63669 was run on the placed databases of the
+The clock stage of commit a4e8eb7 was run on the placed databases of the
 e0af19a build (A on four threads, B on eight), and the clock slew at TT was
 estimated from placement on each stage database. The estimate reads lower
 than sign-off's routed figure. The table below compares the two stages.
 
 ===============================  ===================  ===================
-Figure                           e0af19a              fa63669
+Figure                           e0af19a              a4e8eb7
 ===============================  ===================  ===================
 Far sinks of group 3's leaf      4 on one sibling     4 on three siblings
 Repeaters removed                none                 8
