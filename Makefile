@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := place
 
 include flow/tm_part.mk
+include flow/eco_route.mk
 include flow/tm_part_b.mk
 
 include flow/top/top.mk

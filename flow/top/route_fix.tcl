@@ -34,19 +34,6 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "route_fix: $markers markers on [dict size $nets] signal nets"
 
-# The router's report escapes the brackets of a bus net (west_cfg_req_wdata\[13\]),
-# as the database names it; a name is looked up as written and then with its
-# escapes removed or added. B's first route left its one marker on such a net.
-proc find_net {name} {
-  foreach candidate [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
-    set net [$::block findNet $candidate]
-    if {$net ne "NULL"} {
-      return $net
-    }
-  }
-  return "NULL"
-}
-
 proc wide_rule {net} {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL"} {
@@ -91,55 +78,23 @@ puts "route_fix: [rename_nets] nets renamed apart from their drivers"
 # them here, with the touched nets routed again in this session, was tried
 # on a copy of that database: the router then reported over 400,000
 # violations in its first iteration, as it did on B's copy with a single
-# net to route, so the reroute of this stage does not work from a fresh
-# session and the buffers are not inserted. The slew stays open.
+# net to route, because every net kept its stored guides (reroute.tcl).
+# The buffers are not inserted, and the wires are cut at 100 um in the
+# global route stage instead.
 
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
 
-proc unroute_all {names} {
-  set count 0
-  foreach name $names {
-    set net [find_net $name]
-    if {$net eq "NULL"} {
-      error "route_fix: no net $name"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
+# A marker net named as an instance carries the suffix of names.tcl by now
+source flow/reroute.tcl
+set names {}
+foreach name [dict keys $nets] {
+  if {[$block findInst [string map {\\ {}} $name]] ne "NULL"} {
+    append name _net
   }
-  return $count
+  lappend names $name
 }
-
-proc unroute {names} {
-  global_route -start_incremental
-  set count [unroute_all $names]
-  global_route -end_incremental
-  puts "route_fix: $count nets unrouted"
-}
-
-# The router can stop on a pin that it finds no access to (DRT-1231), on a
-# net that was not touched. That net is unrouted too and the router run
-# again.
-if {[dict size $nets]} {
-  unroute [dict keys $nets]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $results/route_fix_drc.rpt -verbose 1} message]} break
-    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      error "route_fix: $message"
-    }
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "route_fix: $message"
-    }
-    puts "route_fix: attempt $attempt stopped at $pin, its net [[$iterm getNet] getName] is unrouted too"
-    unroute [list [[$iterm getNet] getName]]
-  }
-} else {
-  puts "route_fix: nothing to reroute"
-}
+reroute $names $results/route_fix
 
 write_db $results/10_fix.odb

@@ -135,7 +135,7 @@ top-route: top-cts
 	  $(TOP_ROUTE) flow/top/detail_route.tcl)
 
 top-final: top-route
-	$(call top_stage,10_fix,$(TOP_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl,\
+	$(call top_stage,10_fix,$(TOP_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl flow/reroute.tcl,\
 	  $(TOP_ROUTE) flow/top/route_fix.tcl)
 	$(call top_stage,10_eco,$(TOP_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl scripts/flat_spef.tcl,\
 	  $(TOP_ROUTE) flow/top/eco.tcl && $(TOP_ROUTE) flow/top/eco_apply.tcl)

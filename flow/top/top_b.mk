@@ -74,7 +74,7 @@ topb-route: topb-groute
 	  env TOP_ROUTE_ITERATIONS=$(TOPB_ROUTE_ITERATIONS) $(TOPB_ROUTE) flow/top/detail_route.tcl)
 
 topb-final: topb-route
-	$(call topb_stage,10_fix,$(TOPB_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl,\
+	$(call topb_stage,10_fix,$(TOPB_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl flow/reroute.tcl,\
 	  $(TOPB_ROUTE) flow/top/route_fix.tcl)
 	$(call topb_stage,10_eco,$(TOPB_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl scripts/flat_spef.tcl,\
 	  $(TOPB_ROUTE) flow/top/eco.tcl && $(TOPB_ROUTE) flow/top/eco_apply.tcl)
