@@ -11,7 +11,8 @@ below gives a failing case that was shown, its severity, the fix, and the test
 or run that covers it. Rows C1 to C4 come from the second reading. Rows T1
 to T4 come from the top's first sign-off run, row T5 from comparing the
 top's passing run with flat timing, and rows K1 to K11 from a
-review of the rebuilt clock section against the specification alone. Bench
+review of the rebuilt clock section against the specification alone. Rows
+F1 to F3 come from rebuilding release 1.0 from a clean checkout. Bench
 runs are named by their plusargs.
 
 .. list-table::
@@ -286,6 +287,39 @@ runs are named by their plusargs.
      - low
      - Views and flat timing are compared on the boundary paths.
      - own flat timing against sign-off ``slack``
+   * - F1
+     - B's swap stage read its own SPEF with the divider ``/``. On B's
+       database, which knows no modules, that lost the wires of 2,254 nets,
+       and the stage read setup at +28.2 ps where sign-off read +10.3 ps
+       (build of commit 3417396), so it chose B's swaps on too high a slack.
+     - medium
+     - The stage writes and reads its SPEF with the divider ``|`` and the
+       annotation check, as the views do (commit 66e9c1a).
+     - swap stage log against sign-off ``slack`` on B's next clean build
+   * - F2
+     - B's top came out of two clean runs with no change to its inputs
+       with different layouts: 212 swaps, 13 route iterations and 39.35 ps
+       of clock slew at 3417396, 210, 5 and 58.65 ps at 146a4ce and e0af19a.
+     - medium
+     - B's grid database is the same byte for byte with the grid scripts of
+       both commits, so the difference arose after the grid stage. Cause
+       not found.
+     - two clean builds of B at one commit, alone and beside A's, compared
+       stage by stage (not yet run)
+   * - F3
+     - A routed database reloaded in a new session and rerouted after a
+       change routes the whole die again. The top's reroute gave 413,214
+       violations at 30% of its first iteration, and the partition's
+       router read all 468,534 stored guides for one unrouted net.
+     - high
+     - Only the changed nets get guides, every other wire is held as fixed
+       wiring and attached again unchanged, nets with wire inside a changed
+       cell are rerouted too, and the pin access catalog is cleared
+       (``flow/reroute.tcl``, ``flow/eco_route.tcl``).
+     - ``make eco-route-trial-part``: 9 nets rerouted, 0 router markers,
+       only their wires changed (own check, which fails on a list short of
+       one net); 7 corner spacing markers against held wires stay open, and
+       the top's trial is not yet run
 
 2 Runs
 ======
@@ -334,5 +368,11 @@ K5    shift hold +15.8 ps at FF in sign-off; own scan shift passes through
       all eight chains at both revisions (3417396)
 K6    pin spread 13 ps at SS, 10 ps at FF after routing (3417396)
 K8    clock slew 47.19 ps at TT at 3417396, after the far leaf of group 3
-      was split; 60.99 ps at a5af184
+      was split; 60.99 ps at a5af184; B 58.65 ps at 146a4ce; the far
+      sinks cut into three clusters drop the placed estimate from 41.45 to
+      33.36 ps in both tops (``runs/top_clock_leaves.rst``)
+F1    open until B's next clean build and its sign-off
+F2    grid databases identical by MD5 (``runs/b_repeat.rst``); the stage
+      by stage comparison is not yet run
+F3    partition trial passes (``runs/eco_route.rst``); top trial not run
 ====  ==================================================================
