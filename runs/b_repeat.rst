@@ -29,8 +29,9 @@ detailed placement to the swaps.
 ======
 
 A build of B's branch alone, to compare with the build beside A stage by
-stage, was prepared on the e0af19a build and not run: that build's A route
-was stopped by the kernel for want of memory beside B's route and two other
-sessions, and its rerun took the machine's memory. The comparison of two
-clean builds at one commit, one with B's branch alone and one beside A's,
-stays to be made, and the cause of the 3417396 difference is not found.
+stage, was prepared on the e0af19a build and not run. The kernel stopped
+that build's A route for want of memory, beside B's route and two other
+sessions, and B's route was then stopped by hand so that A's could run
+again. The comparison of two clean builds at one commit, one with B's
+branch alone and one beside A's, stays to be made, and the cause of the
+3417396 difference is not found.
