@@ -71,14 +71,59 @@ Open at release 1.0, and not signed off by anything:
   No check analyses crosstalk or electromigration; the kit has no antenna
   rules; the sign-off DRC of a top runs on a sample of its windows.
 
+### Toward release 1.0.1
+
+Release 1.0.1 changes no logic and no outline. The changes below are in
+main and have not yet been through a clean `make signoff`; release 1.0.1
+will be the commit whose clean run gives SIGNOFF PASS at all four
+configurations with them.
+
+- B's swap stage reads its SPEF with the divider `|` and the annotation
+  check, as the views do (commit 66e9c1a). This changes B's swaps.
+- The top clock stage cuts a leaf's far registers into clusters no wider
+  than 35 um, each with its own buffer. `u_readout.current[0]`, the worst
+  clock slew of both tops at release 1.0, stood 66 um from its buffer. On
+  the placed tops of a clean build of e0af19a the clock slew estimate at TT
+  falls from 41.45 ps to 33.36 ps in A and B (`runs/top_clock_leaves.rst`).
+  This changes both tops' trees.
+- The top clock stage removes the eight repeaters that clock net repair had
+  put on the core clock's wire before the group roots moved to their leaves.
+  Two of them were left without a load in each top. `make check-loads` now
+  fails on any top buffer or inverter that drives nothing.
+- A routed database can take an ECO from a fresh session
+  (`flow/eco_route.tcl`, used by the reroute of `flow/top/route_fix.tcl`).
+  `make eco-route-trial-part` reroutes the 9 nets of a resized cell and a
+  new buffer on a copy of the final partition with 0 router markers
+  (`runs/eco_route.rst`).
+- Each hand-off folder holds one pin file (`NAME_pins.csv`).
+- CI runs both levels' function checks side by side, and each step logs its
+  seconds.
+- `make pictures` draws the layout pictures of all four levels from a
+  build.
+
+Still open toward 1.0.1, plainly:
+
+- No clean `make signoff` has run with these changes, so no figure of the
+  changed layouts is signed off, `runs/signoff.csv` still holds the figures
+  of 3417396, and the pictures in `runs/` are still those of 3417396.
+- B's builds of 3417396 and 146a4ce differ although B's grid database is
+  the same byte for byte with both commits' grid scripts. The comparison of
+  B built alone and beside A has not run, and the cause is not found
+  (`runs/b_repeat.rst`).
+- B's VSS drop margin (1.93% of 2.0%) has not been looked into.
+- The ECO route's top trial has not run, and the partition trial left 7
+  corner spacing markers against held wires that the router does not check.
+- The partition's synthesised netlist holds 1,835 BUFx2 whose outputs drive
+  nothing, which the frozen partition layout keeps.
+
 The top's clock is an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
 M3 in place of via stacks at the north pins, wires over 100 um are cut in
 the slew repair, and its last setup misses are closed by LVT to SLVT swaps
-on the routed database (`runs/lairg_tm_repair_dd70aef.rst`). The reroute
-path of `flow/top/route_fix.tcl` does not work from a fresh session (the
-router sweeps the whole die), so a route that ends with markers cannot yet
-be repaired; the routes of the clean run needed none.
+on the routed database (`runs/lairg_tm_repair_dd70aef.rst`). Up to release
+1.0 the reroute path of `flow/top/route_fix.tcl` did not work from a fresh
+session (the router swept the whole die); it now goes through the ECO
+route above. The routes of the clean runs needed no reroute.
 
 The RTL was frozen at commit 12f5517. One change followed, with a reason
 from the top's sign-off run: the readout gives a transferred capture word
@@ -145,10 +190,12 @@ database there and is redone when the content of its inputs changes.
 | `make top-gds` | the top to routing and GDS |
 | `make part-b` | the B partition as an ECO on A's final database, to GDS and views |
 | `make topb-gds` | the B top from A's placed netlist to routing and GDS |
-| `make checks` | the project's own checks (scan shift, four-state reset, flat timing, utilization, channels, SLVT) |
+| `make checks` | the project's own checks (scan shift, four-state reset, flat timing, utilization, channels, SLVT, unloaded buffers) |
 | `make checks-b` | the same checks on revision B, with the pin check against A |
 | `make handoff` | hand-off views of both levels and revisions in `build/handoff/` |
 | `make checks-bad` | each own check on its bad input, which must fail |
+| `make eco-route-trial-part` | on a copy of the final partition: resize a cell, add a buffer, reroute only the changed nets, and compare timing and wires before and after (`eco-route-trial-top` on the top) |
+| `make pictures` | the layout pictures of all four levels in `runs/` from a build |
 | `make signoff` | A and then B from a clean checkout to GDS, `signoff` of all four (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), the own checks and the hand-off views |
 
 CI runs `.ci/run`, which calls `make test`.
