@@ -30,14 +30,51 @@ written in a session with its corner alone and from constraints without a
 driving cell. ``write_timing_model`` leaves the on-chip variation derates
 out of the setup and hold arcs of the input pins (``cfg_req_addr[1]`` read
 267.3 ps at SS, against 300.3 ps with the derates), and the top's timer
-derates only delay arcs, so the partition views' setup and hold values are
-measured again in the same session with the derates loaded
-(``flow/view_arcs.tcl``): setup at 120 ps of input transition, above the
-worst that the top delivered to a partition pin on its first passing run
-(104 ps at SS, read on that run's worst path), and hold at
-zero transition. The top's own views keep the model's values, which leave
-the derates out of their setup and hold arcs. The cell name stays ``tm_part`` and ``lairg_tm`` in both
-revisions, and the revision is chosen by the folder.
+derates only delay arcs. The setup and hold values of every view are
+therefore measured again in the same session with the derates loaded
+(``flow/view_arcs.tcl``), each input on the clock that its arcs name. Hold
+is measured at zero input transition. Setup is measured at 120 ps of input
+transition on the partition, above the worst that the top delivered to a
+partition pin on its first passing run (104 ps at SS, read on that run's
+worst path), and on the top behind the port constraints' BUFx2, less that
+cell's own delay. The top's reset inputs are bounded by ``set_max_delay``
+and keep the model's setup values.
+
+The model gives each output one clock-to-output table, taken on the latest
+path, which a timer derates both ways and reads for hold as well. Each
+output of a top view therefore carries two timing groups on its clock. The
+first gives the late arrival measured at the port's load, and the second,
+labelled ``sdf_cond : "early"``, gives the early arrival. Both hold the
+measured arrival divided by the cell derate of the port constraints
+(1.05 late, 0.95 early), which the reader applies again. A timer takes the
+later group for setup and the earlier for hold. The label keeps the two
+groups apart, because OpenSTA keeps only the first of two groups that
+agree in pin, related pin, type and conditions. A timer that keeps one
+group times output hold on the late path, 34.5 ps optimistic at SS for
+``cap_valid`` on the estimate below. The scan outputs have no setup path in
+mode ``func`` and keep the model's single table. The partitions' views keep
+the model's clock-to-output tables.
+
+The table below gives the largest difference between the port slack read
+through a top view and the top's own, in ps. The figures are estimates,
+from the global-route database of a build of commit e0af19a with
+placement-estimated parasitics. ``make view-check`` holds every port to
+5 ps.
+
+=========================================  ========  =======  ========  =======
+Ports                                      Setup SS  Hold SS  Setup FF  Hold FF
+=========================================  ========  =======  ========  =======
+``cap_ready``                              +3.1      -2.3     +0.9      -1.1
+``lane_rx_*``                              +3.3      +1.1     +1.2      +0.3
+``apb_paddr``, ``apb_pwdata``              +2.8      -1.6     +1.1      -0.6
+``cap_valid``, ``cap_data``                +0.1      -0.1     0.0       0.0
+``lane_tx_*``                              +0.1      -0.1     0.0       0.0
+``apb_prdata``, ``apb_pready``,            +0.4      -0.4     +0.1      -0.1
+``apb_pslverr``
+=========================================  ========  =======  ========  =======
+
+The cell name stays ``tm_part`` and ``lairg_tm`` in both revisions, and the
+revision is chosen by the folder.
 
 The tops' SPEF names ``|`` as its hierarchy divider. Their databases are
 flat, and many cell and net names keep their module's prefix with a ``/``
@@ -174,3 +211,8 @@ Figures that rest on the SRAM's typical-only timing view are estimates. No
 check of the project analyses crosstalk, electromigration or antenna rules
 (the kit has none). The sign-off DRC of the top runs on a sample of its
 windows.
+
+The tops' views have been compared with the top's own timing only on a
+placement estimate of A's top. ``make view-check`` has not yet run on a
+routed top, and the top's TT view and B's top views have not been compared
+with their own timing.
