@@ -119,6 +119,16 @@ else
     mark handoff "fail: a layout is missing"
 fi
 
+# Each top's Liberty view against the top's own port timing
+if wait_for handoff; then
+    step view_check_a $MAKE view-check
+    step view_check_b $MAKE view-check VIEW_CHECK_RESULTS=build/lairg_tm_b TOP_PART_VIEWS=build/tm_part_b/views \
+        VIEW_CHECK=build/checks/view_check_b CHECK_LOGS=build/checks/logs_b
+else
+    mark view_check_a "fail: no views"
+    mark view_check_b "fail: no views"
+fi
+
 # ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
@@ -126,7 +136,7 @@ fi
 status=0
 for name in part a_placed a_routed a_gds part_b b_groute b_gds \
             signoff_tm_part signoff_lairg_tm signoff_tm_part_b signoff_lairg_tm_b \
-            checks_a checks_b handoff; do
+            checks_a checks_b handoff view_check_a view_check_b; do
     verdict=$(cat "$V/$name" 2>/dev/null || echo "not run")
     printf '%-22s %s\n' "$name" "$verdict"
     [ "$verdict" = ok ] || status=1
