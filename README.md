@@ -95,6 +95,12 @@ configurations with them.
   `make eco-route-trial-part` reroutes the 9 nets of a resized cell and a
   new buffer on a copy of the final partition with 0 router markers
   (`runs/eco_route.rst`).
+- The tops' Liberty views get their input setup and hold measured with the
+  derates, each input on its own clock, and each output its late and early
+  clock-to-output as two timing groups. On a placement estimate of A's top,
+  timing through the view agrees with the top's own within 3.3 ps at the
+  capture, lane and APB ports at SS and FF, where the model's view was up
+  to 59.8 ps off (`runs/top_views.rst`). `make view-check` compares them.
 - Each hand-off folder holds one pin file (`NAME_pins.csv`).
 - CI runs both levels' function checks side by side, and each step logs its
   seconds.
@@ -111,6 +117,9 @@ Still open toward 1.0.1, plainly:
   B built alone and beside A has not run, and the cause is not found
   (`runs/b_repeat.rst`).
 - B's VSS drop margin (1.93% of 2.0%) has not been looked into.
+- `make view-check` has not run on a routed top, and the early output
+  groups carry the label `sdf_cond : "early"`, which a timer other than
+  OpenSTA may not read as intended.
 - The ECO route's top trial has not run, and the partition trial left 7
   corner spacing markers against held wires that the router does not check.
 - The partition's synthesised netlist holds 1,835 BUFx2 whose outputs drive
@@ -195,6 +204,7 @@ database there and is redone when the content of its inputs changes.
 | `make handoff` | hand-off views of both levels and revisions in `build/handoff/` |
 | `make checks-bad` | each own check on its bad input, which must fail |
 | `make eco-route-trial-part` | on a copy of the final partition: resize a cell, add a buffer, reroute only the changed nets, and compare timing and wires before and after (`eco-route-trial-top` on the top) |
+| `make view-check` | each top's Liberty view against the top's own timing at the capture, lane and APB ports, at SS and FF |
 | `make pictures` | the layout pictures of all four levels in `runs/` from a build |
 | `make signoff` | A and then B from a clean checkout to GDS, `signoff` of all four (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), the own checks and the hand-off views |
 
