@@ -49,3 +49,9 @@ rel146a4ce_top_signoff,lairg_tm,signoff,146a4ce,25.1,0.0,15.8,,0,3623,release 1.
 rel146a4ce_topb_route,lairg_tm_b,route,146a4ce,,,,,0,,release 1.0 clean run; router converged at the 5th iteration in 43 min beside A's (peak 21.6 GB); 210 swaps
 rel146a4ce_topb_signoff,lairg_tm_b,signoff,146a4ce,25.1,0.0,14.4,,0,3609,release 1.0 clean run; signoff --release SIGNOFF PASS 30 checks; drop VDD 1.70% VSS 1.93%; clock slew 58.65 ps (limit 60)
 rel146a4ce_checks,lairg_tm,final,146a4ce,9.2,0.0,2.4,,,,own checks of A pass in the run; B's rerun alone after an OOM stop of its scan build passes; flat func SS setup A +9.2 B +9.3 ps; FF hold A +2.4 B +5.3 ps
+inve0af19a_part_route,tm_part,route,e0af19a,,,,,,,clean build of e0af19a for investigation (make part) beside two CI runs; routed in 74 min
+inve0af19a_top_route,lairg_tm,route,e0af19a,,,,,,,same build; detailed route stopped by the kernel for want of memory in its 6th iteration (18.9 GB) beside B's route and two other sessions; started again from 9_groute
+inve0af19a_topb_route,lairg_tm_b,route,e0af19a,,,,,,,same build; B's detailed route stopped by hand in its 1st iteration so that A's could run again
+cts_a4e8eb7_a,lairg_tm,cts,a4e8eb7,,,,,,,clock stage on the e0af19a placement (4 threads); 8 dead repeaters removed; far leaf of group 3 on 3 siblings; clock slew estimate at TT 33.36 ps against 41.45 ps
+cts_a4e8eb7_b,lairg_tm_b,cts,a4e8eb7,,,,,,,clock stage on B's e0af19a placement (8 threads); the same 8 repeaters removed and 3 siblings; clock slew estimate at TT 33.36 ps against 41.45 ps
+ecotrial_c6aad58_part,tm_part,eco,c6aad58,10.5,,2.4,,0,,make eco-route-trial-part on the e0af19a final partition; 9 nets rerouted in 349 s; setup +9.2 to +10.5 ps; 0 router markers; 7 corner spacing markers of the router's checker against held wires
