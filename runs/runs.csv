@@ -55,3 +55,6 @@ inve0af19a_topb_route,lairg_tm_b,route,e0af19a,,,,,,,same build; B's detailed ro
 cts_a4e8eb7_a,lairg_tm,cts,a4e8eb7,,,,,,,clock stage on the e0af19a placement (4 threads); 8 dead repeaters removed; far leaf of group 3 on 3 siblings; clock slew estimate at TT 33.36 ps against 41.45 ps
 cts_a4e8eb7_b,lairg_tm_b,cts,a4e8eb7,,,,,,,clock stage on B's e0af19a placement (8 threads); the same 8 repeaters removed and 3 siblings; clock slew estimate at TT 33.36 ps against 41.45 ps
 ecotrial_c6aad58_part,tm_part,eco,c6aad58,10.5,,2.4,,0,,make eco-route-trial-part on the e0af19a final partition; 9 nets rerouted in 349 s; setup +9.2 to +10.5 ps; 0 router markers; 7 corner spacing markers of the router's checker against held wires
+ci_66e9c1a,ci,test,66e9c1a,,,,,,,make test from a clean clone with an empty HOME beside the e0af19a build; passed in 36 min 0 s; function checks one after the other (1279 s and 882 s)
+ci_d84c5ce,ci,test,d84c5ce,,,,,,,the same beside the build; function checks side by side at -j 6; passed in 30 min 33 s
+ci_c6aad58,ci,test,c6aad58,,,,,,,the same beside the build's A route; -j 9 and -j 6; passed in 26 min 29 s

@@ -1,0 +1,58 @@
+=====================
+CI run time
+=====================
+
+1 Cause
+=======
+
+``.ci/run`` calls ``make test``, which ran three groups side by side: the
+function checks of both levels (``signoff --only
+lock,design,bench,coverage,mutants``, the top's and then the partition's),
+the partition through global placement with its floorplan checks, and the
+early constraint checks of both levels. CI passed in 1,094 s at one commit
+and in 1,203 s at e0af19a, and took 25 min alone on this machine at
+7ae76e5. Every step now logs its start, end and seconds
+(``scripts/ci_step.sh``), and each partition stage its seconds.
+
+Both levels' function checks build the whole chip's testbench with
+Verilator three times (bench, coverage and mutants for the top; bench and
+mutants for the partition), and each C++ build compiles on four cores
+whatever the run's ``-j``. In the first timed run the two function checks
+took 1,279 s and 882 s one after the other, which was the whole 36 min of
+that CI run, while the placement and early groups had ended after 19 min. The
+function checks are therefore the critical path, and the two levels' checks
+now run side by side (``-j 9`` for the top, whose mutant runs end last, and
+``-j 6`` for the partition).
+
+2 Runs
+======
+
+All three runs were made from clean clones with an empty ``HOME``, beside
+an investigation build of the layouts (8 to 16 busy threads), so their
+times are longer than on a quiet machine. The table below gives the steps.
+
+=======================  ==================  ==================  ==================
+Step                     66e9c1a             d84c5ce             c6aad58
+=======================  ==================  ==================  ==================
+Function checks          one after the       side by side,       side by side,
+                         other, -j 12        -j 6 each           -j 9 and -j 6
+function_lairg_tm        1,279 s             1,833 s             1,589 s
+function_tm_part         882 s               1,164 s             1,413 s
+Partition to placement   ends at 15.5 min    ends at 17.4 min    ends at 19.5 min
+Early checks, both       212 s               188 s               296 s
+Whole CI                 36 min 0 s          30 min 33 s         26 min 29 s
+=======================  ==================  ==================  ==================
+
+Inside the top's function check of the second run, the mutant build took
+5.6 min to translate and 10.7 min to compile, and the 30 mutants ran in 11
+min at ``-j 6`` after every other group had ended.
+
+3 Open
+======
+
+All three runs passed. The last took 26 min 29 s beside the investigation
+build's A route, so the aim of 20 minutes is not shown. With the function
+checks side by side, the top's function check and the partition's run to
+placement with its early checks now end within a few minutes of each other,
+and both stand on the machine's load. No CI run has been timed on a quiet
+machine since the change.
