@@ -43,7 +43,12 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-optimize_mirroring
+
+# No mirroring pass. On one stitched database of B, two runs of this stage
+# mirrored 9,009 and 9,008 cells (u_west_quarter/time_out[2] S against FS,
+# HPWL 482,663.8 against 482,663.7 um), so every later stage started from a
+# different database.
+# Mirroring gained 0.7% of HPWL.
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
