@@ -302,10 +302,12 @@ runs are named by their plusargs.
        of clock slew at 3417396, 210, 5 and 58.65 ps at 146a4ce and e0af19a.
      - medium
      - B's grid database is the same byte for byte with the grid scripts of
-       both commits, so the difference arose after the grid stage. Cause
-       not found.
-     - two clean builds of B at one commit, alone and beside A's, compared
-       stage by stage (not yet run)
+       both commits. Two builds of B from the same inputs first differed
+       after the placement stage's mirroring pass (9,009 cells mirrored
+       against 9,008), which is removed.
+     - placement stage run repeatedly on one stitched database, compared by
+       MD5; two clean builds of B at one commit, alone and beside A's,
+       compared stage by stage (not yet run)
    * - F3
      - A routed database reloaded in a new session and rerouted after a
        change routes the whole die again. The top's reroute gave 413,214
@@ -372,7 +374,9 @@ K8    clock slew 47.19 ps at TT at 3417396, after the far leaf of group 3
       sinks cut into three clusters drop the placed estimate from 41.45 to
       33.36 ps in both tops (``runs/top_clock_leaves.rst``)
 F1    open until B's next clean build and its sign-off
-F2    grid databases identical by MD5 (``runs/b_repeat.rst``); the stage
-      by stage comparison is not yet run
+F2    grid databases identical by MD5; placed databases differ in one
+      mirrored cell with the mirroring pass and match without it
+      (``runs/b_repeat.rst``); the whole stage by stage comparison is not
+      yet run
 F3    partition trial passes (``runs/eco_route.rst``); top trial not run
 ====  ==================================================================

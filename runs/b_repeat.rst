@@ -25,13 +25,56 @@ with the rows lowered. Every input of B's later stages was therefore the
 same in both runs, and the difference arose in one of the stages from
 detailed placement to the swaps.
 
-3 Open
+3 Placement stage
+=================
+
+B's branch was then built again from the same inputs in a second clone of
+e0af19a (A's placed database and B's partition views copied from the first
+build, MD5 sums equal), beside other work but not beside A's branch. The
+table below compares the stage databases by MD5.
+
+==============  ==============  ==============
+Stage           First build     Second build
+==============  ==============  ==============
+a_place.def     c3fcb146f72b    c3fcb146f72b
+3_scan.odb      45f1fb0ab3bb    45f1fb0ab3bb
+4_pdn.odb       80b901b0af46    80b901b0af46
+6_stitch.odb    80b901b0af46    80b901b0af46
+7_place.odb     f13f52200115    82961396aafe
+==============  ==============  ==============
+
+The two placed databases written out as DEF differ in one line, the
+orientation of ``u_west_quarter/time_out[2]`` (S against FS). Both stage
+logs agree up to the mirroring pass at the end of the stage, which
+mirrored 9,009 cells in the first build and 9,008 in the second (HPWL
+482,663.8 against 482,663.7 um). With one cell flipped, every later stage
+starts from a different database, which is enough to give another tree,
+route and swap list. The mirroring pass is removed from the top's
+placement stage, at a cost of 0.7% of HPWL. The same pass is the likely
+cause of the difference between 3417396 and 146a4ce, but that was not
+shown on those runs' databases, which are gone.
+
+The placement stage was then run six more times on the first build's
+stitched database, two runs at a time on the CPUs 0 to 7 and 7 to 14 at
+eight threads, with the rest of the machine busy. The table below gives the
+placed databases.
+
+======================  =====  ======================  ==================
+Placement stage         Runs   7_place.odb             Cells mirrored
+======================  =====  ======================  ==================
+With mirroring          2      82961396aafe, both      9,008, both
+Without mirroring       4      f5f05974954c, all four  none
+======================  =====  ======================  ==================
+
+With mirroring, three of the four runs in all gave 9,008 mirrored cells
+and the first build 9,009, so the pass gives another result only at times.
+Four runs are too few to show that the stage without it always repeats.
+
+4 Open
 ======
 
-A build of B's branch alone, to compare with the build beside A stage by
-stage, was prepared on the e0af19a build and not run. The kernel stopped
-that build's A route for want of memory, beside B's route and two other
-sessions, and B's route was then stopped by hand so that A's could run
-again. The comparison of two clean builds at one commit, one with B's
-branch alone and one beside A's, stays to be made, and the cause of the
-3417396 difference is not found.
+
+The second build was stopped after the placement stage. The comparison of
+two clean builds at one commit through every stage, one with B's branch
+alone and one beside A's, stays to be made with the placement stage
+without mirroring.

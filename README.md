@@ -113,8 +113,11 @@ Still open toward 1.0.1, plainly:
   changed layouts is signed off, `runs/signoff.csv` still holds the figures
   of 3417396, and the pictures in `runs/` are still those of 3417396.
 - B's builds of 3417396 and 146a4ce differ although B's grid database is
-  the same byte for byte with both commits' grid scripts. The comparison of
-  B built alone and beside A has not run, and the cause is not found
+  the same byte for byte with both commits' grid scripts. Two builds of B
+  from the same inputs first differed in one cell mirrored by the placement
+  stage's mirroring pass, which is now removed from the top's placement
+  stage. That this was the cause at 3417396 is likely but not shown, and
+  the whole comparison of B built alone and beside A has not run
   (`runs/b_repeat.rst`).
 - B's VSS drop margin (1.93% of 2.0%) has not been looked into.
 - `make view-check` has not run on a routed top, and the early output
