@@ -58,3 +58,5 @@ ecotrial_c6aad58_part,tm_part,eco,c6aad58,10.5,,2.4,,0,,make eco-route-trial-par
 ci_66e9c1a,ci,test,66e9c1a,,,,,,,make test from a clean clone with an empty HOME beside the e0af19a build; passed in 36 min 0 s; function checks one after the other (1279 s and 882 s)
 ci_d84c5ce,ci,test,d84c5ce,,,,,,,the same beside the build; function checks side by side at -j 6; passed in 30 min 33 s
 ci_c6aad58,ci,test,c6aad58,,,,,,,the same beside the build's A route; -j 9 and -j 6; passed in 26 min 29 s
+balone_e0af19a_topb,lairg_tm_b,place,e0af19a,,,,,,,B's branch again from the same inputs in a second clone; stages to 6_stitch identical by MD5; 7_place differs in one mirrored cell (9008 against 9009); stopped after placement
+dp_71e971e_topb,lairg_tm_b,place,71e971e,,,,,,,placement stage without mirroring four times on B's e0af19a stitched database; four identical databases (f5f05974954c); with mirroring twice more: 9008 cells both times

@@ -90,6 +90,9 @@ configurations with them.
   put on the core clock's wire before the group roots moved to their leaves.
   Two of them were left without a load in each top. `make check-loads` now
   fails on any top buffer or inverter that drives nothing.
+- The tops' placement stage no longer runs the mirroring pass, which gave
+  9,009 mirrored cells in one run and 9,008 in another from the same
+  database (`runs/b_repeat.rst`). This changes both tops' placement.
 - A routed database can take an ECO from a fresh session
   (`flow/eco_route.tcl`, used by the reroute of `flow/top/route_fix.tcl`).
   `make eco-route-trial-part` reroutes the 9 nets of a resized cell and a
