@@ -50,8 +50,10 @@ min at ``-j 6`` after every other group had ended.
 3 Open
 ======
 
-All three runs passed. The last took 26 min 29 s beside the investigation
-build's A route, so the aim of 20 minutes is not shown. With the function
+All three runs passed, and so did a fourth at d132436 (27 min 47 s beside
+the A route and six placement runs; function checks 1,667 s and 1,442 s).
+That run used 195 min of user CPU time, so on 15 cores no order of its
+steps ends under 13 min. The aim of 20 minutes is not shown. With the function
 checks side by side, the top's function check and the partition's run to
 placement with its early checks now end within a few minutes of each other,
 and both stand on the machine's load. No CI run has been timed on a quiet

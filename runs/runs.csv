@@ -60,3 +60,4 @@ ci_d84c5ce,ci,test,d84c5ce,,,,,,,the same beside the build; function checks side
 ci_c6aad58,ci,test,c6aad58,,,,,,,the same beside the build's A route; -j 9 and -j 6; passed in 26 min 29 s
 balone_e0af19a_topb,lairg_tm_b,place,e0af19a,,,,,,,B's branch again from the same inputs in a second clone; stages to 6_stitch identical by MD5; 7_place differs in one mirrored cell (9008 against 9009); stopped after placement
 dp_71e971e_topb,lairg_tm_b,place,71e971e,,,,,,,placement stage without mirroring four times on B's e0af19a stitched database; four identical databases (f5f05974954c); with mirroring twice more: 9008 cells both times
+ci_d132436,ci,test,d132436,,,,,,,the same beside the A route and six placement runs; passed in 27 min 47 s; 195 min of user CPU time
