@@ -273,6 +273,7 @@ module lairg_tm_tb;
   // Bonded beat: lane 0 at 'at', lane 1 at 'at + skew'
   function automatic void put_bonded(int p, longint at, int skew, bit [31:0] words [4], bit [3:0] enables [4]);
     lane_beat_t beat;
+    /*verilator unroll_disable*/
     for (int l = 0; l < 2; l++) begin
       beat.valid = 1;
       beat.data = {words[2*l+1], words[2*l]};
@@ -288,6 +289,7 @@ module lairg_tm_tb;
 
   function automatic void push_packet(int p, int pdf, int hop, int length, bit [31:0] first_payload = $urandom);
     push_word(p, make_header(pdf, hop, length), 4'hF);
+    /*verilator unroll_disable*/
     for (int w = 0; w < payload_words(length); w++)
       push_word(p, payload_word((w == 0) ? first_payload : $urandom), 4'hF);
   endfunction
@@ -303,6 +305,7 @@ module lairg_tm_tb;
     if (pick(1, 100) <= gen_hec_pct[p])
       header[31:24] ^= 8'(pick(1, 255));
     push_word(p, header, 4'hF);
+    /*verilator unroll_disable*/
     for (int w = 0; w < payload_words(length); w++) begin
       if (pick(1, 100) <= gen_gap_pct[p])
         push_word(p, $urandom, 4'h0);
@@ -335,12 +338,14 @@ module lairg_tm_tb;
     end
     gen_prev_idle[p] = 0;
 
+    /*verilator unroll_disable*/
     for (int w = 0; w < 4; w++) begin
       words[w] = $urandom;
       enables[w] = 4'h0;
     end
     case (gen_mode[p])
       GEN_PAIR, GEN_TWOHOP: begin
+        /*verilator unroll_disable*/
         for (int k = 0; k < 2; k++) begin
           hop = (gen_mode[p] == GEN_TWOHOP) ? ((k == 0) ? gen_hop_lo[p] : gen_hop_hi[p]) : pick(gen_hop_lo[p], gen_hop_hi[p]);
           length = pick(gen_len_lo[p], gen_len_hi[p]);
@@ -359,6 +364,7 @@ module lairg_tm_tb;
         end
         length = pick(gen_len_lo[p], gen_len_hi[p]);
         words[0] = make_header(pick_pdf(p), hop, length);
+        /*verilator unroll_disable*/
         for (int w = 1; w < 4; w++) begin
           words[w] = payload_word($urandom);
           enables[w] = 4'hF;
@@ -370,6 +376,7 @@ module lairg_tm_tb;
           gen_mode[p] = GEN_OFF;
           return;
         end
+        /*verilator unroll_disable*/
         for (int w = 0; w < 4; w++) begin
           if (gen_words[p].size() == 0 && !gen_stop[p])
             push_stream_packet(p);
@@ -415,7 +422,9 @@ module lairg_tm_tb;
       test_run++;
     else
       test_run = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
+      /*verilator unroll_disable*/
       for (int l = 0; l < 2; l++) begin
         seen.valid = lane_tx_valid[2*p + l];
         seen.be = lane_tx_be[16*p + 8*l +: 8];
@@ -494,9 +503,12 @@ module lairg_tm_tb;
     cap_prev_data = cap_data;
 
     // Ingress lanes
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       generate_beat(p, cycle + GEN_LEAD);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
+      /*verilator unroll_disable*/
       for (int l = 0; l < 2; l++) begin
         int slot;
         slot = int'(cycle % RING);
@@ -525,6 +537,7 @@ module lairg_tm_tb;
     // Top registers in reset
     if (in_reset_now) begin
       tb_load = 0;
+      /*verilator unroll_disable*/
       foreach (trig_en[s])
         trig_en[s] = 0;
       rdo_ctrl = 0;
@@ -533,6 +546,7 @@ module lairg_tm_tb;
       rdo_running = 0;
       rdo_words_left = 0;
       tb_known = 0;
+      /*verilator unroll_disable*/
       foreach (last_trig_in[d]) begin
         last_trig_in[d] = -1;
         trig_in_pending[d].delete();
@@ -540,10 +554,12 @@ module lairg_tm_tb;
     end
 
     // Cross-trigger: trig_out in cycle m + 8 sets trig_in registers four cycles later
+    /*verilator unroll_disable*/
     for (int s = 0; s < PARTS; s++) begin
       while (model[s].trig_out_cycles.size() > 0) begin
         longint out_cycle;
         out_cycle = model[s].trig_out_cycles.pop_front();
+        /*verilator unroll_disable*/
         for (int d = 0; d < PARTS; d++)
           if (trig_en[s][d]) begin
             model[d].schedule_trig_in(out_cycle + 4);
@@ -551,6 +567,7 @@ module lairg_tm_tb;
           end
       end
     end
+    /*verilator unroll_disable*/
     for (int d = 0; d < PARTS; d++)
       while (trig_in_pending[d].size() > 0 && trig_in_pending[d][0] <= cycle) begin
         if (!in_reset_now)
@@ -591,54 +608,148 @@ module lairg_tm_tb;
     end
   end
 
+  // Every APB access is made by one process, the APB server below, so that
+  // its code stands once in the compiled bench: Verilator inlines a task at
+  // each of its calls, and with the accesses inlined at over 250 calls the
+  // bench's one initial process compiled to 66 MB of C++. A caller fills in
+  // the request, takes a ticket and waits until the server has served it.
+  typedef enum int {APB_RAW, APB_WRITE, APB_READ, APB_CHECK} apb_kind_t;
+  apb_kind_t apb_req_kind;
+  bit        apb_req_write;
+  bit [15:0] apb_req_addr;
+  bit [31:0] apb_req_wdata;
+  bit [3:0]  apb_req_strb;
+  bit        apb_req_at_once;
+  bit [31:0] apb_rsp_rdata;
+  bit        apb_rsp_slverr;
+  bit        apb_rsp_aborted;
+  int        apb_rsp_waits;
+  int        apb_issued = 0;
+  int        apb_served = 0;
+
+  task automatic apb_request(apb_kind_t kind, bit write, bit [15:0] addr, bit [31:0] wdata, bit [3:0] strb,
+                             bit at_once);
+    int ticket;
+    wait (apb_served == apb_issued);
+    apb_req_kind = kind;
+    apb_req_write = write;
+    apb_req_addr = addr;
+    apb_req_wdata = wdata;
+    apb_req_strb = strb;
+    apb_req_at_once = at_once;
+    apb_issued++;
+    ticket = apb_issued;
+    wait (apb_served == ticket);
+  endtask
+
   // Returns with the transfer complete at the rising edge that follows
   task automatic apb_transfer(input bit write, input bit [15:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
                               output bit [31:0] rdata, output bit slverr, output bit aborted,
                               input bit at_once = 0, output int waits);
-    rdata = 0;
-    slverr = 0;
-    aborted = 0;
-    waits = 0;
-    if (!at_once)
-      @(negedge apb_pclk);
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = wdata;
-    apb_pstrb = write ? strb : 4'h0;
-    @(negedge apb_pclk);
-    apb_penable = 1;
-    #1ns;
-    forever begin
-      if (!apb_presetn) begin
-        aborted = 1;
-        break;
-      end
-      if (apb_pready === 1'b1) begin
-        rdata = apb_prdata;
-        slverr = apb_pslverr;
-        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
-          fail("apb_pslverr is unknown");
-        break;
-      end
-      if (apb_pready !== 1'b0)
-        fail("apb_pready is unknown");
-      waits++;
-      if (waits > 400) begin
-        fail($sformatf("APB access to %h never completes", addr));
-        break;
-      end
-      @(negedge apb_pclk);
-      #1ns;
-    end
-    if (!aborted)
-      @(posedge apb_pclk);
-    @(negedge apb_pclk);
-    apb_psel = 0;
-    apb_penable = 0;
-    apb_pwrite = 0;
+    apb_request(APB_RAW, write, addr, wdata, strb, at_once);
+    rdata = apb_rsp_rdata;
+    slverr = apb_rsp_slverr;
+    aborted = apb_rsp_aborted;
+    waits = apb_rsp_waits;
   endtask
+
+  // The APB server: one transfer, then what the request's kind asks of it.
+  // Its results are written only once the transfer has ended, so a caller
+  // reads them before the next request can change them.
+  initial begin
+    bit        write;
+    bit [15:0] addr;
+    bit [31:0] wdata;
+    bit [3:0]  strb;
+    bit        at_once;
+    bit [31:0] rdata;
+    bit        slverr;
+    bit        aborted;
+    int        waits;
+    bit [31:0] value;
+    bit [31:0] mask;
+    apb_kind_t kind;
+    forever begin
+      wait (apb_issued != apb_served);
+      kind = apb_req_kind;
+      write = apb_req_write;
+      addr = apb_req_addr;
+      wdata = apb_req_wdata;
+      strb = apb_req_strb;
+      at_once = apb_req_at_once;
+      rdata = 0;
+      slverr = 0;
+      aborted = 0;
+      waits = 0;
+      if (!at_once)
+        @(negedge apb_pclk);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = wdata;
+      apb_pstrb = write ? strb : 4'h0;
+      @(negedge apb_pclk);
+      apb_penable = 1;
+      #1ns;
+      forever begin
+        if (!apb_presetn) begin
+          aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          slverr = apb_pslverr;
+          if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+            fail("apb_pslverr is unknown");
+          break;
+        end
+        if (apb_pready !== 1'b0)
+          fail("apb_pready is unknown");
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("APB access to %h never completes", addr));
+          break;
+        end
+        @(negedge apb_pclk);
+        #1ns;
+      end
+      if (!aborted)
+        @(posedge apb_pclk);
+      @(negedge apb_pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      case (kind)
+        APB_WRITE: begin
+          if (slverr !== 1'b0)
+            fail($sformatf("APB write to %h answered PSLVERR", addr));
+          model_write(addr, wdata, strb);
+          check_waits(addr, waits);
+        end
+        APB_READ: begin
+          if (slverr !== 1'b0)
+            fail($sformatf("APB read of %h answered PSLVERR", addr));
+          check_waits(addr, waits);
+        end
+        APB_CHECK: begin
+          if (slverr !== 1'b0)
+            fail($sformatf("APB read of %h answered PSLVERR", addr));
+          check_waits(addr, waits);
+          model_read(addr, value, mask);
+          checked_reads++;
+          if (((rdata ^ value) & mask) != 0 || $isunknown(rdata & mask))
+            fail($sformatf("read of %h gave %h, expected %h (mask %h)", addr, rdata, value, mask));
+        end
+        default: ;
+      endcase
+      apb_rsp_rdata = rdata;
+      apb_rsp_slverr = slverr;
+      apb_rsp_aborted = aborted;
+      apb_rsp_waits = waits;
+      apb_served = apb_issued;
+    end
+  end
 
   // ==========================================================================
   // Register model of the address map
@@ -653,6 +764,7 @@ module lairg_tm_tb;
 
   function automatic bit [31:0] strobe_bits(bit [3:0] strb);
     bit [31:0] bits;
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++)
       bits[8*b +: 8] = {8{strb[b]}};
     return bits;
@@ -686,6 +798,7 @@ module lairg_tm_tb;
         16'h0104: tb_load[47:32] = (tb_load[47:32] & ~bits[15:0]) | (data[15:0] & bits[15:0]);
         16'h0108: if (strb[0] && data[0]) begin
           tb_known = 0;
+          /*verilator unroll_disable*/
           foreach (model[p])
             model[p].disarm_timers();
         end
@@ -775,36 +888,16 @@ module lairg_tm_tb;
 
   // Ordinary accesses while both domains run
   task automatic reg_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
-    bit [31:0] rdata;
-    bit slverr;
-    bit aborted;
-    int waits;
-    apb_transfer(1, addr, data, strb, rdata, slverr, aborted, 0, waits);
-    if (slverr !== 1'b0)
-      fail($sformatf("APB write to %h answered PSLVERR", addr));
-    model_write(addr, data, strb);
-    check_waits(addr, waits);
+    apb_request(APB_WRITE, 1, addr, data, strb, 0);
   endtask
 
   task automatic reg_read(bit [15:0] addr, output bit [31:0] data);
-    bit slverr;
-    bit aborted;
-    int waits;
-    apb_transfer(0, addr, 0, 0, data, slverr, aborted, 0, waits);
-    if (slverr !== 1'b0)
-      fail($sformatf("APB read of %h answered PSLVERR", addr));
-    check_waits(addr, waits);
+    apb_request(APB_READ, 0, addr, 0, 0, 0);
+    data = apb_rsp_rdata;
   endtask
 
   task automatic reg_check(bit [15:0] addr);
-    bit [31:0] data;
-    bit [31:0] value;
-    bit [31:0] mask;
-    reg_read(addr, data);
-    model_read(addr, value, mask);
-    checked_reads++;
-    if (((data ^ value) & mask) != 0 || $isunknown(data & mask))
-      fail($sformatf("read of %h gave %h, expected %h (mask %h)", addr, data, value, mask));
+    apb_request(APB_CHECK, 0, addr, 0, 0, 0);
   endtask
 
   function automatic bit [15:0] part_addr(int p, int offset);
@@ -835,6 +928,7 @@ module lairg_tm_tb;
     at = cycle + 8;
     words[0] = make_header(pdf, 100, 0);
     words[1] = payload_word($urandom);
+    /*verilator unroll_disable*/
     for (int w = 2; w < 4; w++) begin
       words[w] = $urandom;
       enables[w] = 4'h0;
@@ -853,6 +947,7 @@ module lairg_tm_tb;
   // LATE_PAYLOAD aside where a common idle run has cut off a pending header
   task automatic check_partitions(bit [7:0] skip_late = 8'h00);
     int offsets [8] = '{'h000, 'h008, 'h00C, 'h010, 'h014, 'h028, 'h030, 'h048};
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       foreach (offsets[i])
         if (offsets[i] != 'h010 || !skip_late[p])
@@ -866,21 +961,28 @@ module lairg_tm_tb;
     int        offsets [$];
     bit [3:0]  strobes [$];
     offsets = '{'h024, 'h040, 'h044, 'h048, 'h04C, 'h050, 'h054, 'h058};
+    /*verilator unroll_disable*/
     for (int h = 0; h < 8; h++)
       offsets.push_back('h080 + 4 * h);
+    /*verilator unroll_disable*/
     for (int r = 0; r <= NUM_RULES; r++)
       for (int k = 0; k < 4; k++)
         offsets.push_back('h100 + 16 * r + 4 * k);
+    /*verilator unroll_disable*/
     foreach (offsets[i]) begin
       strobes.push_back(4'(pick(1, 14)));
       reg_write(part_addr(p, offsets[i]), $urandom);
     end
+    /*verilator unroll_disable*/
     foreach (offsets[i])
       reg_write(part_addr(p, offsets[i]), $urandom, strobes[i]);
+    /*verilator unroll_disable*/
     foreach (offsets[i])
       reg_check(part_addr(p, offsets[i]));
+    /*verilator unroll_disable*/
     foreach (offsets[i])
       reg_write(part_addr(p, offsets[i]), $urandom, ~strobes[i]);
+    /*verilator unroll_disable*/
     foreach (offsets[i])
       reg_check(part_addr(p, offsets[i]));
   endtask
@@ -900,6 +1002,7 @@ module lairg_tm_tb;
   endtask
 
   task automatic power_on();
+    /*verilator unroll_disable*/
     foreach (model[p])
       gen_defaults(p);
     cap_ready_mode = 0;
@@ -962,6 +1065,7 @@ module lairg_tm_tb;
     sweep_first = first;
     sweep_last = last;
     sweep_count = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       if (mask[p])
         sweep_count += (last - first + 1) * (hist ? 1 : 2);
@@ -987,6 +1091,7 @@ module lairg_tm_tb;
     int     k;
     int     span;
 
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       if (sweep_mask[p])
         parts.push_back(p);
@@ -1003,15 +1108,18 @@ module lairg_tm_tb;
                      sweep_mask, sweep_hist, sweep_first, sweep_last, cap_words.size(), sweep_count));
 
     // Partitions in ascending order, each over its indices, else the other order is reported
+    /*verilator unroll_disable*/
     for (int order = 0; order < 2; order++) begin
       order_ok[order] = 1;
       k = 0;
+      /*verilator unroll_disable*/
       for (int outer = 0; outer < ((order == 0) ? parts.size() : span); outer++)
         for (int inner = 0; inner < ((order == 0) ? span : parts.size()); inner++) begin
           int p;
           int index;
           p = (order == 0) ? parts[outer] : parts[inner];
           index = sweep_first + ((order == 0) ? inner : outer);
+          /*verilator unroll_disable*/
           for (int half = 0; half < (sweep_hist ? 1 : 2); half++) begin
             word_range_t range;
             if (k < cap_words.size()) begin
@@ -1049,16 +1157,19 @@ module lairg_tm_tb;
 
   task automatic stop_traffic(int drain = 30);
     bit busy;
+    /*verilator unroll_disable*/
     foreach (gen_stop[p])
       gen_stop[p] = 1;
     do begin
       @(cycle_done);
       busy = 0;
+      /*verilator unroll_disable*/
       foreach (gen_mode[p])
         if (gen_mode[p] != GEN_OFF)
           busy = 1;
     end while (busy);
     wait_cycles(drain);
+    /*verilator unroll_disable*/
     foreach (gen_stop[p])
       gen_stop[p] = 0;
   endtask
@@ -1078,6 +1189,7 @@ module lairg_tm_tb;
     real       cycles;
 
     power_on();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_mode[p] = GEN_PAIR;
       gen_len_lo[p] = (p == 2 || p == 5) ? 1 : 0;
@@ -1101,6 +1213,7 @@ module lairg_tm_tb;
 
     sweep(8'hFF, 0, 0, 15);
     packets = 0;
+    /*verilator unroll_disable*/
     for (int k = 0; k < cap_words.size(); k += 2)
       packets += cap_words[k][31:0];
     reg_check(part_addr(2, 'h014));
@@ -1126,6 +1239,7 @@ module lairg_tm_tb;
     longint    asserted;
 
     power_on();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_mode[p] = GEN_PAIR;
       gen_hop_hi[p] = 7;
@@ -1164,6 +1278,7 @@ module lairg_tm_tb;
     reg_read(16'h0004, data);
     if (data[0] !== 1'b0)
       fail("STATUS[0] shows the core out of reset during the reset");
+    /*verilator unroll_disable*/
     foreach (gen_idle_pct[p])
       gen_idle_pct[p] = 0;
     wait_until(asserted + 400);
@@ -1178,6 +1293,7 @@ module lairg_tm_tb;
     if (!first_error)
       model_write(16'h0128, 32'h5A, 4'hF);
     $display("first core access after the core reset: PSLVERR %b", first_error);
+    /*verilator unroll_disable*/
     foreach (gen_idle_pct[p])
       gen_idle_pct[p] = 25;
     reg_check(16'h018C);
@@ -1187,9 +1303,11 @@ module lairg_tm_tb;
     rdo_words_left = 0;
 
     // A common gap locks the partitions again
+    /*verilator unroll_disable*/
     foreach (gen_mode[p])
       gen_mode[p] = GEN_OFF;
     wait_cycles(3);
+    /*verilator unroll_disable*/
     foreach (gen_mode[p])
       gen_mode[p] = GEN_PAIR;
     reg_write(part_addr(1, 'h100), 32'h0000_0001);
@@ -1236,6 +1354,7 @@ module lairg_tm_tb;
 
     // Test mode with traffic, idle cycles and edits: idle beats reach the egress too
     cap_ready_mode = 0;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_defaults(p);
       gen_mode[p] = GEN_STREAM;
@@ -1368,6 +1487,7 @@ module lairg_tm_tb;
     longint start;
 
     power_on();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++) begin
       gen_mode[p] = GEN_STREAM;
       gen_len_lo[p] = 5;
@@ -1394,6 +1514,7 @@ module lairg_tm_tb;
     wait_until(start + 60);
     reg_check(part_addr(5, 'h000));
     reg_check(part_addr(6, 'h000));
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++)
       reg_check(part_addr(p, 'h000));
     reg_check(part_addr(7, 'h000));
@@ -1402,6 +1523,7 @@ module lairg_tm_tb;
     wait_until(start + 1300);
     gen_mode[5] = GEN_OFF;
     gen_mode[6] = GEN_OFF;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++)
       gen_stop[p] = 1;
     gen_stop[7] = 1;
@@ -1411,12 +1533,14 @@ module lairg_tm_tb;
     gen_mode[6] = GEN_PAIR;
     wait_cycles(300);
     stop_traffic();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       reg_check(part_addr(p, 'h004));
     reg_check(part_addr(5, 'h000));
     sweep(8'hFF, 0, 0, 7);
 
     // Core reset released during continuous traffic
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_defaults(p);
       gen_mode[p] = GEN_PAIR;
@@ -1427,9 +1551,11 @@ module lairg_tm_tb;
     wait_cycles(10);
     core_reset_release();
     wait_cycles(300);
+    /*verilator unroll_disable*/
     foreach (gen_mode[p])
       gen_mode[p] = GEN_OFF;
     wait_cycles(3);
+    /*verilator unroll_disable*/
     foreach (gen_mode[p])
       gen_mode[p] = GEN_PAIR;
     wait_cycles(200);
@@ -1445,6 +1571,7 @@ module lairg_tm_tb;
 
   task automatic test_delineate();
     power_on();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_mode[p] = GEN_STREAM;
       gen_hop_hi[p] = 15;
@@ -1475,6 +1602,7 @@ module lairg_tm_tb;
 
     wait_cycles(1500);
     stop_traffic(60);
+    /*verilator unroll_disable*/
     for (int p = 0; p < 6; p++) begin
       reg_check(part_addr(p, 'h00C));
       reg_check(part_addr(p, 'h008));
@@ -1493,6 +1621,7 @@ module lairg_tm_tb;
     sweep(8'hFF, 0, 0, 15);
 
     // HEC and framing errors on every partition, with headers at every word position
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_defaults(p);
       gen_mode[p] = GEN_STREAM;
@@ -1507,6 +1636,7 @@ module lairg_tm_tb;
 
     // HEC errors begin once the lock stands; a lock after a cut packet has its own check below
     wait_cycles(40);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       gen_hec_pct[p] = 4 + p;
     wait_cycles(1460);
@@ -1522,6 +1652,7 @@ module lairg_tm_tb;
       bit [3:0]  enables [4];
       longint    at;
       at = cycle + 20;
+      /*verilator unroll_disable*/
       for (int p = 0; p < PARTS; p++) begin
         words[0] = make_header(1, 50, 8);
         words[1] = payload_word($urandom);
@@ -1537,6 +1668,7 @@ module lairg_tm_tb;
         put_bonded(p, at + 4, 0, words, enables);
       end
       wait_until(at + 40);
+      /*verilator unroll_disable*/
       for (int p = 0; p < PARTS; p++)
         reg_check(part_addr(p, 'h00C));
       sweep(8'hFF, 0, 50, 52);
@@ -1555,6 +1687,7 @@ module lairg_tm_tb;
     power_on();
 
     // Rule 0 takes PDF 5, and only u_part3 widens its length range
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       reg_write(part_addr(p, 'h100), 32'h0000_0F51);
     reg_write(part_addr(3, 'h104), 32'h0000_FF00);
@@ -1566,10 +1699,12 @@ module lairg_tm_tb;
     reg_write(part_addr(6, 'h04C), 32'h0000_FFFF);
     reg_write(part_addr(6, 'h044), 32'h0000_0003);
     reg_write(part_addr(7, 'h048), 32'h8000_ACE1);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       reg_write(part_addr(p, 'h040), control[p]);
     reg_check(part_addr(7, 'h048));
 
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       gen_mode[p] = GEN_STREAM;
       gen_len_hi[p] = 6;
@@ -1582,6 +1717,7 @@ module lairg_tm_tb;
     wait_cycles(800);
     stop_traffic(60);
 
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       reg_check(part_addr(p, 'h014));
       $display("u_part%0d: action %0d, fire mode %0d, %0d headers fired", p, control[p][3:1], control[p][5:4], model[p].inj_fired);
@@ -1591,6 +1727,7 @@ module lairg_tm_tb;
     sweep(8'hFF, 0, 0, 15);
 
     // Actions and fire modes moved to other partitions, every HopID, HEC and framing errors
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       reg_write(part_addr(p, 'h104), 32'h0000_FF00);
       reg_write(part_addr(p, 'h04C), $urandom);
@@ -1614,6 +1751,7 @@ module lairg_tm_tb;
     gen_gap_pct[7] = 10;
     wait_cycles(1200);
     stop_traffic(60);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       $display("u_part%0d: action %0d, fire mode %0d, %0d headers fired", p, second[p][3:1], second[p][5:4], model[p].inj_fired);
     check_partitions();
@@ -1638,6 +1776,7 @@ module lairg_tm_tb;
     power_on();
 
     // Rule 0 takes PDF 6, length 0 and a payload word ending in 0xBEEF
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++) begin
       reg_write(part_addr(p, 'h100), 32'h0000_0F61);
       reg_write(part_addr(p, 'h108), 32'h0000_BEEF);
@@ -1651,6 +1790,7 @@ module lairg_tm_tb;
 
     start = cycle + 20;
     second = start + 20;
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++) begin
       longint later;
 
@@ -1686,6 +1826,7 @@ module lairg_tm_tb;
     end
     wait_until(second + 60);
 
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++) begin
       reg_check(part_addr(p, 'h014));
       if (p != 3)
@@ -1693,6 +1834,7 @@ module lairg_tm_tb;
     end
 
     // Trigger times follow the beat that holds the payload word
+    /*verilator unroll_disable*/
     for (int p = 0; p < 5; p++) begin
       bit [31:0] data;
       if (p == 3)
@@ -1710,6 +1852,7 @@ module lairg_tm_tb;
     // a beat led by a matching word, another word, a partial word or only gaps.
     // The lane skew is raised with the idle cycles so that no common idle run
     // of two cycles starts a new lock in between.
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       reg_write(part_addr(p, 'h100), 32'h0000_0F61);
       reg_write(part_addr(p, 'h108), 32'h0000_BEEF);
@@ -1718,9 +1861,12 @@ module lairg_tm_tb;
       reg_write(part_addr(p, 'h040), (p % 2 == 0) ? 32'h0000_0009 : 32'h0000_1003);
       reg_write(part_addr(p, 'h024), 32'h0000_0001);
     end
+    /*verilator unroll_disable*/
     for (int lead = 0; lead < 4; lead++) begin
       start = cycle + 20;
+      /*verilator unroll_disable*/
       for (int gap = 0; gap <= 3; gap++) begin
+        /*verilator unroll_disable*/
         for (int p = 0; p < PARTS; p++) begin
           longint later;
           int     lag;
@@ -1750,6 +1896,7 @@ module lairg_tm_tb;
 
       // Counted per kind of lead word, so that errors of two kinds cannot cancel
       wait_until(start + 40);
+      /*verilator unroll_disable*/
       for (int p = 0; p < PARTS; p++)
         if (p != 3) begin
           reg_check(part_addr(p, 'h010));
@@ -1762,6 +1909,7 @@ module lairg_tm_tb;
     // Headers in word 1, 2 or 3 whose first payload word comes at any word of
     // a later beat, against payload rules of varied masks. The payload word is
     // the rule's value or differs from it in one bit, each bit in turn.
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
       bit [31:0] values [PARTS][4];
       bit [31:0] masks [PARTS][4];
@@ -1769,13 +1917,16 @@ module lairg_tm_tb;
       int        flip_bit [PARTS][4];
       longint    last;
 
+      /*verilator unroll_disable*/
       for (int p = 0; p < PARTS; p++) begin
+        /*verilator unroll_disable*/
         for (int r = 0; r < 4; r++) begin
           values[p][r] = $urandom;
           flip_bit[p][r] = pick(0, 31);
         end
         masks[p] = '{32'hFFFF_FFFF, $urandom, $urandom & $urandom, $urandom | $urandom};
         values[p][3] = values[p][0] ^ (32'h1 << pick(0, 31));
+        /*verilator unroll_disable*/
         for (int r = 0; r < 4; r++) begin
           reg_write(part_addr(p, 'h100 + 16 * r), 32'h0000_0F01 | (((r == 3) ? 1 : r + 1) << 4));
           reg_write(part_addr(p, 'h108 + 16 * r), values[p][r]);
@@ -1794,11 +1945,13 @@ module lairg_tm_tb;
 
       start = cycle + 20;
       last = start;
+      /*verilator unroll_disable*/
       for (int p = 0; p < PARTS; p++) begin
         longint at;
         int     lag;
         lag = p % 3;
         at = start;
+        /*verilator unroll_disable*/
         for (int g = 0; g < 200; g++) begin
           int        place;
           int        position;
@@ -1885,6 +2038,7 @@ module lairg_tm_tb;
     reg_check(part_addr(7, 'h040));
 
     // Traffic everywhere but in the trigger source
+    /*verilator unroll_disable*/
     for (int p = 1; p < PARTS; p++) begin
       gen_mode[p] = GEN_PAIR;
       gen_pdf_avoid[p] = 16'h0080;
@@ -1902,6 +2056,7 @@ module lairg_tm_tb;
     reg_read(part_addr(0, 'h028), data);
     tb_offset = (at + 8) - longint'(data);
     tb_known = 1;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       reg_check(part_addr(p, 'h030));
 
@@ -1910,6 +2065,7 @@ module lairg_tm_tb;
     send_trigger(0, 7, at);
     wait_until(at + 20);
     reg_check(part_addr(0, 'h028));
+    /*verilator unroll_disable*/
     for (int p = 1; p < PARTS; p += 2)
       reg_check(part_addr(p, 'h030));
 
@@ -1931,6 +2087,7 @@ module lairg_tm_tb;
     reg_read(part_addr(4, 'h034), data);
     if (data[15:0] !== high[15:0])
       fail($sformatf("TRIG_IN_TIME_HI %h differs from TRIG_OUT_TIME_HI %h", data, high));
+    /*verilator unroll_disable*/
     for (int p = 2; p < PARTS; p += 2)
       reg_check(part_addr(p, 'h030));
 
@@ -1953,6 +2110,7 @@ module lairg_tm_tb;
     reg_write(16'h0100, 32'h5A0F_FF00);
     reg_write(16'h0104, 32'h0000_A5C3);
     reg_write(16'h0108, 32'h0000_0001);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       reg_write(part_addr(p, 'h110), 32'h0000_0F71);
       reg_write(part_addr(p, 'h024), 32'h0000_0002);
@@ -1966,6 +2124,7 @@ module lairg_tm_tb;
     tb_known = 1;
     if (high[15:0] !== 16'hA5C3)
       fail($sformatf("TRIG_OUT_TIME_HI %h after loading 0xA5C35A0FFF00", high));
+    /*verilator unroll_disable*/
     for (int s = 0; s < PARTS; s++) begin
       reg_write(16'(16'h0120 + 4 * s), 32'(pick(1, 255)));
       at = cycle + 10;
@@ -1973,12 +2132,14 @@ module lairg_tm_tb;
       wait_until(at + 20);
       reg_check(part_addr(s, 'h028));
       reg_check(part_addr(s, 'h02C));
+      /*verilator unroll_disable*/
       for (int d = 0; d < PARTS; d++)
         reg_check(part_addr(d, 'h030));
       reg_check(part_addr((s + 3) % PARTS, 'h034));
     end
 
     // Clear times carry the high bits, then the other high bits
+    /*verilator unroll_disable*/
     for (int pass = 0; pass < 2; pass++) begin
       if (pass == 1) begin
         reg_write(16'h0100, 32'hA5F0_00FF);
@@ -1994,6 +2155,7 @@ module lairg_tm_tb;
         if (high[15:0] !== 16'h5A3C)
           fail($sformatf("TRIG_OUT_TIME_HI %h after loading 0x5A3CA5F000FF", high));
       end
+      /*verilator unroll_disable*/
       for (int p = 0; p < PARTS; p++) begin
         longint from;
         bit [47:0] cleared;
@@ -2023,6 +2185,7 @@ module lairg_tm_tb;
 
     power_on();
     learn_timebase(0, 9);
+    /*verilator unroll_disable*/
     for (int p = 1; p < 7; p++) begin
       gen_hop_lo[p] = 5;
       gen_hop_hi[p] = 5;
@@ -2050,6 +2213,7 @@ module lairg_tm_tb;
     gen_pdf_avoid[0] = 16'h0200;
     wait_cycles(100);
 
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       longint cleared;
       from = cycle;
@@ -2062,6 +2226,7 @@ module lairg_tm_tb;
     end
     wait_cycles(100);
     stop_traffic();
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       $display("u_part%0d: HopID 5 counts %0d packets after the clear", p, model[p].counter(5, cycle).packets);
     sweep(8'hFF, 0, 5, 7);
@@ -2089,6 +2254,7 @@ module lairg_tm_tb;
     gen_hop_hi[1] = 2;
     gen_len_lo[1] = 4;
     gen_len_hi[1] = 4;
+    /*verilator unroll_disable*/
     for (int p = 2; p < PARTS; p++) begin
       gen_mode[p] = (p % 2 == 0) ? GEN_SINGLE : GEN_ALTHOP;
       gen_len_lo[p] = 8;
@@ -2102,11 +2268,13 @@ module lairg_tm_tb;
     // Readouts that meet single-event beats on every partition
     sweep_start(8'hFD, 0, 0, 47);
     sweep_finish(-1, 8000);
+    /*verilator unroll_disable*/
     for (int p = 2; p < PARTS; p++)
       gen_mode[p] = GEN_PAIR;
 
     // Full readout at one header per beat
     sweep(8'h01, 0, 0, 15);
+    /*verilator unroll_disable*/
     for (int k = 0; k < cap_words.size(); k += 2) begin
       if (cap_words[k][63:32] != 16 * cap_words[k][31:0])
         fail($sformatf("HopID %0d: %0d bytes for %0d packets", k / 2, cap_words[k][63:32], cap_words[k][31:0]));
@@ -2177,11 +2345,13 @@ module lairg_tm_tb;
     longint last;
 
     power_on();
+    /*verilator unroll_disable*/
     for (int p = 0; p < 3; p++) begin
       reg_write(part_addr(p, 'h100), 32'h0000_0F11);
       reg_write(part_addr(p, 'h110), 32'h0000_0F21);
     end
     reg_write(part_addr(1, 'h120), 32'h0000_0F31);
+    /*verilator unroll_disable*/
     for (int h = 0; h < 4; h++)
       reg_write(part_addr(0, 'h080 + 4 * h), 32'h0000_0101);
     reg_write(part_addr(0, 'h090), 32'h0000_2101);
@@ -2198,6 +2368,7 @@ module lairg_tm_tb;
     put_rule_beat(0, at + 3, 2, -1);
     put_rule_beat(0, at + 6, 1, 2);
     at += 10;
+    /*verilator unroll_disable*/
     foreach (intervals[i]) begin
       put_rule_beat(0, at, 1, -1);
       put_rule_beat(0, at + intervals[i], 2, -1);
@@ -2207,6 +2378,7 @@ module lairg_tm_tb;
 
     // Shared stop rule on four histograms
     at = cycle + 20;
+    /*verilator unroll_disable*/
     foreach (spans[i]) begin
       put_rule_beat(1, at, 1, -1);
       put_rule_beat(1, at + 3, 2, -1);
@@ -2237,18 +2409,23 @@ module lairg_tm_tb;
 
     // Every histogram of every partition, each configuration on a different
     // histogram index in each partition, under random rule traffic
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       reg_write(part_addr(p, 'h018), 32'h0000_0002);
+      /*verilator unroll_disable*/
       for (int r = 0; r < 4; r++)
         reg_write(part_addr(p, 'h100 + 16 * r), 32'h0000_0F01 | ((r + 1) << 4));
+      /*verilator unroll_disable*/
       for (int h = 0; h < 8; h++)
         reg_write(part_addr(p, 'h080 + 4 * h), configs[(h + p) % 8]);
     end
     at = cycle + 20;
     last = at;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       longint next;
       next = at + p;
+      /*verilator unroll_disable*/
       for (int i = 0; i < 120; i++) begin
         put_rule_beat(p, next, pdfs[pick(0, 5)], pdfs[pick(0, 5)]);
         next += gaps[pick(0, 10)];
@@ -2261,8 +2438,10 @@ module lairg_tm_tb;
     // A completion into a low bin soon after one into a high bin, for every
     // start and stop pair of the configurations
     at = cycle + 20;
+    /*verilator unroll_disable*/
     for (int k = 1; k <= 4; k++)
       foreach (pairs[i]) begin
+        /*verilator unroll_disable*/
         for (int p = 0; p < PARTS; p++) begin
           put_rule_beat(p, at + p, pairs[i][0], -1);
           put_rule_beat(p, at + 28 + p, pairs[i][1], pairs[i][0]);
@@ -2273,6 +2452,7 @@ module lairg_tm_tb;
     wait_until(at + 30);
 
     // Rules with a payload term, decided in the beat after their header
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       for (int r = 0; r < 4; r++) begin
         reg_write(part_addr(p, 'h108 + 16 * r), 32'h0000_BEEF);
@@ -2280,11 +2460,13 @@ module lairg_tm_tb;
       end
     at = cycle + 20;
     last = at;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       bit [31:0] words [4];
       bit [3:0]  enables [4];
       longint    next;
       next = at + p;
+      /*verilator unroll_disable*/
       for (int i = 0; i < 60; i++) begin
         int pdf0;
         int pdf1;
@@ -2305,16 +2487,19 @@ module lairg_tm_tb;
         last = next;
     end
     wait_until(last + 30);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       for (int r = 0; r < 4; r++)
         reg_write(part_addr(p, 'h10C + 16 * r), 32'h0000_0000);
 
     // Over 512 completions into bins 5 and 6 of the histograms in SRAM 1, from
     // rule 0 every five cycles and rule 2 every six
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       for (int h = 4; h < 8; h++)
         reg_write(part_addr(p, 'h080 + 4 * h), (h % 2 == 0) ? 32'h0000_0001 : 32'h0000_0221);
     at = cycle + 20;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       for (int c = 0; c < 3140; c++) begin
         if (c % 5 == 0 || c % 6 == 0)
@@ -2323,6 +2508,7 @@ module lairg_tm_tb;
     wait_until(at + 3170);
     sweep_start(8'hFF, 1, 128, 255);
     sweep_finish(-1, 20000);
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       for (int h = 4; h < 8; h++)
         reg_write(part_addr(p, 'h080 + 4 * h), configs[(h + p) % 8]);
@@ -2332,6 +2518,7 @@ module lairg_tm_tb;
     reg_write(16'h0104, 32'h0000_7FFF);
     reg_write(16'h0108, 32'h0000_0001);
     at = cycle + 40;
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       put_rule_beat(p, at + p, 1, 4);
       put_rule_beat(p, at + 1300 + p, 2, 3);
@@ -2372,6 +2559,7 @@ module lairg_tm_tb;
     reg_check(16'h0004);
 
     // Unmapped addresses read 0 and ignore writes
+    /*verilator unroll_disable*/
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_check(unmapped[i]);
@@ -2395,8 +2583,10 @@ module lairg_tm_tb;
     reg_check(16'h018C);
 
     // Each partition decodes its own base
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       reg_write(part_addr(p, 'h108), 32'h0101_0101 * (p + 1));
+    /*verilator unroll_disable*/
     for (int p = PARTS - 1; p >= 0; p--)
       reg_check(part_addr(p, 'h108));
 
@@ -2414,10 +2604,12 @@ module lairg_tm_tb;
     reg_write(part_addr(3, 'h174), 32'h0000_3344);
     reg_write(part_addr(3, 'h17C), 32'h0F0F_0F0F, 4'b0110);
     reg_write(part_addr(3, 'h180), 32'hFFFF_FFFF);
+    /*verilator unroll_disable*/
     foreach (model[p])
       if (p == 3) begin
         int offsets [15] = '{'h000, 'h004, 'h008, 'h00C, 'h010, 'h014, 'h040, 'h044, 'h048, 'h04C,
                              'h050, 'h054, 'h058, 'h094, 'h170};
+        /*verilator unroll_disable*/
         foreach (offsets[i])
           reg_check(part_addr(3, offsets[i]));
       end
@@ -2428,6 +2620,7 @@ module lairg_tm_tb;
     reg_check(part_addr(3, 'h1FC));
 
     // Every writable field of every partition, with byte strobes
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       exercise_part_registers(p);
 
@@ -2436,25 +2629,30 @@ module lairg_tm_tb;
       bit [15:0] top [12] = '{16'h0008, 16'h0100, 16'h0104, 16'h0120, 16'h0124, 16'h0128, 16'h012C,
                               16'h0130, 16'h0134, 16'h0138, 16'h013C, 16'h0180};
       bit [3:0]  strobes [12];
+      /*verilator unroll_disable*/
       foreach (top[i]) begin
         strobes[i] = 4'(pick(1, 14));
         reg_write(top[i], $urandom, strobes[i]);
       end
+      /*verilator unroll_disable*/
       foreach (top[i])
         reg_write(top[i], $urandom, ~strobes[i]);
       reg_write(16'h0184, $urandom, 4'b0001);
       reg_write(16'h0184, $urandom, 4'b1110);
+      /*verilator unroll_disable*/
       foreach (top[i])
         reg_check(top[i]);
       reg_check(16'h0184);
     end
 
     // Byte addresses off a word boundary are unmapped
+    /*verilator unroll_disable*/
     foreach (misaligned[i]) begin
       reg_write(misaligned[i], 32'hFFFF_FFFF);
       reg_check(misaligned[i]);
       reg_check(misaligned[i] & 16'hFFFC);
     end
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++)
       reg_check(part_addr(p, 'h108));
   endtask
@@ -2484,10 +2682,12 @@ module lairg_tm_tb;
   // ==========================================================================
 
   initial begin
+    /*verilator unroll_disable*/
     for (int p = 0; p < PARTS; p++) begin
       model[p] = new(p);
       gen_defaults(p);
       last_trig_in[p] = -1;
+      /*verilator unroll_disable*/
       for (int l = 0; l < 2; l++)
         for (int i = 0; i < RING; i++)
           ring_cycle[p][l][i] = -1;
