@@ -139,6 +139,72 @@ proc swap_rounds {target args} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Capture clock buffers
+# ----------------------------------------------------------------------------
+
+# The registers behind cap_ready take their clock through one BUFx2 for each
+# leaf (cts.tcl), whose delay grows with its registers and wire. In the
+# build of commit 244f968 the BUFx2 of six such registers clocked them 51.1 ps
+# after sign-off's reference register at SS (the register nearest the mean
+# of all), against a port skew bound of 47.05 ps, and 22 ps after the mean
+# of the capture registers. A capture buffer whose registers arrive more
+# than the target (ps) after the mean of all core_clk registers at SS takes
+# its SLVT twin, which has the same outline and pins. This runs before the
+# setup swaps, which then see the earlier clock.
+set capture_skew_target 37.0
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set register_arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [mean_of $register_arrivals]
+set capture_buffers {}
+set capture_arrivals {}
+foreach inst [get_cells clock_capture_*] {
+  set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  set arrivals {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    error "eco: [get_full_name $inst] clocks no register"
+  }
+  lappend capture_buffers [list $inst [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  lappend capture_arrivals {*}$arrivals
+}
+if {![llength $capture_buffers]} {
+  error "eco: no capture clock buffer clock_capture_*"
+}
+puts [format "eco capture: %d registers on %d buffers, %.1f to %.1f ps after the mean of %d registers (SS)" \
+        [llength $capture_arrivals] [llength $capture_buffers] \
+        [expr {[tcl::mathfunc::min {*}$capture_arrivals] - $register_mean}] \
+        [expr {[tcl::mathfunc::max {*}$capture_arrivals] - $register_mean}] [llength $register_arrivals]]
+foreach entry $capture_buffers {
+  lassign $entry inst latest count
+  if {$latest - $register_mean <= $capture_skew_target} continue
+  set name   [get_full_name $inst]
+  set master [get_property $inst ref_name]
+  set to     [twin $master]
+  if {$to eq ""} {
+    error "eco: capture buffer $name ($master) has no SLVT twin"
+  }
+  replace_cell $inst $to
+  dict set tried $name 1
+  lappend swaps [list $name $master $to [format %.1f [expr {$latest - $register_mean}]]]
+  puts [format "eco capture: %s (%d registers, %.1f ps after the mean) %s to %s" $name $count \
+          [expr {$latest - $register_mean}] $master $to]
+}
+set capture_after {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins clock_capture_*/Y]] -filter "direction == input"] {
+  lappend capture_after [get_property $pin arrival_max_rise]
+}
+puts [format "eco capture: after the swaps %.1f to %.1f ps after the mean (SS)" \
+        [expr {[tcl::mathfunc::min {*}$capture_after] - $register_mean}] \
+        [expr {[tcl::mathfunc::max {*}$capture_after] - $register_mean}]]
+
 swap_rounds $setup_target
 
 # The capture port's paths are held to sign-off's reference register, which
