@@ -57,4 +57,39 @@ steps ends under 13 min. The aim of 20 minutes is not shown. With the function
 checks side by side, the top's function check and the partition's run to
 placement with its early checks now end within a few minutes of each other,
 and both stand on the machine's load. No CI run has been timed on a quiet
-machine since the change.
+machine since the change. The project's CI of commit e440474, run on a
+clean checkout after the session, passed in 1,226 s: still over the aim.
+
+4 Bench build
+=============
+
+The log of the top's bench check showed where a build's minutes went:
+Verilator translated the bench in 43 s and the C++ compiler then took
+148 s, nearly all of it on one file of 66 MB, the bench's initial process.
+Verilator inlines a task at each call and unrolls loops of constant
+bounds: the beat writers stood unrolled over partitions and lanes, and the
+APB access with its register model was inlined at over 250 calls. Every
+build of both levels' function checks (bench, coverage, mutants) carried
+that file.
+
+Commit 244f968 changes the bench's form and none of its checks: loops carry
+Verilator's ``unroll_disable``, and one APB server process makes every
+access that the register tasks request. The file is 8.1 MB. Each run of
+the twelve tests printed the same lines as before, apart from the
+simulator's own line and time stamps.
+
+Measured with ``signoff run signoff/lairg_tm.toml --only ...`` on a few
+pinned cores beside the partition flow of a layout build, before and after:
+
+================================  ===========  ===========
+Step                              e440474      244f968
+================================  ===========  ===========
+bench: translate                  43 s         19 s
+bench: compile                    148 s        40 s
+bench check                       207 s        87 s
+coverage check                    263 s        80 s
+mutants check                     811 s        715 s
+================================  ===========  ===========
+
+The mutant check's own build now takes about 1.5 min; the rest of it is
+the proofs and runs of 50 mutants.

@@ -138,26 +138,80 @@ with the first rerouted net left out of the list, where it must fail:
    PASS rerouted nets: 9 of 49207 wires changed, all on the 9 rerouted nets
    eco trial tm_part: bad case, FAIL rerouted nets: 1 of 9 changed wires belong to nets that were not rerouted: _13280_
 
-5 Not run or not checked
+5 Top trial
+===========
+
+``make eco-route-trial-top`` ran on a copy of A's final top database of the
+clean build of commit 244f968 (``ECO_TOP_DB`` and ``ECO_PART_BUILD`` set to
+that build), on 4 threads beside the build's other branches. The trial took
+the worst setup path at SS, put the two loads of ``net5119`` off that path
+behind a BUFx2 and upsized its driver ``wire5119`` from BUFx6f to BUFx12f.
+
+.. code-block:: text
+
+   eco trial top change: wire5119 BUFx6f_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, 2 loads of net5119 behind a BUFx2
+   eco trial top change: 2 cells new or resized, 3 nets changed
+   reroute: 25680 routable nets scanned in 11 s
+   reroute: 11 nets to reroute, 25669 nets held, 223443 stored guides removed
+   [INFO DRT-0157] Number of guides:     298
+   reroute: 11 nets rerouted, 0 other nets changed, 0 markers, 240 s
+   eco trial top: route done in 272 s
+   PASS rerouted nets: 11 of 25680 wires changed, all on the 11 rerouted nets
+   eco trial top: bad case, FAIL rerouted nets: 1 of 11 changed wires belong to nets that were not rerouted: _01486_
+
+The three changed nets were listed by the change, and the stage added
+eight whose wires lay inside the upsized buffer (four) or the new one
+(four). The router read 48 markers after its first iteration and none at
+its end, and its peak memory was 7.6 GB. The table below compares the top
+before and after.
+
+=======================================  ==============  ==============
+Figure (top, extracted)                 Before          After
+=======================================  ==============  ==============
+Worst setup slack, SS                    +26.8 ps        +11.2 ps
+Worst hold slack, FF                     +17.2 ps        +17.2 ps
+Setup through ``load_slew5118/A``, SS    +26.8 ps        +11.2 ps
+Hold through ``load_slew5118/A``, FF     +23.6 ps        +31.1 ps
+Nets rerouted                            ..              11
+Wires changed on other nets              ..              0
+Router markers at the end of its run     0               0
+Checker markers in the box               88              91
+Route stage                              ..              272 s
+=======================================  ==============  ==============
+
+The change made the touched path 15.6 ps slower. The path starts at the
+register ``u_readout.u_fifo.write_pointer[3]``, an SDFHx1 whose QN drives
+``wire5119``; the BUFx12f has the larger input pin, the register's load went
+from 2.9 to 5.0 fF, and its clock-to-output from 77.2 to 89.6 ps, while the
+buffer itself gained nothing. The trial's change shows the route, not a
+timing repair; it is the wrong repair for this path.
+
+In the box of the rerouted wires (686.05 to 786.85 um by 101.95 to
+121.73 um) the router's checker read 91 markers after the route and 88
+before. Seven are new, all corner spacing between a rerouted net and a held
+one (``net13334``, ``net13311``, ``net5119`` and the clock leaf
+``clknet_leaf_34_clock_group_3`` against ``tb_centre[38]``), and four of the
+old ones were on wires that the route replaced. The other 84 lie on wires
+that the trial did not touch. The top's sign-off ``routing`` check, which
+leaves out the checker's false markers at its tiles' edges, was started on
+the trial's database and was stopped by the kernel for want of memory
+beside the build (``openroad exited with -9``), so it is not known whether
+sign-off counts the seven.
+
+6 Not run or not checked
 ========================
 
-The top was not run. Its routed database of the investigation build was
-still in the router when this record was written, so ``flow/eco_route.tcl``
-and ``make eco-route-trial-top`` have not run at the top level, and
-``flow/top/route_fix.tcl`` has not run. The procedure as that stage calls
-it (a list of nets, no search) was run on a copy of the final partition:
-with an empty list it reported nothing to reroute and changed nothing, and
-with one net (``_27695_``, its wire in place) it rerouted that net alone in
-113 s with no marker, and the check passed (1 of 49,206 wires changed).
+``flow/top/route_fix.tcl`` found no marker to reroute in the clean builds,
+so its reroute has not run on a top from the stage itself. The procedure as
+that stage calls it (a list of nets, no search) was run on a copy of the
+final partition: with an empty list it reported nothing to reroute and
+changed nothing, and with one net (``_27695_``, its wire in place) it
+rerouted that net alone in 113 s with no marker, and the check passed (1 of
+49,206 wires changed).
 
-The 7 corner spacing markers of section 2 stay open. No sign-off DRC was
-run on the trial's database, so it is not known whether the deck flags
-them. The 47 markers of the router's checker on the untouched wires of the
-signed-off database were not looked into.
+The corner spacing markers of sections 2 and 5 (7 at each level) stay
+open. No sign-off DRC was run on either trial's database.
 
-The trial's database is not a sign-off candidate. Its fill was removed and
-placed again, and no SPEF, netlist or view was
-written from it. Hold was not repaired, and no stage after the route ran.
-After this run the summary of the make target was narrowed to the route's
-own guide count and an unused argument of one procedure was removed; the
-scripts were otherwise as recorded.
+The trials' databases are not sign-off candidates. Their fill was removed
+and placed again, and no SPEF, netlist or view was written from them. Hold
+was not repaired, and no stage after the route ran.
