@@ -12,7 +12,8 @@ or run that covers it. Rows C1 to C4 come from the second reading. Rows T1
 to T4 come from the top's first sign-off run, row T5 from comparing the
 top's passing run with flat timing, and rows K1 to K11 from a
 review of the rebuilt clock section against the specification alone. Rows
-F1 to F3 come from rebuilding release 1.0 from a clean checkout. Bench
+F1 to F3 come from rebuilding release 1.0 from a clean checkout, and F4
+from the build of release 1.0.1. Bench
 runs are named by their plusargs.
 
 .. list-table::
@@ -320,8 +321,22 @@ runs are named by their plusargs.
        (``flow/reroute.tcl``, ``flow/eco_route.tcl``).
      - ``make eco-route-trial-part``: 9 nets rerouted, 0 router markers,
        only their wires changed (own check, which fails on a list short of
-       one net); 7 corner spacing markers against held wires stay open, and
-       the top's trial is not yet run
+       one net); ``make eco-route-trial-top`` on a copy of A's routed top of
+       the release build: 11 nets rerouted in 272 s, 0 router markers, only
+       their wires changed; 7 corner spacing markers against held wires at
+       each level stay open
+   * - F4
+     - The release build's first sign-off of A (commit 244f968) failed port
+       skew at SS: the BUFx2 that delays the six capture registers of one
+       clock leaf clocked them 51.1 ps after the reference register,
+       against 47.05 ps (6 of 71 port registers over). The clock stage
+       gives each leaf's capture registers one BUFx2 whatever their number,
+       and its delay grows with them.
+     - high
+     - The swap stage gives a capture buffer whose registers arrive more
+       than 37 ps after the mean of the core_clk registers at SS its SLVT
+       twin, which has the same outline (commit cd672fe).
+     - sign-off ``clocks`` on the release build of a950c81
 
 2 Runs
 ======

@@ -199,6 +199,46 @@ Same, bump rows a quarter pitch lower (the grid above)         1.37%   1.50%
 
 The figures of the ``ir`` check on the routed top are in section 8.
 
+3.4 Worst VSS node
+------------------
+
+The ``ir`` check writes the voltage of every supply pin
+(``ir/VSS.voltage.csv``). In both tops of the build of release 1.0.1
+(``runs/release_a950c81.rst``) the eight worst VSS nodes are the eight
+partitions' own current points, the centre of each partition's supply
+pins, where the analysis draws the partition's whole current (74.41 mW).
+The worst is ``u_part4``, and all eight read within 0.3 mV of it. The next
+worst pin, a filler cell in the south strip, reads 8.3 mV.
+
+=====================================  ======================  ======================
+Figure                                 A                       B
+=====================================  ======================  ======================
+Worst VSS node                         u_part4, 792.40, 53.76  u_part4, 792.40, 48.36
+Its drop                               13.10 mV, 1.872%        13.48 mV, 1.926%
+The eight partitions' points           12.82 to 13.10 mV       13.18 to 13.48 mV
+Nearest VSS row above, below (um)      12.53, 22.72            12.53, 22.72
+Feed points nearest (x, um)            780.62 and 804.12       780.62 and 804.12
+VSS M8 straps crossing the partition   17                      16
+=====================================  ======================  ======================
+
+Each partition's point is fed by the four VSS pads either side of the
+partition's centre column (11.75 um to the west and east), on the row
+12.53 um above it and the row 22.72 um below it; their M9 straps carry the
+current down to the M8 pairs, which hand it to the two M7 pairs at the
+partition's centre and so to its M6 pins. B's feed points stand where A's
+do against the partition, to the hundredth of a micron, since its rows
+were lowered by the shift of the partitions' centre (section 3.2). B's
+grid keeps every M7, M8 and M9 strap of A over the partitions: the M8
+straps lie at the same heights in both, and the one VSS M8 strap fewer
+across each B partition is A's strap at y = 101.53 um, which lies above
+B's shorter partition (its top edge at 99.68 um against 106.16 um). The
+0.38 mV that B reads over A therefore comes with the partition's shorter
+pins and the strap that the outline takes away, not with a strap or feed
+point that B's grid lost. No change inside B's outline was found that
+restores it without changing the grid's pitches, which every partition
+shares, or the bump array; B's VSS margin stays at 0.074 points of the
+2.0% share.
+
 4 Clocks
 ========
 

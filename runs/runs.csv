@@ -61,3 +61,10 @@ ci_c6aad58,ci,test,c6aad58,,,,,,,the same beside the build's A route; -j 9 and -
 balone_e0af19a_topb,lairg_tm_b,place,e0af19a,,,,,,,B's branch again from the same inputs in a second clone; stages to 6_stitch identical by MD5; 7_place differs in one mirrored cell (9008 against 9009); stopped after placement
 dp_71e971e_topb,lairg_tm_b,place,71e971e,,,,,,,placement stage without mirroring four times on B's e0af19a stitched database; four identical databases (f5f05974954c); with mirroring twice more: 9008 cells both times
 ci_d132436,ci,test,d132436,,,,,,,the same beside the A route and six placement runs; passed in 27 min 47 s; 195 min of user CPU time
+release_244f968_part,tm_part,signoff,244f968,9.2,0.0,2.4,,0,7200,clean clone; make signoff; --record SIGNOFF PASS (27 passed); lock N/A (locked limits not yet beside the checkout)
+release_244f968_partb,tm_part_b,signoff,244f968,9.3,0.0,5.1,,0,7201,same build; --record SIGNOFF PASS (28 passed)
+release_244f968_top,lairg_tm,signoff,244f968,,,,,,,same build; --record FAIL: clocks port skew 51.1 ps at SS against 47.05 (6 of 71 capture registers behind one BUFx2); run stopped
+release_244f968_topb_route,lairg_tm_b,route,244f968,,,,,,,same build; detailed route killed by the kernel for want of memory beside A's sign-off and other runs; restarted from 9_groute; 0 markers after 8 iterations in 2917 s
+release_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same build; swap stage of cd672fe (6 capture buffers to SLVT); --record SIGNOFF PASS (29 passed); port skew 43.2 ps; clock slew 40.10 ps TT
+release_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same build; 12 capture buffers to SLVT; swap stage setup +25.2 ps; --record SIGNOFF PASS (30 passed); port skew 34.1 ps; clock slew 39.71 ps TT; VSS drop 1.93%
+ecotrial_244f968_top,lairg_tm,eco,244f968,11.2,,17.2,,,,copy of A's routed top of the release build at 244f968; BUFx6f to BUFx12f and a BUFx2 on net5119; 11 nets rerouted in 272 s; 0 router markers; setup 26.8 to 11.2 ps on the touched path

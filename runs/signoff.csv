@@ -4,39 +4,39 @@ lairg_tm,bench_cycles,4440
 lairg_tm,bench_headers_per_cycle,2
 lairg_tm,bench_latency_max_cycles,13
 lairg_tm,bench_latency_min_cycles,13
-lairg_tm,cell_area_um2,3622.61
+lairg_tm,cell_area_um2,3629.78
 lairg_tm,core_area_um2,185969
 lairg_tm,die_area_um2,186730
 lairg_tm,excepted_endpoints,754
 lairg_tm,exceptions,14
-lairg_tm,hold_slack_ns,0.015772
+lairg_tm,hold_slack_ns,0.017162
 lairg_tm,latency_spread_cycles,0
 lairg_tm,max_delays_ns,0.941
 lairg_tm,period_ns,0.941
-lairg_tm,power_mw,602.663
-lairg_tm,setup_slack_ns,0.025146
+lairg_tm,power_mw,602.569
+lairg_tm,setup_slack_ns,0.025042
 lairg_tm,synth_cells,8734
 lairg_tm,timed_endpoints,15598
-lairg_tm,wire_length_um,547347
+lairg_tm,wire_length_um,546799
 lairg_tm_b,bench_beats_per_cycle,1
 lairg_tm_b,bench_cycles,4440
 lairg_tm_b,bench_headers_per_cycle,2
 lairg_tm_b,bench_latency_max_cycles,13
 lairg_tm_b,bench_latency_min_cycles,13
-lairg_tm_b,cell_area_um2,3610.56
+lairg_tm_b,cell_area_um2,3609.67
 lairg_tm_b,core_area_um2,176842
 lairg_tm_b,die_area_um2,177602
 lairg_tm_b,excepted_endpoints,754
 lairg_tm_b,exceptions,14
-lairg_tm_b,hold_slack_ns,0.009196
+lairg_tm_b,hold_slack_ns,0.010832
 lairg_tm_b,latency_spread_cycles,0
 lairg_tm_b,max_delays_ns,0.941
 lairg_tm_b,period_ns,0.941
-lairg_tm_b,power_mw,602.668
-lairg_tm_b,setup_slack_ns,0.010269
+lairg_tm_b,power_mw,602.565
+lairg_tm_b,setup_slack_ns,0.025188
 lairg_tm_b,synth_cells,8734
 lairg_tm_b,timed_endpoints,15598
-lairg_tm_b,wire_length_um,546799
+lairg_tm_b,wire_length_um,546272
 tm_part,bench_beats_per_cycle,1
 tm_part,bench_cycles,4440
 tm_part,bench_headers_per_cycle,2

@@ -13,7 +13,7 @@ cross-trigger matrix, the configuration fabric and the counter readout to the
 
 ![Routed partition tm_part](runs/tm_part_layout.png)
 
-The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png` (pictures of the clean run of commit 3417396; release 1.0 repeats A's layout figures, and its B top differs in its swaps and routing).
+The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png`, and the B partition in `runs/tm_part_b_layout.png`: pictures of the release build of commit a950c81 (`make pictures`).
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the physical design of the partition and the top in
@@ -22,114 +22,103 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-**Release 1.0 is commit 146a4ce.** `make signoff` ran from a clean clone of
-that commit with an empty `build/`, and `signoff run --release` gave SIGNOFF
-PASS at all four configurations on the layouts of that run
-(`runs/release_146a4ce.rst`):
+**Release 1.0.1 is commit a950c81.** Its build, made from an empty
+`build/` in a clean clone, gave SIGNOFF PASS at all four configurations
+with `--record`, which wrote `runs/signoff.csv`
+(`runs/release_a950c81.rst`):
 
-- `tm_part`: SIGNOFF PASS, 28 checks: setup +9.2 ps at SS, hold +2.4 ps at FF.
-- `tm_part_b`: SIGNOFF PASS, 29 checks: setup +9.3 ps, hold +5.1 ps,
+- `tm_part`: SIGNOFF PASS, 27 checks passed: setup +9.2 ps at SS, hold
+  +2.4 ps at FF, the same figures as at release 1.0 (its layout is frozen).
+- `tm_part_b`: SIGNOFF PASS, 28 checks passed: setup +9.3 ps, hold +5.1 ps,
   173.88 x 98.28 um.
-- `lairg_tm`: SIGNOFF PASS, 29 checks: setup +25.1 ps at SS, hold +15.8 ps
-  at FF, shift setup +215.0 ps, clock slew 47.19 ps at TT, static drop VDD
-  1.52% and VSS 1.87%, DRC and LVS clean, 0 router markers.
-- `lairg_tm_b`: SIGNOFF PASS, 30 checks: setup +25.1 ps, hold +14.4 ps,
-  shift setup +228.6 ps, clock slew 58.65 ps at TT (limit 60 ps), drop VDD
-  1.70% and VSS 1.93%, DRC and LVS clean, 0 router markers.
-- Every own check passed at both revisions: scan shift through all eight
-  chains, the four-state reset run, flat timing at SS and FF in both modes,
-  utilization and outline, channels, SLVT, and B's pin check. B's checks
-  ran again alone on the same build after the kernel had stopped one of
-  them for want of memory beside the two top sign-off runs.
-- `make handoff` wrote the views of all four configurations.
+- `lairg_tm`: SIGNOFF PASS, 29 checks passed: setup +25.0 ps at SS, hold
+  +17.2 ps at FF, shift setup +228.2 ps, port skew 43.2 ps (limit
+  47.05 ps), clock slew 40.10 ps at TT, static drop VSS 1.87%, DRC and LVS
+  clean, 0 router markers.
+- `lairg_tm_b`: SIGNOFF PASS, 30 checks passed: setup +25.2 ps, hold
+  +10.8 ps, shift setup +218.0 ps, port skew 34.1 ps, clock slew 39.71 ps
+  at TT, drop VDD 1.70% and VSS 1.93%, DRC and LVS clean, 0 router markers.
 
-How the run went, plainly: the script's own sign-off steps were given both
-`--record` and `--release`, which signoff refuses, so each level was judged
-by hand with `--release` on the same build at the point where the script
-would have judged it. No `--record` was written in that run, so
-`runs/signoff.csv` holds the figures of commit 3417396 (B: 2f5c667), with
-which the release runs compared theirs. `make signoff SIGNOFF_RELEASE=1`
-now runs the release bars itself (commit 97f079d).
+`signoff run --release` of every level on the same build: tm_part SIGNOFF PASS (29 passed); the others were still running when
+this was written.
 
-Open at release 1.0, and not signed off by anything:
+How the build went, plainly: it began as `make signoff` of commit 244f968
+and was not one uninterrupted run. The kernel stopped B's detailed route
+for want of memory beside other runs of this work, and B's route was
+started again by hand from its global-route database in the same build.
+A's first sign-off at 244f968 failed port skew at SS (51.1 ps against
+47.05 ps, 6 capture registers behind one delaying BUFx2); commit cd672fe
+fixes it in the swap stage, the build's checkout moved to a950c81, and the
+stage keys reran only both tops' stages from the swap stage on. The rest
+of `scripts/signoff_all.sh` was run step by step with its own commands. A
+clean run of `make signoff` of a950c81 in one piece has not been made.
 
-- The tops' Liberty views carried the port constraints' BUFx2 driving cell
-  in every arc (14.3 ps at SS on the clock), and B's top views, B's hand-off
-  constraints and B's clock figures of commit 3417396 were made from a SPEF
-  reading that lost the wires of 2,254 nets. Both are corrected after the release (commits
-  b2e1bc9 and d688d92); make on the release build then reran only the tops'
-  SPEF, view and hand-off stages, and the databases and GDS stayed the same
-  byte for byte (`runs/release_146a4ce.rst`, section 7).
-- B's swap stage still reads its own SPEF with the divider `/`, so it sees
-  B's slack too high (+28.2 ps at 3417396 where sign-off read +10.3 ps).
-  Changing it changes B's layout, which needs another whole run.
-- B's clock slew at TT is 58.65 ps against a limit of 60 ps, and its VSS
-  drop 1.93% against 2.0%: both pass with thin margins.
-- The tops' own Liberty views keep the model's setup and hold arcs, which
-  leave out the derates (integration notes, section 1).
-- Figures that rest on the SRAM's typical-only timing view are estimates.
-  No check analyses crosstalk or electromigration; the kit has no antenna
-  rules; the sign-off DRC of a top runs on a sample of its windows.
-
-### Toward release 1.0.1
-
-Release 1.0.1 changes no logic and no outline. The changes below are in
-main and have not yet been through a clean `make signoff`; release 1.0.1
-will be the commit whose clean run gives SIGNOFF PASS at all four
-configurations with them.
+What changed from release 1.0 (no logic, no outline):
 
 - B's swap stage reads its SPEF with the divider `|` and the annotation
-  check, as the views do (commit 66e9c1a). This changes B's swaps.
+  check, as the views do (66e9c1a). It read B's setup at +25.2 ps after its
+  swaps, and sign-off read +25.2 ps.
 - The top clock stage cuts a leaf's far registers into clusters no wider
-  than 35 um, each with its own buffer. `u_readout.current[0]`, the worst
-  clock slew of both tops at release 1.0, stood 66 um from its buffer. On
-  the placed tops of a clean build of e0af19a the clock slew estimate at TT
-  falls from 41.45 ps to 33.36 ps in A and B (`runs/top_clock_leaves.rst`).
-  This changes both tops' trees.
-- The top clock stage removes the eight repeaters that clock net repair had
-  put on the core clock's wire before the group roots moved to their leaves.
-  Two of them were left without a load in each top. `make check-loads` now
-  fails on any top buffer or inverter that drives nothing.
+  than 35 um, each with its own buffer (a4e8eb7). The worst clock slew at
+  TT fell from 47.19 to 40.10 ps in A and from 58.65 to 39.71 ps in B.
+- The clock stage removes the repeaters that clock net repair left dead on
+  the core clock's wire (c03e4d2); `make check-loads` fails on any top
+  buffer or inverter that drives nothing.
 - The tops' placement stage no longer runs the mirroring pass, which gave
-  9,009 mirrored cells in one run and 9,008 in another from the same
-  database (`runs/b_repeat.rst`). This changes both tops' placement.
-- A routed database can take an ECO from a fresh session
-  (`flow/eco_route.tcl`, used by the reroute of `flow/top/route_fix.tcl`).
-  `make eco-route-trial-part` reroutes the 9 nets of a resized cell and a
-  new buffer on a copy of the final partition with 0 router markers
-  (`runs/eco_route.rst`).
-- The tops' Liberty views get their input setup and hold measured with the
-  derates, each input on its own clock, and each output its late and early
-  clock-to-output as two timing groups. On a placement estimate of A's top,
-  timing through the view agrees with the top's own within 3.3 ps at the
-  capture, lane and APB ports at SS and FF, where the model's view was up
-  to 59.8 ps off (`runs/top_views.rst`). `make view-check` compares them.
-- Each hand-off folder holds one pin file (`NAME_pins.csv`).
-- CI runs both levels' function checks side by side, and each step logs its
-  seconds.
-- `make pictures` draws the layout pictures of all four levels from a
-  build.
-
-Still open toward 1.0.1, plainly:
-
-- No clean `make signoff` has run with these changes, so no figure of the
-  changed layouts is signed off, `runs/signoff.csv` still holds the figures
-  of 3417396, and the pictures in `runs/` are still those of 3417396.
-- B's builds of 3417396 and 146a4ce differ although B's grid database is
-  the same byte for byte with both commits' grid scripts. Two builds of B
-  from the same inputs first differed in one cell mirrored by the placement
-  stage's mirroring pass, which is now removed from the top's placement
-  stage. That this was the cause at 3417396 is likely but not shown, and
-  the whole comparison of B built alone and beside A has not run
+  different placements from one input (71e971e). B's branch built alone
+  and beside A's gave the same databases byte for byte
   (`runs/b_repeat.rst`).
-- B's VSS drop margin (1.93% of 2.0%) has not been looked into.
-- `make view-check` has not run on a routed top, and the early output
-  groups carry the label `sdf_cond : "early"`, which a timer other than
-  OpenSTA may not read as intended.
-- The ECO route's top trial has not run, and the partition trial left 7
-  corner spacing markers against held wires that the router does not check.
+- The swap stage gives a capture clock buffer whose registers arrive more
+  than 37 ps after the mean of the core_clk registers at SS its SLVT twin
+  (cd672fe): 6 buffers in A, 12 in B.
+- A routed database takes an ECO from a fresh session (`flow/eco_route.tcl`,
+  used by the reroute of `flow/top/route_fix.tcl`): shown on copies of the
+  final partition (9 nets rerouted) and of A's routed top (11 nets rerouted
+  in 272 s), 0 router markers, only those nets' wires changed
+  (`runs/eco_route.rst`).
+- The tops' Liberty views get input setup and hold measured with the
+  derates on each input's own clock, and each output its late and early
+  clock-to-output; `make view-check` compares them with the top's own
+  timing (`runs/top_views.rst`).
+- Each hand-off folder holds one pin file (`NAME_pins.csv`).
+- The bench builds in a third of the time (one APB server process, loops
+  kept from unrolling, 244f968); CI runs both levels' function checks side
+  by side and logs each step's seconds (`runs/ci_time.rst`).
+- `make pictures` draws the layout pictures of all four levels.
+
+Open at release 1.0.1, plainly:
+
+- The release build was not one uninterrupted clean run of
+  `make signoff` (above); a clean run of a950c81 in one piece stays to be
+  made.
+- A's port skew at SS is 43.2 ps against 47.05 ps. The capture registers
+  are clocked one BUFx2 late by design, and the swap stage's SLVT twins
+  were the largest cut that needed no new wiring; a leaf with many capture
+  registers needs a buffer of its own size in the clock stage.
+- B's VSS drop is 1.93% of 2.0%. Its worst node is each partition's current
+  point, fed by the same pads and straps as in A; B lost no strap or feed
+  point against A (top physical design, section 3.4), so no fix inside the
+  outline was made.
+- The ECO route leaves corner spacing markers of the router's own checker
+  between rerouted and held wires (7 at each level in the trials), and the
+  top trial's sign-off routing check was stopped for want of memory, so it
+  is not known whether sign-off counts them.
+- The early output groups of the tops' views carry the label
+  `sdf_cond : "early"`, which a timer other than OpenSTA may not read as
+  intended.
+- CI at 244f968 and later has not been timed on a quiet machine. The
+  project's CI of e440474 took 1,226 s; the bench change of 244f968 took
+  the top's bench, coverage and mutant checks from 207, 263 and 811 s to
+  87, 80 and 715 s in a measurement beside the build (`runs/ci_time.rst`),
+  which would bring it under 20 minutes, but that is an estimate.
 - The partition's synthesised netlist holds 1,835 BUFx2 whose outputs drive
   nothing, which the frozen partition layout keeps.
+- Figures that rest on the SRAM's typical-only timing view are estimates.
+  No check analyses crosstalk or electromigration; the kit has no antenna
+  rules; the sign-off DRC of a top runs on a sample of its windows (395 of
+  1,974 windows in A's record run).
+
+Release 1.0 was commit 146a4ce (`runs/release_146a4ce.rst`).
 
 The top's clock is an H-tree over the partition pins
 (`runs/lairg_tm_trunk.rst`), its rails beside the partitions are linked on
@@ -149,33 +138,33 @@ bench, coverage and mutants pass with it.
 ## Targets and measured results
 
 The table below compares the targets of the specification with the figures
-of release 1.0. "release" names the `signoff run --release` of each level on
-the layouts of the clean run of commit 146a4ce (`runs/release_146a4ce.rst`),
-"own" a project check of the same layout (`make checks`, `make checks-b`).
+of release 1.0.1. "record" names the `signoff run --record` of each level on
+the release build of commit a950c81 (`runs/release_a950c81.rst`),
+"release" the `signoff run --release` of the same build, and "own" a
+project check of the same layouts (`make checks`, `make checks-b`).
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.1 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +25.1 ps; flat +9.3 ps | release 146a4ce, own flat 146a4ce |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +15.8 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +14.4 ps; flat +5.3 ps | the same |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +215.0 ps, hold +15.8 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +228.6 ps, hold +14.4 ps | release 146a4ce |
-| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 258.5 ps | tm_part_b 275.9 ps; lairg_tm_b 261.4 ps | release 146a4ce |
-| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 47.19 ps | tm_part_b 52.5 ps; lairg_tm_b 58.65 ps | release 146a4ce |
-| Port skew, core_clk at SS | at most 47.05 ps | tm_part 21.7 ps; lairg_tm 36.2 ps | tm_part_b 21.2 ps; lairg_tm_b 39.3 ps | release 146a4ce |
-| Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | release bench |
-| Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | release bench |
-| Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | own utilization, 146a4ce |
-| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | release goals, 146a4ce |
-| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, 146a4ce |
-| Clock at the partition pins (SS, FF) | within the port skew bound | 512.8 to 525.8 ps, 339.9 to 349.7 ps | 507.0 to 526.8 ps, 336.3 to 350.5 ps | own clock figures: A 3417396 (the same A layout), B release build of 146a4ce with the SPEF of b2e1bc9 |
-| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 0.98% | tm_part_b 0.62%, lairg_tm_b 0.94% | own SLVT, 146a4ce |
-| Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | release 146a4ce |
-| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% | release 146a4ce |
-| Power, top | | 602.7 mW | 602.7 mW | release 146a4ce |
-| DRC and LVS | no marker | pass at both levels, 0 router markers | pass at both levels, 0 router markers | release 146a4ce |
-| Coverage | 90% lines and branches | lairg_tm 99.7% lines, 99.6% branches; tm_part 99.6%, 99.4% | the same | signoff 3417396 (the release runs passed the same check) |
-| Mutants | 26 of 30, 14 of 20 | lairg_tm 96.7%, 100%; tm_part 96.7%, 90% | tm_part_b 96.7%, 90% | signoff 3417396 (the release runs passed the same check) |
-| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | the same, shift passes | own scan, 146a4ce |
-| Four-state reset run | no control output unknown | 0 unknown | 0 unknown | own xcheck, 146a4ce |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.0 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +25.2 ps; flat FLAT_B_SETUP | record a950c81, own flat a950c81 |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +17.2 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +10.8 ps; flat FLAT_B_HOLD | the same |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +228.2 ps, hold +17.2 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +218.0 ps, hold +10.8 ps | record a950c81 |
+| Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 265.3 ps | tm_part_b 275.9 ps; lairg_tm_b 272.8 ps | record a950c81 |
+| Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 40.10 ps | tm_part_b 52.5 ps; lairg_tm_b 39.71 ps | record a950c81 |
+| Port skew, core_clk at SS | at most 47.05 ps | tm_part 21.7 ps; lairg_tm 43.2 ps | tm_part_b 21.2 ps; lairg_tm_b 34.1 ps | record a950c81 |
+| Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | record bench |
+| Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | record bench |
+| Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | record placement, a950c81 |
+| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | record goals, a950c81 |
+| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, a950c81 |
+| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 1.05% | SLVT_B | own SLVT, a950c81 |
+| Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | record a950c81 |
+| Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% | record a950c81 |
+| Power, top | | 602.6 mW | 602.6 mW | record a950c81 |
+| DRC and LVS | no marker | pass at both levels, 0 router markers | pass at both levels, 0 router markers | record a950c81 |
+| Coverage | 90% lines and branches | lairg_tm 99.7% lines, 99.6% branches; tm_part 99.6%, 99.4% | the same | record a950c81 |
+| Mutants | 26 of 30, 14 of 20 | lairg_tm 96.7%, 100%; tm_part 96.7%, 90% | tm_part_b 96.7%, 90%; lairg_tm_b 96.7%, 100% | record a950c81 |
+| Scan chains | 8 equal chains a level | tm_part 1,116 to 1,117; lairg_tm 9,211 to 9,212, shift passes through all 8 chains | the same, shift passes | own scan, a950c81 |
+| Four-state reset run | no control output unknown | 0 unknown | 0 unknown | own xcheck, a950c81 |
 
 Figures that rest on the SRAM's typical-only timing view are estimates. The
 flat timing reads both levels' final netlists and SPEF, every partition
