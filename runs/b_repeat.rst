@@ -70,7 +70,40 @@ With mirroring, three of the four runs in all gave 9,008 mirrored cells
 and the first build 9,009, so the pass gives another result only at times.
 Four runs are too few to show that the stage without it always repeats.
 
-4 Open
+4 Alone and beside A
+====================
+
+The release build (``runs/release_a950c81.rst``) built B's branch beside
+A's: B's placement, clock and global-route stages ran while A's detailed
+route ran, and B's detailed route, after the kernel had stopped it once,
+ran again from its global-route database beside A's sign-off. A second
+clone of the same commit got A's placed database, the B partition's views
+and GDS and the partition's scan chain file copied from the release build
+(MD5 sums equal), and built B's branch alone (``make topb-groute`` and
+``make topb-gds`` with ``TOPB_CPUS=0-6``, at the flow's eight threads):
+alone in the sense that no A stage ran in it, although the release
+build's sign-off runs shared the machine. The table below compares the
+stage databases by MD5 (first 12 digits).
+
+==============  ==============  ==============
+Stage           Beside A        Alone
+==============  ==============  ==============
+a_place.def     579804020709    579804020709
+3_scan.odb      2305e1081ad8    2305e1081ad8
+4_pdn.odb       327c173b444d    327c173b444d
+6_stitch.odb    327c173b444d    327c173b444d
+7_place.odb     f5f05974954c    f5f05974954c
+8_cts.odb       6a0717fc8994    6a0717fc8994
+9_groute.odb    8ded47dc4ce3    8ded47dc4ce3
+BALONE_ROWS
+==============  ==============  ==============
+
+The placed database is the one that the placement stage without mirroring
+gave four times in section 3.
+
+BALONE_TEXT
+
+5 Open
 ======
 
 

@@ -188,18 +188,39 @@ of A's SS view in the fifth decimal (87.15949 to 87.15936 ps), since the
 timer's incremental update rounds differently, so setup is measured first
 wherever no driving cell is named.
 
-6 Not checked
+6 Routed tops
 =============
 
-No figure here rests on a routed top. The detailed route of the build's A
-top stopped without a database, so ``make view-check`` and
-``make view-check-bad`` were not run on a routed top. Run on the
-global-route database with a SPEF written by
-``estimate_parasitics -spef_file``, both stopped in the top's session as
-they must, because that file left 81 drivers partly without wires.
+``scripts/signoff_all.sh``'s view-check steps ran on the routed tops of the
+release build of commit a950c81 (``runs/release_a950c81.rst``), after
+``make handoff``: ``make view-check`` for A, and for B with
+``VIEW_CHECK_RESULTS=build/lairg_tm_b TOP_PART_VIEWS=build/tm_part_b/views``.
+Both passed at SS and FF:
 
-The top's TT view, B's top views and the hand-off copies were not written
-with the new script. The early group keeps the model's output transition,
+.. code-block:: text
+
+   PASS inputs: 1217 ports, every check within 5 ps of the top's own slack
+   PASS output setup: 1267 ports, every check within 5 ps of the top's own slack
+   PASS output hold: 1267 ports, every check within 5 ps of the top's own slack
+
+The largest difference between timing through the view and the top's own
+timing was 3.1 ps in each top: A at ``apb_prdata[9]`` (output setup at SS,
+top 4813.1 ps, view 4816.2 ps), B at ``apb_paddr[11]`` (input setup, top
+4434.4 ps, view 4437.5 ps). At the capture and lane ports every difference
+was under 3.1 ps as well.
+
+7 Not checked
+=============
+
+``make view-check-bad`` was not run on a routed top; its bad case ran on
+the placement estimate (section 4).
+
+Run on the global-route database with a SPEF written by
+``estimate_parasitics -spef_file``, both targets stopped in the top's
+session as they must, because that file left 81 drivers partly without
+wires.
+
+The early group keeps the model's output transition,
 which is the late path's. No check covers the reset inputs or the scan
 ports. Only OpenSTA has read the views, and a timer that drops the labelled
 group or reads it for setup and hold alike will time output hold on the

@@ -39,8 +39,12 @@ with `--record`, which wrote `runs/signoff.csv`
   +10.8 ps, shift setup +218.0 ps, port skew 34.1 ps, clock slew 39.71 ps
   at TT, drop VDD 1.70% and VSS 1.93%, DRC and LVS clean, 0 router markers.
 
-`signoff run --release` of every level on the same build: tm_part SIGNOFF PASS (29 passed); the others were still running when
-this was written.
+`signoff run --release` of every level on the same build: `tm_part`
+SIGNOFF PASS (29 passed), `tm_part_b` SIGNOFF PASS (30 passed); the tops'
+runs were still going when this was written. Every own check passed at
+both revisions (`make -k checks`, `make -k checks-b`), `make handoff`
+wrote the views of all four configurations, and `make view-check` passed
+for both tops.
 
 How the build went, plainly: it began as `make signoff` of commit 244f968
 and was not one uninterrupted run. The kernel stopped B's detailed route
@@ -79,7 +83,8 @@ What changed from release 1.0 (no logic, no outline):
 - The tops' Liberty views get input setup and hold measured with the
   derates on each input's own clock, and each output its late and early
   clock-to-output; `make view-check` compares them with the top's own
-  timing (`runs/top_views.rst`).
+  timing, and on the routed tops of the release build every capture, lane
+  and APB port agreed within 3.1 ps at SS and FF (`runs/top_views.rst`).
 - Each hand-off folder holds one pin file (`NAME_pins.csv`).
 - The bench builds in a third of the time (one APB server process, loops
   kept from unrolling, 244f968); CI runs both levels' function checks side
