@@ -132,3 +132,22 @@ hold +2.4 ps, drop VDD 0.42% and VSS 0.45%; tm_part_b +9.3 ps, +5.1 ps,
 B's swap stage now reads its SPEF with the divider ``|``: it read setup at
 +25.2 ps after its swaps, and sign-off read +25.2 ps (at 3417396 the stage
 read +28.2 ps where sign-off read +10.3 ps).
+
+5 Release runs
+==============
+
+``signoff run signoff/NAME.toml --release`` on the same build, after the
+record runs, each into an output folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS tm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tm_part_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lairg_tm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their ``record`` check compared every recorded figure and passed (19 of 19
+items for each partition, 21 of 21 for A's top). The partitions' first
+release runs, started beside the build, were stopped by the kernel for want
+of memory or by hand and were run again; B's top's first release run was
+stopped by the kernel as well (a signoff process of 14.5 GB) and was run
+again.

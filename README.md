@@ -40,8 +40,9 @@ with `--record`, which wrote `runs/signoff.csv`
   at TT, drop VDD 1.70% and VSS 1.93%, DRC and LVS clean, 0 router markers.
 
 `signoff run --release` of every level on the same build: `tm_part`
-SIGNOFF PASS (29 passed), `tm_part_b` SIGNOFF PASS (30 passed); the tops'
-runs were still going when this was written. Every own check passed at
+SIGNOFF PASS (29 passed), `tm_part_b` SIGNOFF PASS (30 passed),
+`lairg_tm` SIGNOFF PASS (30 passed, its figures equal to the record's);
+B's top's release run was still going when this was written. Every own check passed at
 both revisions (`make -k checks`, `make -k checks-b`), `make handoff`
 wrote the views of all four configurations, and `make view-check` passed
 for both tops.
@@ -150,8 +151,8 @@ project check of the same layouts (`make checks`, `make checks-b`).
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.0 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +25.2 ps; flat FLAT_B_SETUP | record a950c81, own flat a950c81 |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +17.2 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +10.8 ps; flat FLAT_B_HOLD | the same |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +9.2 ps; lairg_tm +25.0 ps; flat +9.2 ps | tm_part_b +9.3 ps; lairg_tm_b +25.2 ps; flat +9.3 ps | record a950c81, own flat a950c81 |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +2.4 ps; lairg_tm +17.2 ps; flat +2.4 ps | tm_part_b +5.1 ps; lairg_tm_b +10.8 ps; flat +5.3 ps | the same |
 | Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +228.2 ps, hold +17.2 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +218.0 ps, hold +10.8 ps | record a950c81 |
 | Slew at SS | at most 320 ps | tm_part 275.9 ps; lairg_tm 265.3 ps | tm_part_b 275.9 ps; lairg_tm_b 272.8 ps | record a950c81 |
 | Clock slew at TT | at most 60 ps | tm_part 52.5 ps; lairg_tm 40.10 ps | tm_part_b 52.5 ps; lairg_tm_b 39.71 ps | record a950c81 |
@@ -161,7 +162,7 @@ project check of the same layouts (`make checks`, `make checks-b`).
 | Partition utilization, routed | 50%, 5:3 | 50.00%, 173.88 x 104.76 um (1.660) | 53.34%, 173.88 x 98.28 um (1.769) | record placement, a950c81 |
 | Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | record goals, a950c81 |
 | Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels, a950c81 |
-| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 1.05% | SLVT_B | own SLVT, a950c81 |
+| SLVT share | at most 35% | tm_part 0.62%, lairg_tm 1.05% | tm_part_b 0.62%, lairg_tm_b 0.98% | own SLVT, a950c81 |
 | Static IR drop, partition share | 0.5% | VDD 0.42%, VSS 0.45% | VDD 0.42%, VSS 0.47% | record a950c81 |
 | Static IR drop, top share | 2.0% | VDD 1.52%, VSS 1.87% | VDD 1.70%, VSS 1.93% | record a950c81 |
 | Power, top | | 602.6 mW | 602.6 mW | record a950c81 |
