@@ -144,9 +144,10 @@ record runs, each into an output folder of its own:
    SIGNOFF PASS tm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tm_part_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lairg_tm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lairg_tm_b: 31 passed; not applicable: antenna, rebuilt, faults
 
 Their ``record`` check compared every recorded figure and passed (19 of 19
-items for each partition, 21 of 21 for A's top). The partitions' first
+items for each partition, 21 of 21 for each top). The partitions' first
 release runs, started beside the build, were stopped by the kernel for want
 of memory or by hand and were run again; B's top's first release run was
 stopped by the kernel as well (a signoff process of 14.5 GB) and was run

@@ -41,8 +41,8 @@ with `--record`, which wrote `runs/signoff.csv`
 
 `signoff run --release` of every level on the same build: `tm_part`
 SIGNOFF PASS (29 passed), `tm_part_b` SIGNOFF PASS (30 passed),
-`lairg_tm` SIGNOFF PASS (30 passed, its figures equal to the record's);
-B's top's release run was still going when this was written. Every own check passed at
+`lairg_tm` SIGNOFF PASS (30 passed) and `lairg_tm_b` SIGNOFF PASS (31
+passed), each with its figures equal to the record's. Every own check passed at
 both revisions (`make -k checks`, `make -k checks-b`), `make handoff`
 wrote the views of all four configurations, and `make view-check` passed
 for both tops.
@@ -145,9 +145,10 @@ bench, coverage and mutants pass with it.
 
 The table below compares the targets of the specification with the figures
 of release 1.0.1. "record" names the `signoff run --record` of each level on
-the release build of commit a950c81 (`runs/release_a950c81.rst`),
-"release" the `signoff run --release` of the same build, and "own" a
-project check of the same layouts (`make checks`, `make checks-b`).
+the release build of commit a950c81 (`runs/release_a950c81.rst`); the
+`signoff run --release` of each level on the same build passed with the
+same figures. "own" names a project check of the same layouts (`make
+checks`, `make checks-b`).
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
