@@ -307,8 +307,8 @@ runs are named by their plusargs.
        after the placement stage's mirroring pass (9,009 cells mirrored
        against 9,008), which is removed.
      - placement stage run repeatedly on one stitched database, compared by
-       MD5; two clean builds of B at one commit, alone and beside A's,
-       compared stage by stage (not yet run)
+       MD5; B's branch of the release build of a950c81 and a build of it
+       alone, compared stage by stage: every database the same by MD5
    * - F3
      - A routed database reloaded in a new session and rerouted after a
        change routes the whole die again. The top's reroute gave 413,214
@@ -388,10 +388,13 @@ K8    clock slew 47.19 ps at TT at 3417396, after the far leaf of group 3
       was split; 60.99 ps at a5af184; B 58.65 ps at 146a4ce; the far
       sinks cut into three clusters drop the placed estimate from 41.45 to
       33.36 ps in both tops (``runs/top_clock_leaves.rst``)
-F1    open until B's next clean build and its sign-off
-F2    grid databases identical by MD5; placed databases differ in one
-      mirrored cell with the mirroring pass and match without it
-      (``runs/b_repeat.rst``); the whole stage by stage comparison is not
-      yet run
-F3    partition trial passes (``runs/eco_route.rst``); top trial not run
+F1    a950c81: B's swap stage read setup +25.2 ps after its swaps, and
+      sign-off +25.2 ps
+F2    a950c81: B alone and beside A, every stage database the same by
+      MD5 from the placement DEF to the final database; SPEF and GDS equal
+      but for their date records (``runs/b_repeat.rst``)
+F3    partition and top trials pass (``runs/eco_route.rst``); 7 corner
+      spacing markers of the router's checker at each level stay open
+F4    a950c81: port skew at SS 43.2 ps in A and 34.1 ps in B against
+      47.05 ps
 ====  ==================================================================

@@ -95,19 +95,43 @@ a_place.def     579804020709    579804020709
 7_place.odb     f5f05974954c    f5f05974954c
 8_cts.odb       6a0717fc8994    6a0717fc8994
 9_groute.odb    8ded47dc4ce3    8ded47dc4ce3
-BALONE_ROWS
+10_route.odb    edfeb13b7cac    edfeb13b7cac
+10_fix.odb      142a5f127f75    142a5f127f75
+eco_swaps.txt   4a0770f47ab2    4a0770f47ab2
+10_eco.odb      cd2c2eec30b5    cd2c2eec30b5
+10_links.odb    c58a0bbec2e6    c58a0bbec2e6
+11_final.odb    f8edc88dee40    f8edc88dee40
+11_final.def    a83e647d6367    a83e647d6367
+11_final.v      db51dad5e8ae    db51dad5e8ae
+lairg_tm.spef   2d545ad0a1e8    34c283066624
+lairg_tm_b.gds  e0d25d890226    9cae50bf080a
 ==============  ==============  ==============
 
 The placed database is the one that the placement stage without mirroring
 gave four times in section 3.
 
-BALONE_TEXT
+Every stage database is the same byte for byte, from the DEF of A's
+placement to the final database, netlist and DEF, and so is the swap list
+(219 swaps). The router printed the same violation counts at every step of
+its iterations in both builds. The SPEF differs only in its ``*DATE``
+line: without it both files have the same MD5. The GDS files have the same
+size and differ in 1,008 bytes; read record by record, with the 168 date
+records (BGNLIB and BGNSTR) left out, the other 19,381,541 records of both
+files give the same MD5 (``0b09c236010c``). B's branch therefore does not
+depend on what A's branch is doing, at the thread count that the flow pins.
+
+The alone build's detailed route was stopped by the kernel twice for want
+of memory beside the release build's sign-off runs (it carries the highest
+out-of-memory score); the third start ran to its end. Each start began from
+the same global-route database.
+
+The cause of the difference between 3417396 and 146a4ce is not shown: the
+mirroring pass gave different placements from one input in section 3, and
+without it every stage repeats, but the databases of those two runs are
+gone.
 
 5 Open
 ======
 
-
-The second build was stopped after the placement stage. The comparison of
-two clean builds at one commit through every stage, one with B's branch
-alone and one beside A's, stays to be made with the placement stage
-without mirroring.
+The comparison covers one pair of builds at one commit. Builds at other
+thread counts were not compared; the flow pins its thread count.

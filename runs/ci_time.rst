@@ -93,3 +93,25 @@ mutants check                     811 s        715 s
 
 The mutant check's own build now takes about 1.5 min; the rest of it is
 the proofs and runs of 50 mutants.
+
+5 Timed run after the bench change
+==================================
+
+``.ci/run`` ran in a clean clone of commit 1f47319 with an empty ``HOME``
+and passed in 573 s (9 min 33 s). The machine was not quiet: B's branch of
+the alone build (``runs/b_repeat.rst``) ran its last route iteration and
+its final stages on seven cores beside it. The steps:
+
+=======================  ==================
+Step                     1f47319
+=======================  ==================
+function_lairg_tm        573 s
+function_tm_part         394 s
+place_checks             17 s (ended 8 min in)
+early_tm_part            41 s
+early_lairg_tm           25 s
+Whole CI                 573 s
+=======================  ==================
+
+The top's function check is still the critical path. A run on a quiet
+machine has not been made.

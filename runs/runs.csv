@@ -68,3 +68,5 @@ release_244f968_topb_route,lairg_tm_b,route,244f968,,,,,,,same build; detailed r
 release_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same build; swap stage of cd672fe (6 capture buffers to SLVT); --record SIGNOFF PASS (29 passed); port skew 43.2 ps; clock slew 40.10 ps TT
 release_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same build; 12 capture buffers to SLVT; swap stage setup +25.2 ps; --record SIGNOFF PASS (30 passed); port skew 34.1 ps; clock slew 39.71 ps TT; VSS drop 1.93%
 ecotrial_244f968_top,lairg_tm,eco,244f968,11.2,,17.2,,,,copy of A's routed top of the release build at 244f968; BUFx6f to BUFx12f and a BUFx2 on net5119; 11 nets rerouted in 272 s; 0 router markers; setup 26.8 to 11.2 ps on the touched path
+balone_a950c81_topb,lairg_tm_b,gds,a950c81,,,,,,,B's branch alone in a second clone from the release build's inputs; every stage database equal by MD5 to the release build's B; SPEF and GDS equal but for date records
+ci_1f47319,ci,test,1f47319,,,,,,,clean clone; empty HOME; beside the last stages of the alone build; passed in 573 s

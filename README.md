@@ -71,8 +71,8 @@ What changed from release 1.0 (no logic, no outline):
   buffer or inverter that drives nothing.
 - The tops' placement stage no longer runs the mirroring pass, which gave
   different placements from one input (71e971e). B's branch built alone
-  and beside A's gave the same databases byte for byte
-  (`runs/b_repeat.rst`).
+  and beside A's gave the same stage databases byte for byte, and SPEF
+  and GDS equal but for their date records (`runs/b_repeat.rst`).
 - The swap stage gives a capture clock buffer whose registers arrive more
   than 37 ps after the mean of the core_clk registers at SS its SLVT twin
   (cd672fe): 6 buffers in A, 12 in B.
@@ -112,11 +112,9 @@ Open at release 1.0.1, plainly:
 - The early output groups of the tops' views carry the label
   `sdf_cond : "early"`, which a timer other than OpenSTA may not read as
   intended.
-- CI at 244f968 and later has not been timed on a quiet machine. The
-  project's CI of e440474 took 1,226 s; the bench change of 244f968 took
-  the top's bench, coverage and mutant checks from 207, 263 and 811 s to
-  87, 80 and 715 s in a measurement beside the build (`runs/ci_time.rst`),
-  which would bring it under 20 minutes, but that is an estimate.
+- CI passed in 573 s from a clean clone of 1f47319 with an empty `HOME`,
+  beside the last stages of another build (`runs/ci_time.rst`); it has
+  not been timed on a quiet machine.
 - The partition's synthesised netlist holds 1,835 BUFx2 whose outputs drive
   nothing, which the frozen partition layout keeps.
 - Figures that rest on the SRAM's typical-only timing view are estimates.
