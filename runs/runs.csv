@@ -70,3 +70,8 @@ release_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same build
 ecotrial_244f968_top,lairg_tm,eco,244f968,11.2,,17.2,,,,copy of A's routed top of the release build at 244f968; BUFx6f to BUFx12f and a BUFx2 on net5119; 11 nets rerouted in 272 s; 0 router markers; setup 26.8 to 11.2 ps on the touched path
 balone_a950c81_topb,lairg_tm_b,gds,a950c81,,,,,,,B's branch alone in a second clone from the release build's inputs; every stage database equal by MD5 to the release build's B; SPEF and GDS equal but for date records
 ci_1f47319,ci,test,1f47319,,,,,,,clean clone; empty HOME; beside the last stages of the alone build; passed in 573 s
+clean1_a950c81_all,all,signoff,a950c81,,,,,,,first one-piece make signoff from a fresh clone; ended with status 0 in 13126 s; --record SIGNOFF PASS at all four (28/29/29/30 passed); record byte for byte the committed one; --release passed at both partitions; the tops' --release runs were cut off when the machine was shut down and the build was lost
+clean2_a950c81_part,tm_part,signoff,a950c81,9.2,0.0,2.4,,0,7200,second make signoff from a fresh clone on the replaced machine; --record SIGNOFF PASS (28 passed); --release SIGNOFF PASS (29 passed)
+clean2_a950c81_partb,tm_part_b,signoff,a950c81,9.3,0.0,5.1,,0,7201,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed)
+clean2_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); record byte for byte the committed one
+clean2_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same run; record sign-off killed by the kernel for want of memory beside a hand-started partition release run (make signoff status 2 after 16831 s); --record rerun by hand on the same build SIGNOFF PASS (30 passed); record byte for byte the committed one; --release still running when this row was written

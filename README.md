@@ -55,8 +55,22 @@ A's first sign-off at 244f968 failed port skew at SS (51.1 ps against
 47.05 ps, 6 capture registers behind one delaying BUFx2); commit cd672fe
 fixes it in the swap stage, the build's checkout moved to a950c81, and the
 stage keys reran only both tops' stages from the swap stage on. The rest
-of `scripts/signoff_all.sh` was run step by step with its own commands. A
-clean run of `make signoff` of a950c81 in one piece has not been made.
+of `scripts/signoff_all.sh` was run step by step with its own commands.
+
+Two later runs of `make signoff` of a950c81 from fresh clones with an empty
+`build/` did not give the whole result either
+(`runs/release_a950c81_clean.rst`). The first ran to its end in one piece
+(3 h 38 min 46 s, SIGNOFF PASS at all four with `--record`, the record byte
+for byte the committed one, every own check and the hand-off passed), but
+the machine was shut down while its tops' `--release` runs were going,
+and the build was lost. In the second, on the replaced machine, the
+kernel stopped B's record sign-off for want of memory, because a
+partition's release run had been started beside it. Its other steps all
+passed; B's record run, repeated by hand on the same build, passed, and
+the build's record is again byte for byte the committed one. `--release`
+passed on that build at `tm_part` (29), `tm_part_b` (30) and `lairg_tm`
+(30 passed); B's release run was still going
+when this was written.
 
 What changed from release 1.0 (no logic, no outline):
 
@@ -94,9 +108,10 @@ What changed from release 1.0 (no logic, no outline):
 
 Open at release 1.0.1, plainly:
 
-- The release build was not one uninterrupted clean run of
-  `make signoff` (above); a clean run of a950c81 in one piece stays to be
-  made.
+- No `make signoff` of a950c81 in one piece has yet been followed by
+  `--release` at all four configurations on its own build (above). The
+  next such run is to have the machine to itself, with the release runs
+  only after `make signoff` has ended.
 - A's port skew at SS is 43.2 ps against 47.05 ps. The capture registers
   are clocked one BUFx2 late by design, and the swap stage's SLVT twins
   were the largest cut that needed no new wiring; a leaf with many capture
