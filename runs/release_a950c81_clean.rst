@@ -116,19 +116,19 @@ Then ``--release`` on the same build, each into a folder of its own:
    SIGNOFF PASS tm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tm_part_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lairg_tm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lairg_tm_b: 31 passed; not applicable: antenna, rebuilt, faults
 
 The partitions' runs (``-j 3``) were started at 13:14 and 14:46, A's
 (``-j 5``) at 15:46 after A's record run (it ended at 17:36), and B's
 (``-j 6``) at 16:58 after B's. Each ``record`` check compared every
 recorded figure with the record and passed (19 of 19 items at each
-partition, 21 of 21 at A's top). B's release run was still going when
-this record was written.
+partition, 21 of 21 at each top). B's release run ended at 18:24.
 
 3 What it leaves
 ================
 
 The build of a950c81 on the replaced machine repeated the record of all
-four configurations and passed ``--release`` where section 2 says so,
+four configurations and passed ``--release`` at all four configurations,
 but a ``make signoff`` of one commit in one piece followed by
 ``--release`` at all four on that build has still not been completed. The
 next such run is to be started with nothing else on the machine, and its

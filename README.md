@@ -68,9 +68,10 @@ kernel stopped B's record sign-off for want of memory, because a
 partition's release run had been started beside it. Its other steps all
 passed; B's record run, repeated by hand on the same build, passed, and
 the build's record is again byte for byte the committed one. `--release`
-passed on that build at `tm_part` (29), `tm_part_b` (30) and `lairg_tm`
-(30 passed); B's release run was still going
-when this was written.
+passed on that build at `tm_part` (29), `tm_part_b` (30), `lairg_tm`
+(30) and `lairg_tm_b` (31 passed), each with every recorded figure equal to the record's. So every item
+of the release has passed on the build of a950c81, but B's record run
+there was not part of an unbroken `make signoff`.
 
 What changed from release 1.0 (no logic, no outline):
 
