@@ -113,5 +113,22 @@ early_lairg_tm           25 s
 Whole CI                 573 s
 =======================  ==================
 
-The top's function check is still the critical path. A run on a quiet
-machine has not been made.
+The top's function check is still the critical path.
+
+6 Timed run on a quiet machine
+==============================
+
+``.ci/run`` ran in a clean clone of commit 47adc7b with an empty ``HOME``,
+with no other run on the machine (its load average was 4.6 at the end),
+and passed in 503 s (8 min 23 s):
+
+=======================  ==================
+Step                     47adc7b
+=======================  ==================
+function_lairg_tm        502 s
+function_tm_part         298 s
+place_checks             15 s (ended 7.4 min in)
+early_tm_part            40 s
+early_lairg_tm           26 s
+Whole CI                 503 s
+=======================  ==================

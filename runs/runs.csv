@@ -75,3 +75,4 @@ clean2_a950c81_part,tm_part,signoff,a950c81,9.2,0.0,2.4,,0,7200,second make sign
 clean2_a950c81_partb,tm_part_b,signoff,a950c81,9.3,0.0,5.1,,0,7201,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed)
 clean2_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); record byte for byte the committed one
 clean2_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same run; record sign-off killed by the kernel for want of memory beside a hand-started partition release run (make signoff status 2 after 16831 s); --record rerun by hand on the same build SIGNOFF PASS (30 passed); record byte for byte the committed one; --release SIGNOFF PASS (31 passed)
+ci_47adc7b,ci,test,47adc7b,,,,,,,clean clone; empty HOME; no other run on the machine; passed in 503 s

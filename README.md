@@ -104,7 +104,8 @@ What changed from release 1.0 (no logic, no outline):
 - Each hand-off folder holds one pin file (`NAME_pins.csv`).
 - The bench builds in a third of the time (one APB server process, loops
   kept from unrolling, 244f968); CI runs both levels' function checks side
-  by side and logs each step's seconds (`runs/ci_time.rst`).
+  by side and logs each step's seconds (`runs/ci_time.rst`). From a clean clone of 47adc7b with an empty `HOME`,
+  on a quiet machine, CI passed in 503 s.
 - `make pictures` draws the layout pictures of all four levels.
 
 Open at release 1.0.1, plainly:
@@ -128,9 +129,6 @@ Open at release 1.0.1, plainly:
 - The early output groups of the tops' views carry the label
   `sdf_cond : "early"`, which a timer other than OpenSTA may not read as
   intended.
-- CI passed in 573 s from a clean clone of 1f47319 with an empty `HOME`,
-  beside the last stages of another build (`runs/ci_time.rst`); it has
-  not been timed on a quiet machine.
 - The partition's synthesised netlist holds 1,835 BUFx2 whose outputs drive
   nothing, which the frozen partition layout keeps.
 - Figures that rest on the SRAM's typical-only timing view are estimates.
