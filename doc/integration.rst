@@ -212,7 +212,7 @@ check of the project analyses crosstalk, electromigration or antenna rules
 (the kit has none). The sign-off DRC of the top runs on a sample of its
 windows.
 
-The tops' views have been compared with the top's own timing only on a
-placement estimate of A's top. ``make view-check`` has not yet run on a
-routed top, and the top's TT view and B's top views have not been compared
-with their own timing.
+``make view-check`` compares the SS and FF views of both routed tops with
+the top's own timing at every port (``runs/top_views.rst``, section 6, and
+the clean run of ``runs/release_a950c81_clean.rst``, section 3). The tops'
+TT views have not been compared with their own timing.

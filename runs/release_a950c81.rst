@@ -42,8 +42,9 @@ happened, in order:
    checks-b``, ``make handoff`` and ``make view-check`` for both tops,
    followed by ``--release`` of every level.
 
-A clean run of ``make signoff`` of a950c81 start to end, in one piece, has
-therefore not been made.
+This build is therefore not a clean run of ``make signoff`` of a950c81
+start to end, in one piece; the clean runs that followed are recorded in
+``runs/release_a950c81_clean.rst``.
 
 2 Verdicts
 ==========

@@ -5,10 +5,11 @@ Release 1.0.1: clean runs of ``make signoff`` of commit a950c81
 The release is judged on one ``make signoff`` of commit a950c81 from a
 fresh clone with an empty ``build/`` and the locked limits beside the
 checkout, followed by ``signoff run --release`` at all four
-configurations on the same build. Two such runs were started. Neither
-gives that whole result: the first ran to its end but its machine was shut
-down before the tops' release runs ended, and in the second a sign-off
-step was stopped by the kernel for want of memory.
+configurations on the same build. Three such runs were started. The first
+two do not give that whole result: the first ran to its end but its
+machine was shut down before the tops' release runs ended, and in the
+second a sign-off step was stopped by the kernel for want of memory. The
+third (section 3) gives it.
 
 1 First run (2026-12-22)
 ========================
@@ -124,13 +125,92 @@ The partitions' runs (``-j 3``) were started at 13:14 and 14:46, A's
 recorded figure with the record and passed (19 of 19 items at each
 partition, 21 of 21 at each top). B's release run ended at 18:24.
 
-3 What it leaves
-================
+3 Third run (2026-12-25, evening)
+=================================
 
-The build of a950c81 on the replaced machine repeated the record of all
-four configurations and passed ``--release`` at all four configurations,
-but a ``make signoff`` of one commit in one piece followed by
-``--release`` at all four on that build has still not been completed. The
-next such run is to be started with nothing else on the machine, and its
-release runs only after ``make signoff`` has ended: the two tops side by
-side, then the two partitions.
+On the same machine, a fresh clone of a950c81 with an empty ``build/``
+and the locked limits beside the checkout. ``make signoff`` started at
+18:50:19 with nothing else running on the machine, and ended at 23:00:59
+with exit status 0 after 15,040 s (4 h 10 min 40 s); nothing stopped or
+restarted any of its steps. The steps as the log of
+``scripts/signoff_all.sh`` gives them:
+
+=========================================  ==========  ==========  ========
+Step                                       Started     Ended       Verdict
+=========================================  ==========  ==========  ========
+``part`` (tm_part, sources to GDS)         18:50:19    19:26:35    ok
+``signoff tm_part`` (``--record``)         19:26:35    19:48:34    ok
+``a_placed`` (A's top placed)              19:26:40    19:33:13    ok
+``part_b`` (ECO of the partition to B)     19:26:40    20:01:47    ok
+``signoff tm_part_b`` (``--record``)       20:01:47    20:20:45    ok
+``b_groute`` (B's top to global route)     20:02:00    20:34:19    ok
+``b_gds`` (B's top to GDS)                 20:34:19    21:24:46    ok
+``a_routed`` (A's top routed)              19:33:13    20:56:26    ok
+``a_gds`` (A's top to GDS)                 20:56:26    20:59:42    ok
+``signoff lairg_tm`` (``--record``)        20:59:42    22:14:15    ok
+``signoff lairg_tm_b`` (``--record``)      21:24:46    22:34:29    ok
+``checks_b`` (``make -k checks-b``)        21:24:46    21:58:29    ok
+``checks_a`` (``make -k checks``)          22:14:15    22:47:07    ok
+``handoff`` (``make handoff``)             22:47:07    22:57:42    ok
+``view_check_a`` (``make view-check``)     22:57:42    22:59:27    ok
+``view_check_b``                           22:59:27    23:00:59    ok
+=========================================  ==========  ==========  ========
+
+The four sign-off runs with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tm_part_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS lairg_tm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS lairg_tm_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ``runs/signoff.csv`` that the run wrote is byte for byte the committed
+record (compared with ``cmp``). Every own check passed (``make -k
+checks``, ``make -k checks-b``), ``make handoff`` wrote the hand-off
+folders of all four configurations, and ``make view-check`` passed for
+both tops: every input and output port within 5 ps of the top's own
+slack, the largest difference 3.1 ps at SS in each top and 2.2 ps (A)
+and 1.8 ps (B) at FF, as in the two builds before.
+
+The release runs were started by a script that waited for the verdicts of
+all four record runs, at 22:34:37 when B's record run had passed, beside
+the last steps of ``make signoff`` (``checks_a``, ``handoff`` and the view
+checks). They ran with the highest out-of-memory score, so that had memory
+run out the kernel would have stopped one of them and not a step of
+``make signoff``; none was stopped. Until 22:34 the least free memory,
+sampled once a minute, was 7.3 GB of 47 GB (21:34, both top record runs
+beside ``make -k checks-b``); afterwards 5.0 GB (22:45, both top release
+runs beside ``make -k checks``). Each level's ``--release`` ran into a
+folder of its own, the two tops side by side (``-j 5`` and ``-j 6``) and
+each partition after its top:
+
+================  ======  ==========  ==========  ==================  =======
+Level             Jobs    Started     Ended       ``record`` check    Passed
+================  ======  ==========  ==========  ==================  =======
+``lairg_tm``      5       22:34:37    23:52:02    21 of 21 items      30
+``lairg_tm_b``    6       22:34:37    23:39:52    21 of 21 items      31
+``tm_part_b``     6       23:39:52    23:57:32    19 of 19 items      30
+``tm_part``       5       23:52:02    00:11:25    19 of 19 items      29
+================  ======  ==========  ==========  ==================  =======
+
+.. code-block:: text
+
+   SIGNOFF PASS tm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tm_part_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS lairg_tm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lairg_tm_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each ``record`` check compared every recorded figure of its level with the
+record and found it equal. The commands were
+``signoff run signoff/LEVEL.toml --release -j JOBS --out
+build/signoff/LEVEL.release``, run in the clone's checkout.
+
+This run gives the whole result that the release is judged on: one
+``make signoff`` of a950c81 from an empty ``build/``, in one piece and with
+status 0, SIGNOFF PASS with ``--record`` at all four configurations, every
+own check passed, the hand-off views of all four written, and
+``signoff run --release`` passed at all four on the same build.
+
+The stage databases of this build were not compared with those of the
+earlier builds, which were lost with their machines or removed.

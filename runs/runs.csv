@@ -20,7 +20,7 @@ lairg_tm_trunk_wide,lairg_tm,route,4b36d3d,,,,0,0,,H-tree trunk at double width 
 lairg_tm_trunk,lairg_tm,final,8ffc96f,-3.1,-3.6,9.5,0,0,3168,sign-off figures; trunk at double spacing; 71 capture registers a BUFx2 late; router converged at the 32nd iteration; fails setup on 2 capture endpoints and VSS drop (2.09%) only besides stale pending rows
 lairg_tm_b_route_oom,lairg_tm_b,route,8ffc96f,,,,0,4,,B top on the B partition views; detailed route stopped by the kernel at 27 GB in the 53rd iteration with 4 markers; a second route held to 30 iterations was stopped at the 8th (28 markers) for lack of time
 tm_part_recheck,tm_part,final,983b7c0,15.3,0.0,4.2,0,0,7209,sign-off run of the 0ffebf9 layout again after the readout's RTL change (the partition's bench runs through the top); SIGNOFF PASS
-lairg_tm_trunk_eco,lairg_tm,final,837f9b8,30.4,0.0,9.5,0,0,3168,sign-off figures; SIGNOFF PASS; routing of 8ffc96f; 194 LVT to SLVT swaps (the capture cone and 4 others) and 89 M3 links to the south VSS rail on the routed database; VDD 1.52%, VSS 1.87%; flat timing setup -14.9 ps open
+lairg_tm_trunk_eco,lairg_tm,final,837f9b8,30.4,0.0,9.5,0,0,3168,"sign-off figures; SIGNOFF PASS; routing of 8ffc96f; 194 LVT to SLVT swaps (the capture cone and 4 others) and 89 M3 links to the south VSS rail on the routed database; VDD 1.52%, VSS 1.87%; flat timing setup -14.9 ps open"
 ci_clean_a5af184,all,test,a5af184,,,,,,,.ci/run on a clean clone with an empty HOME beside the partition flow: make test passes in 23 min
 rel_tm_part,tm_part,final,a5af184,9.2,0.0,2.4,0,0,7200,make signoff from a clean checkout with the 360 ps north input budget and derated view arcs; router reached 0 markers at the 3rd iteration; SIGNOFF PASS; signoff --release PASS
 rel_tm_part_b,tm_part_b,final,a5af184,9.3,0.0,5.1,0,0,7201,make signoff from a clean checkout; ECO on the rel_tm_part database; SIGNOFF PASS
@@ -76,3 +76,7 @@ clean2_a950c81_partb,tm_part_b,signoff,a950c81,9.3,0.0,5.1,,0,7201,same run; --r
 clean2_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed); record byte for byte the committed one
 clean2_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same run; record sign-off killed by the kernel for want of memory beside a hand-started partition release run (make signoff status 2 after 16831 s); --record rerun by hand on the same build SIGNOFF PASS (30 passed); record byte for byte the committed one; --release SIGNOFF PASS (31 passed)
 ci_47adc7b,ci,test,47adc7b,,,,,,,clean clone; empty HOME; no other run on the machine; passed in 503 s
+clean3_a950c81_part,tm_part,signoff,a950c81,9.2,0.0,2.4,,0,7200,third make signoff from a fresh clone; one piece; status 0 after 15040 s; --record SIGNOFF PASS (28 passed); --release SIGNOFF PASS (29 passed; record 19 of 19)
+clean3_a950c81_partb,tm_part_b,signoff,a950c81,9.3,0.0,5.1,,0,7201,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed; record 19 of 19)
+clean3_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed; record 21 of 21); record byte for byte the committed one
+clean3_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same run; --record SIGNOFF PASS (30 passed); --release SIGNOFF PASS (31 passed; record 21 of 21); own checks; hand-off and view checks passed

@@ -22,56 +22,44 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-**Release 1.0.1 is commit a950c81.** Its build, made from an empty
-`build/` in a clean clone, gave SIGNOFF PASS at all four configurations
-with `--record`, which wrote `runs/signoff.csv`
-(`runs/release_a950c81.rst`):
+**Release 1.0.1 is commit a950c81.** `make signoff` of a fresh clone of
+that commit, with an empty `build/` and the locked limits beside the
+checkout, ran in one piece and ended with status 0 after 4 h 10 min 40 s
+on 15 cores. It gave SIGNOFF PASS at all four configurations with `--record`, wrote a `runs/signoff.csv` byte for
+byte the committed record, passed every own check (`make -k checks`,
+`make -k checks-b`), wrote the hand-off views of all four configurations
+and passed `make view-check` for both tops. Nothing else ran on the
+machine until its four record runs had passed; `signoff run --release`
+then passed at all four on that same build, the tops' runs beside the
+last 26 minutes of `make signoff`, each with every recorded figure
+equal to the record's (`runs/release_a950c81_clean.rst`, section 3):
 
-- `tm_part`: SIGNOFF PASS, 27 checks passed: setup +9.2 ps at SS, hold
-  +2.4 ps at FF, the same figures as at release 1.0 (its layout is frozen).
-- `tm_part_b`: SIGNOFF PASS, 28 checks passed: setup +9.3 ps, hold +5.1 ps,
-  173.88 x 98.28 um.
-- `lairg_tm`: SIGNOFF PASS, 29 checks passed: setup +25.0 ps at SS, hold
-  +17.2 ps at FF, shift setup +228.2 ps, port skew 43.2 ps (limit
+- `tm_part`: SIGNOFF PASS, 28 checks passed with `--record` and
+  RELP_A with `--release`: setup +9.2 ps at SS, hold +2.4 ps at FF, the
+  same figures as at release 1.0 (its layout is frozen).
+- `tm_part_b`: SIGNOFF PASS, 29 and RELP_B checks passed: setup +9.3 ps,
+  hold +5.1 ps, 173.88 x 98.28 um.
+- `lairg_tm`: SIGNOFF PASS, 29 and 30 checks passed: setup +25.0 ps at
+  SS, hold +17.2 ps at FF, shift setup +228.2 ps, port skew 43.2 ps (limit
   47.05 ps), clock slew 40.10 ps at TT, static drop VSS 1.87%, DRC and LVS
   clean, 0 router markers.
-- `lairg_tm_b`: SIGNOFF PASS, 30 checks passed: setup +25.2 ps, hold
-  +10.8 ps, shift setup +218.0 ps, port skew 34.1 ps, clock slew 39.71 ps
-  at TT, drop VDD 1.70% and VSS 1.93%, DRC and LVS clean, 0 router markers.
+- `lairg_tm_b`: SIGNOFF PASS, 30 and 31 checks passed: setup +25.2 ps,
+  hold +10.8 ps, shift setup +218.0 ps, port skew 34.1 ps, clock slew
+  39.71 ps at TT, drop VDD 1.70% and VSS 1.93%, DRC and LVS clean, 0
+  router markers.
 
-`signoff run --release` of every level on the same build: `tm_part`
-SIGNOFF PASS (29 passed), `tm_part_b` SIGNOFF PASS (30 passed),
-`lairg_tm` SIGNOFF PASS (30 passed) and `lairg_tm_b` SIGNOFF PASS (31
-passed), each with its figures equal to the record's. Every own check passed at
-both revisions (`make -k checks`, `make -k checks-b`), `make handoff`
-wrote the views of all four configurations, and `make view-check` passed
-for both tops.
-
-How the build went, plainly: it began as `make signoff` of commit 244f968
-and was not one uninterrupted run. The kernel stopped B's detailed route
-for want of memory beside other runs of this work, and B's route was
-started again by hand from its global-route database in the same build.
-A's first sign-off at 244f968 failed port skew at SS (51.1 ps against
-47.05 ps, 6 capture registers behind one delaying BUFx2); commit cd672fe
-fixes it in the swap stage, the build's checkout moved to a950c81, and the
-stage keys reran only both tops' stages from the swap stage on. The rest
-of `scripts/signoff_all.sh` was run step by step with its own commands.
-
-Two later runs of `make signoff` of a950c81 from fresh clones with an empty
-`build/` did not give the whole result either
-(`runs/release_a950c81_clean.rst`). The first ran to its end in one piece
-(3 h 38 min 46 s, SIGNOFF PASS at all four with `--record`, the record byte
-for byte the committed one, every own check and the hand-off passed), but
-the machine was shut down while its tops' `--release` runs were going,
-and the build was lost. In the second, on the replaced machine, the
-kernel stopped B's record sign-off for want of memory, because a
-partition's release run had been started beside it. Its other steps all
-passed; B's record run, repeated by hand on the same build, passed, and
-the build's record is again byte for byte the committed one. `--release`
-passed on that build at `tm_part` (29), `tm_part_b` (30), `lairg_tm`
-(30) and `lairg_tm_b` (31 passed), each with every recorded figure equal to the record's. So every item
-of the release has passed on the build of a950c81, but B's record run
-there was not part of an unbroken `make signoff`.
+The record itself was first written by an earlier build of a950c81
+(`runs/release_a950c81.rst`), which was not one uninterrupted run: the
+kernel stopped B's detailed route there for want of memory and it was
+restarted by hand, and that build began at commit 244f968, whose A top
+failed port skew at SS (51.1 ps against 47.05 ps; commit cd672fe fixes it
+in the swap stage). Two clean runs of a950c81 before the one above did not
+give the whole result (`runs/release_a950c81_clean.rst`, sections 1 and
+2): the first ran in one piece, but the machine was shut down while its
+tops' `--release` runs were going; in the second, B's record sign-off was
+stopped for want of memory beside a release run started by hand. All
+three clean runs gave the same record to its last digit (the second with
+B's record run repeated by hand).
 
 What changed from release 1.0 (no logic, no outline):
 
@@ -110,10 +98,6 @@ What changed from release 1.0 (no logic, no outline):
 
 Open at release 1.0.1, plainly:
 
-- No `make signoff` of a950c81 in one piece has yet been followed by
-  `--release` at all four configurations on its own build (above). The
-  next such run is to have the machine to itself, with the release runs
-  only after `make signoff` has ended.
 - A's port skew at SS is 43.2 ps against 47.05 ps. The capture registers
   are clocked one BUFx2 late by design, and the swap stage's SLVT twins
   were the largest cut that needed no new wiring; a leaf with many capture
@@ -158,8 +142,9 @@ bench, coverage and mutants pass with it.
 The table below compares the targets of the specification with the figures
 of release 1.0.1. "record" names the `signoff run --record` of each level on
 the release build of commit a950c81 (`runs/release_a950c81.rst`); the
-`signoff run --release` of each level on the same build passed with the
-same figures. "own" names a project check of the same layouts (`make
+clean `make signoff` of a950c81 wrote the same record byte for byte, and
+the `signoff run --release` of each level on its build passed with the
+same figures (`runs/release_a950c81_clean.rst`, section 3). "own" names a project check of the same layouts (`make
 checks`, `make checks-b`).
 
 | Target | Specification | A | B | Source |
