@@ -80,3 +80,4 @@ clean3_a950c81_part,tm_part,signoff,a950c81,9.2,0.0,2.4,,0,7200,third make signo
 clean3_a950c81_partb,tm_part_b,signoff,a950c81,9.3,0.0,5.1,,0,7201,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed; record 19 of 19)
 clean3_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed; record 21 of 21); record byte for byte the committed one
 clean3_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same run; --record SIGNOFF PASS (30 passed); --release SIGNOFF PASS (31 passed; record 21 of 21); own checks; hand-off and view checks passed
+ci_6dfdbe4,ci,test,6dfdbe4,,,,,,,clean clone; empty HOME; no other run on the machine; passed in 498 s
