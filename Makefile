@@ -7,6 +7,7 @@
 include flow/tm_part.mk
 include flow/eco_route.mk
 include flow/tm_part_b.mk
+include flow/one_shot.mk
 
 include flow/top/top.mk
 include flow/top/top_b.mk

@@ -196,7 +196,8 @@ Offset   Name                Access  Reset   Fields
 0x034    TRIG_IN_TIME_HI     RO      0       [15:0]
 0x040    INJ_CTRL            RW      0       [0] enable, [3:1] action, [5:4] fire mode, [11:8] rule,
                                              [12] flip target (0 header, 1 first payload word),
-                                             [13] arm on trigger, [14] armed (RO)
+                                             [13] arm on trigger, [14] armed (RO),
+                                             [15] one-shot (release 1.1; reads 0 in release 1.0.1)
 0x044    INJ_COUNT           RW      0       [15:0] N of the count mode
 0x048    INJ_LFSR            RW      0       [15:0] LFSR state (a write loads it), [31:16] threshold
 0x04C    INJ_FLIP_MASK       RW      0       [31:0] bits flipped in the target word
@@ -251,4 +252,9 @@ Register write during traffic              headers decided in the third cycle af
 CMD and RDO_CMD while a sweep runs         RDO_CMD is ignored while RDO_STATUS[0] is 1
 APB write and core reset                   decided in the core domain (specification 8.2)
 TB_CMD load while histograms are armed     every armed timer is disarmed (specification 7.5)
+One-shot: both headers of a beat would     slot 0 fires, slot 1 is neither fired nor counted nor steps
+fire                                       the LFSR (release 1.1, specification 6.3)
+One-shot: write to INJ_CTRL in the cycle   the header fires and is counted, then the write re-arms the
+of its cfg_req as a header fires           injector (release 1.1, specification 6.3)
+One-shot: trig_in after the shot           the shot stays taken until a write to INJ_CTRL (release 1.1)
 =========================================  ==============================================================

@@ -244,6 +244,30 @@ are never changed. A deskew error cancels the edits of words that follow it.
 INJ_FIRED counts every fired header, and the injected counter of its HopID
 counts one.
 
+6.3 One-shot
+------------
+
+Release 1.1 adds a one-shot to the injector. Release 1.0.1 reads
+INJ_CTRL[15] as 0 and ignores writes to it.
+
+With INJ_CTRL[15] (``one_shot``) at 1, the first header that fires takes the
+shot and disarms the injector until the next write to INJ_CTRL. From the
+cycle after the shot no header is eligible: it does not fire, it is not
+counted in the count mode, it does not step the LFSR, and INJ_CTRL[14] reads
+0. Where both headers of one beat would fire, only slot 0 fires, and slot 1
+is not eligible. The one-shot works with every fire mode and action. INJ_FIRED
+and the injected counter of the fired header's HopID each count one.
+
+A write to INJ_CTRL clears the shot, whatever the value written. A header
+that fires in the cycle of the write's ``cfg_req`` fires and is counted, and
+the write then leaves the injector re-armed, so that a later header can fire
+again. With INJ_CTRL[13] at 1 the write also disarms the trigger arming, and
+the next trig_in arms the injector as in release 1.0.1. Once the shot is
+taken, a later trig_in does not re-arm it.
+
+With INJ_CTRL[15] at 0 the injector behaves exactly as in release 1.0.1.
+Latency, throughput and the address map are unchanged.
+
 7 Counters and histograms
 =========================
 

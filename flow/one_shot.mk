@@ -1,0 +1,106 @@
+# ============================================================================
+# one_shot.mk : release 1.1 one-shot change on copies of the sources
+# ============================================================================
+
+ECO1       := build/eco1
+ECO1_SRC   := $(ECO1)/src
+ECO1_PATCH := $(sort $(wildcard eco/one_shot/*.patch))
+ECO1_TB    := $(sort $(wildcard tb/*.sv tb/models/*))
+
+# The patches apply to copies, so that rtl/ and tb/ still build release 1.0.1
+$(ECO1)/stamps/src: $(PART_RTL) $(ECO1_TB) $(ECO1_PATCH)
+	$(stamp)
+
+$(ECO1_SRC)/applied: $(ECO1)/stamps/src
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCH); do \
+	  echo "eco1: $$patch"; \
+	  patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/applied
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The netlist that sign-off's equivalence and RTL checks hold the ECO'd
+# partition to. It is not placed: the ECO works on the routed databases.
+ECO1_PART := $(ECO1)/tm_part
+ECO1_RTL  := $(addprefix $(ECO1_SRC)/,$(PART_RTL))
+
+$(ECO1_PART)/1_synth.v: $(ECO1_SRC)/applied flow/synth.tcl | $(PART_BUILD)/lib/synth_logic.lib $(PART_BUILD)/lib/synth_seq.lib
+	@mkdir -p $(ECO1_PART)/logs
+	@ln -sfn ../../tm_part/lib $(ECO1_PART)/lib
+	@echo "eco1: synth"
+	@start=$$(date +%s); RTL_FILES="$(ECO1_RTL)" FLOW_HOME=$(FLOW_HOME) BUILD=$(ECO1_PART) yosys -c flow/synth.tcl \
+	  -l $(ECO1_PART)/logs/synth.log > /dev/null 2>&1 || { tail -20 $(ECO1_PART)/logs/synth.log; exit 1; }; \
+	  echo "eco1: synth done in $$(( $$(date +%s) - start )) s"
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_PART)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Gate patch and ECO stages on a routed partition
+# ----------------------------------------------------------------------------
+
+ECO1_THREADS := 4
+ECO1_CPUS    ?= 11-14
+ECO1_TOOLS   := eco/one_shot/gate_patch.py eco/one_shot/taps.py eco/one_shot/netsim.py
+ECO1_OPENROAD = taskset -c $(ECO1_CPUS) openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit
+
+# $(call eco1_stages,LEVEL,RELEASE_BUILD,RELEASE_DB,RELEASE_NAME) defines the
+# stages of one revision in build/eco1/LEVEL
+define eco1_stages
+$(ECO1)/$(1)/stamps/patch: $(2)/$(4).v $(ECO1_PART)/1_synth.v $(ECO1_TOOLS)
+	$$(stamp)
+$(ECO1)/$(1)/patch.tcl: $(ECO1)/$(1)/stamps/patch
+	@mkdir -p $(ECO1)/$(1)/reports
+	@echo "eco1 $(1): gate patch"
+	@cd eco/one_shot && python3 gate_patch.py --netlist ../../$(2)/$(4).v --patched ../../$(ECO1_PART)/1_synth.v \
+	  --lib ../../$(2)/lib --out ../../$$@ --report ../../$(ECO1)/$(1)/reports/gate_patch.txt > /dev/null \
+	  || { tail -5 ../../$(ECO1)/$(1)/reports/gate_patch.txt; exit 1; }
+
+$(ECO1)/$(1)/stamps/apply: $(ECO1)/$(1)/patch.tcl $(3) $(2)/$(4).spef eco/one_shot/apply.tcl $(PART_LOAD)
+	$$(stamp)
+$(ECO1)/$(1)/1_patch.odb: $(ECO1)/$(1)/stamps/apply
+	@echo "eco1 $(1): apply"
+	@FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO1_INPUT=$(3) ECO1_SPEF=$(2)/$(4).spef \
+	  ECO1_PATCH=$(ECO1)/$(1)/patch.tcl ECO1_REPORTS=$(ECO1)/$(1)/reports ECO1_NETS=$(ECO1)/$(1)/patch_nets.txt \
+	  ECO1_OUTPUT=$$@ $(ECO1_OPENROAD) eco/one_shot/apply.tcl > $(ECO1)/$(1)/apply.log 2>&1 \
+	  || { tail -20 $(ECO1)/$(1)/apply.log; exit 1; }
+
+$(ECO1)/$(1)/stamps/route: $(ECO1)/$(1)/1_patch.odb flow/eco_route.tcl flow/reroute.tcl $(PART_LOAD)
+	$$(stamp)
+$(ECO1)/$(1)/2_route.odb: $(ECO1)/$(1)/stamps/route
+	@echo "eco1 $(1): route"
+	@start=$$$$(date +%s); FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO_ROUTE_INPUT=$(ECO1)/$(1)/1_patch.odb \
+	  ECO_ROUTE_OUTPUT=$$@ ECO_ROUTE_NETS=$(ECO1)/$(1)/patch_nets.txt ECO_ROUTE_REPORTS=$(ECO1)/$(1)/reports/reroute \
+	  $(ECO1_OPENROAD) flow/eco_route.tcl > $(ECO1)/$(1)/route.log 2>&1 || { tail -20 $(ECO1)/$(1)/route.log; exit 1; }; \
+	  echo "eco1 $(1): route done in $$$$(( $$$$(date +%s) - start )) s"
+
+$(ECO1)/$(1)/stamps/timing: $(ECO1)/$(1)/2_route.odb $(3) eco/one_shot/timing.tcl $(PART_LOAD)
+	$$(stamp)
+$(ECO1)/$(1)/timing_after.txt: $(ECO1)/$(1)/stamps/timing
+	@echo "eco1 $(1): timing before and after"
+	@FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO1_DB=$(3) ECO1_SPEF_IN=$(2)/$(4).spef ECO1_LABEL=before \
+	  ECO1_PATCH=$(ECO1)/$(1)/patch.tcl ECO1_LEAF=$(ECO1)/$(1)/reports/clock_leaf.txt ECO1_TABLE=$(ECO1)/$(1)/timing_before.txt \
+	  $(ECO1_OPENROAD) eco/one_shot/timing.tcl > $(ECO1)/$(1)/timing_before.log 2>&1 || { tail -20 $(ECO1)/$(1)/timing_before.log; exit 1; }
+	@FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO1_DB=$(ECO1)/$(1)/2_route.odb ECO1_SPEF_OUT=$(ECO1)/$(1)/2_route.spef \
+	  ECO1_LABEL=after ECO1_PATCH=$(ECO1)/$(1)/patch.tcl ECO1_LEAF=$(ECO1)/$(1)/reports/clock_leaf.txt ECO1_TABLE=$$@ \
+	  $(ECO1_OPENROAD) eco/one_shot/timing.tcl > $(ECO1)/$(1)/timing_after.log 2>&1 || { tail -20 $(ECO1)/$(1)/timing_after.log; exit 1; }
+	@grep "^worst" $(ECO1)/$(1)/timing_before.txt $$@
+endef
+
+$(eval $(call eco1_stages,tm_part,$(PART_BUILD),$(PART_BUILD)/11_final.odb,tm_part))
+$(eval $(call eco1_stages,tm_part_b,$(PART_B_BUILD),$(PART_B_BUILD)/4_final.odb,tm_part_b))
+
+.PHONY: eco1-patch eco1-apply eco1-route eco1-timing
+eco1-patch:  $(ECO1)/tm_part/patch.tcl
+eco1-apply:  $(ECO1)/tm_part/1_patch.odb
+eco1-route:  $(ECO1)/tm_part/2_route.odb
+eco1-timing: $(ECO1)/tm_part/timing_after.txt

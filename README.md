@@ -35,9 +35,9 @@ last 26 minutes of `make signoff`, each with every recorded figure
 equal to the record's (`runs/release_a950c81_clean.rst`, section 3):
 
 - `tm_part`: SIGNOFF PASS, 28 checks passed with `--record` and
-  RELP_A with `--release`: setup +9.2 ps at SS, hold +2.4 ps at FF, the
+  29 with `--release`: setup +9.2 ps at SS, hold +2.4 ps at FF, the
   same figures as at release 1.0 (its layout is frozen).
-- `tm_part_b`: SIGNOFF PASS, 29 and RELP_B checks passed: setup +9.3 ps,
+- `tm_part_b`: SIGNOFF PASS, 29 and 30 checks passed: setup +9.3 ps,
   hold +5.1 ps, 173.88 x 98.28 um.
 - `lairg_tm`: SIGNOFF PASS, 29 and 30 checks passed: setup +25.0 ps at
   SS, hold +17.2 ps at FF, shift setup +228.2 ps, port skew 43.2 ps (limit
