@@ -94,13 +94,55 @@ $(ECO1)/$(1)/timing_after.txt: $(ECO1)/$(1)/stamps/timing
 	  ECO1_LABEL=after ECO1_PATCH=$(ECO1)/$(1)/patch.tcl ECO1_LEAF=$(ECO1)/$(1)/reports/clock_leaf.txt ECO1_TABLE=$$@ \
 	  $(ECO1_OPENROAD) eco/one_shot/timing.tcl > $(ECO1)/$(1)/timing_after.log 2>&1 || { tail -20 $(ECO1)/$(1)/timing_after.log; exit 1; }
 	@grep "^worst" $(ECO1)/$(1)/timing_before.txt $$@
+
+$(ECO1)/$(1)/stamps/final: $(ECO1)/$(1)/2_route.odb eco/one_shot/final.tcl $(PART_LOAD)
+	$$(stamp)
+$(ECO1)/$(1)/final.odb $(ECO1)/$(1)/$(PART).def $(ECO1)/$(1)/$(PART).v $(ECO1)/$(1)/$(PART).spef &: $(ECO1)/$(1)/stamps/final
+	@echo "eco1 $(1): final"
+	@FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO1_INPUT=$(ECO1)/$(1)/2_route.odb ECO1_OUT=$(ECO1)/$(1) \
+	  $(ECO1_OPENROAD) eco/one_shot/final.tcl > $(ECO1)/$(1)/final.log 2>&1 || { tail -20 $(ECO1)/$(1)/final.log; exit 1; }
+
+$(ECO1)/$(1)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $$(dir $$@)
+	@lefs=""; for lef in $(GDS_LEFS); do lefs="$$$$lefs<lef-files>$$$$(realpath --relative-to=$(ECO1)/$(1) $$$$lef)</lef-files>"; done; \
+	sed -e "s|<lef-files>.*</lef-files>|$$$$lefs|" -e "s|<base-path>.*</base-path>|<base-path>$(PLATFORM)/KLayout/</base-path>|" $$< > $$@
+
+$(ECO1)/$(1)/stamps/gds: $(ECO1)/$(1)/$(PART).def flow/stream_gds.py
+	$$(stamp)
+$(ECO1)/$(1)/$(PART).gds: $(ECO1)/$(1)/stamps/gds $(ECO1)/$(1)/klayout.lyt
+	@echo "eco1 $(1): gds"
+	@klayout -zz -rd tech_file=$(ECO1)/$(1)/klayout.lyt -rd in_def=$(ECO1)/$(1)/$(PART).def -rd design=$(PART) \
+	    -rd cell_gds="$(GDS_CELLS)" -rd empty_cells=fakeregfile_128x64 -rd out_gds=$$@ \
+	    -r flow/stream_gds.py > $(ECO1)/$(1)/gds.log 2>&1 || { tail -20 $(ECO1)/$(1)/gds.log; exit 1; }
+
+$(ECO1)/$(1)/stamps/views: $(ECO1)/$(1)/final.odb $(ECO1)/$(1)/$(PART).spef eco/one_shot/views.tcl flow/view_arcs.tcl \
+                           constraints/$(PART)/views.sdc $(PART_LOAD)
+	$$(stamp)
+$(ECO1)/$(1)/views/$(PART).lef $(foreach corner,$(VIEW_CORNERS),$(ECO1)/$(1)/views/$(PART)_$(corner).lib) &: \
+        $(ECO1)/$(1)/stamps/views
+	@mkdir -p $(ECO1)/$(1)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "eco1 $(1): views $$$$corner"; \
+	    FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO1_OUT=$(ECO1)/$(1) VIEW_CORNER=$$$$corner \
+	      $(ECO1_OPENROAD) eco/one_shot/views.tcl > $(ECO1)/$(1)/views_$$$$corner.log 2>&1 \
+	      || { tail -20 $(ECO1)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	@cp $(ECO1)/$(1)/$(PART).v $(ECO1)/$(1)/$(PART).spef $(ECO1)/$(1)/views/
+
+.PHONY: eco1-$(1)
+eco1-$(1): $(ECO1)/$(1)/timing_after.txt $(ECO1)/$(1)/$(PART).gds $(ECO1)/$(1)/views/$(PART).lef
 endef
 
 $(eval $(call eco1_stages,tm_part,$(PART_BUILD),$(PART_BUILD)/11_final.odb,tm_part))
 $(eval $(call eco1_stages,tm_part_b,$(PART_B_BUILD),$(PART_B_BUILD)/4_final.odb,tm_part_b))
 
-.PHONY: eco1-patch eco1-apply eco1-route eco1-timing
-eco1-patch:  $(ECO1)/tm_part/patch.tcl
-eco1-apply:  $(ECO1)/tm_part/1_patch.odb
-eco1-route:  $(ECO1)/tm_part/2_route.odb
-eco1-timing: $(ECO1)/tm_part/timing_after.txt
+.PHONY: eco1-parts
+eco1-parts: eco1-tm_part eco1-tm_part_b
+
+# The patch check must fail on a patch without slot 1's block
+.PHONY: eco1-patch-bad
+eco1-patch-bad: $(ECO1)/tm_part/patch.tcl
+	@cd eco/one_shot && if python3 gate_patch.py --netlist ../../$(PART_BUILD)/$(PART).v --patched ../../$(ECO1_PART)/1_synth.v \
+	  --lib ../../$(PART_BUILD)/lib --out ../../$(ECO1)/tm_part/patch_bad.tcl --report ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt \
+	  --drop eco1_slot1_block > /dev/null; then echo "eco1: the patch check passed a patch without eco1_slot1_block"; exit 1; \
+	else echo "eco1: bad case, $$(tail -1 ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt)"; fi

@@ -1,0 +1,345 @@
+# ============================================================================
+# apply.tcl : one-shot gate patch on a routed partition
+# ============================================================================
+
+set stage_input $::env(ECO1_INPUT)
+source flow/load.tcl
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $::env(ECO1_SPEF)
+}
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $::env(ECO1_REPORTS)
+file mkdir $reports
+source $::env(ECO1_PATCH)
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Worst paths before the change
+# ----------------------------------------------------------------------------
+
+# Registers at either end of the worst setup and hold paths, which the new
+# registers' clock leaf must not reach
+set critical [dict create]
+foreach {kind scene} {max slow min fast} {
+    set path [lindex [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1] 0]
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[get_property $pin is_port]} continue
+        dict set critical [get_full_name [get_cells -of_objects $pin]] $kind
+    }
+    puts [format "eco1 before: worst %s path %.1f ps, %s to %s" $kind [get_property $path slack] \
+              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# ----------------------------------------------------------------------------
+# Cells and connections
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+proc patch_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    return $net
+}
+
+set new_cells {}
+foreach entry $patch_cells {
+    lassign $entry name master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco1: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco1: $master_name has no pin $pin"
+        }
+        $iterm connect [patch_net $net_name]
+    }
+    lappend new_cells $inst
+}
+
+set touched [dict create]
+foreach entry $patch_cells {
+    foreach {pin net_name} [lindex $entry 2] {
+        dict set touched $net_name 1
+    }
+}
+foreach entry $patch_moves {
+    lassign $entry inst_name pin old new
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    if {[[$iterm getNet] getName] ne $old} {
+        error "eco1: $inst_name/$pin is on [[$iterm getNet] getName], not $old"
+    }
+    $iterm disconnect
+    $iterm connect [patch_net $new]
+    dict set touched $old 1
+    dict set touched $new 1
+}
+
+# ----------------------------------------------------------------------------
+# Placement near the fan-in and fan-out
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the centre of the existing pins on its nets, then
+# is legalised with every other cell locked
+proc pin_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {[lsearch -exact $::new_cells $owner] >= 0} continue
+            if {[[$owner getMaster] isBlock]} continue
+            set box [$owner getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Cells with no placed neighbour yet take the centre of the others
+set placed_x {}
+set placed_y {}
+foreach round {1 2} {
+    foreach inst $new_cells {
+        if {[$inst getPlacementStatus] eq "PLACED"} continue
+        set centre [pin_centre $inst]
+        if {$centre eq "" && $round == 1} continue
+        if {$centre eq ""} {
+            set centre [list [expr {round([tcl::mathop::+ {*}$placed_x] / double([llength $placed_x]))}] \
+                             [expr {round([tcl::mathop::+ {*}$placed_y] / double([llength $placed_y]))}]]
+        }
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+        lappend placed_x [lindex $centre 0]
+        lappend placed_y [lindex $centre 1]
+    }
+}
+
+set registers [lmap name $patch_registers {$block findInst $name}]
+set register_x [expr {round(([[[lindex $registers 0] getBBox] xMin] + [[[lindex $registers 1] getBBox] xMin]) / 2.0)}]
+set register_y [expr {round(([[[lindex $registers 0] getBBox] yMin] + [[[lindex $registers 1] getBBox] yMin]) / 2.0)}]
+
+# ----------------------------------------------------------------------------
+# Clock leaf
+# ----------------------------------------------------------------------------
+
+# A leaf whose path from the clock port passes no clock gate, whose sinks
+# are on neither worst path, nearest the new registers
+proc gated {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+}
+
+set leaf ""
+set leaf_distance 1e12
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf* [$net getName]]} continue
+    if {[gated $net]} continue
+    set reaches_critical 0
+    set sinks 0
+    set driver_box ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_box [[$iterm getInst] getBBox]
+            continue
+        }
+        incr sinks
+        if {[dict exists $critical [[$iterm getInst] getName]]} {
+            set reaches_critical 1
+        }
+    }
+    if {$reaches_critical || $driver_box eq ""} continue
+    set distance [expr {abs([$driver_box xMin] - $register_x) + abs([$driver_box yMin] - $register_y)}]
+    if {$distance < $leaf_distance} {
+        set leaf $net
+        set leaf_distance $distance
+        set leaf_sinks $sinks
+    }
+}
+if {$leaf eq ""} {
+    error "eco1: no ungated clock leaf off the worst paths"
+}
+puts [format "eco1 clock: leaf %s, %d sinks, driver %.1f um from the new registers" \
+          [$leaf getName] $leaf_sinks [expr {$leaf_distance / double($dbu)}]]
+set handle [open $reports/clock_leaf.txt w]
+foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+        puts $handle "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+close $handle
+foreach inst $registers {
+    [$inst findITerm CLK] connect $leaf
+}
+dict set touched [$leaf getName] 1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains run from scan_in[k] to scan_out[k] through SI and QN. The two new
+# flops go one into each of the two chains that are one flop short, after
+# the chain's flop nearest to them.
+proc scan_next {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[string match DLL* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set chains {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {[set iterm [scan_next $net]] ne ""} {
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops $iterm
+        }
+        set output [$inst findITerm QN]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Q]
+        }
+        set net [$output getNet]
+    }
+    lappend chains $flops
+    puts "eco1 scan: chain $chain, [llength $flops] flops"
+}
+set longest [tcl::mathfunc::max {*}[lmap flops $chains {llength $flops}]]
+set short {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    if {[llength [lindex $chains $chain]] == $longest - 1} {
+        lappend short $chain
+    }
+}
+if {[llength $short] != [llength $registers]} {
+    error "eco1: [llength $short] chains are one short of $longest, for [llength $registers] new flops"
+}
+
+set scan_enable [[[[lindex [lindex $chains 0] 0] getInst] findITerm SE] getNet]
+foreach inst $registers chain $short {
+    set box [$inst getBBox]
+    set nearest ""
+    set nearest_distance 1e12
+    set flops [lindex $chains $chain]
+    # The last flop of a chain drives the port, so a flop is placed after a
+    # flop that has a successor
+    foreach iterm [lrange $flops 0 end-1] {
+        set other [[$iterm getInst] getBBox]
+        set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+        if {$distance < $nearest_distance} {
+            set nearest $iterm
+            set nearest_distance $distance
+        }
+    }
+    set previous [$nearest getInst]
+    set follower [lindex $flops [expr {[lsearch -exact $flops $nearest] + 1}]]
+    set shift_net [$follower getNet]
+    $follower disconnect
+    [$inst findITerm SI] connect $shift_net
+    $follower connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SE] connect $scan_enable
+    dict set touched [$shift_net getName] 1
+    dict set touched [[[$inst findITerm QN] getNet] getName] 1
+    dict set touched [$scan_enable getName] 1
+    puts [format "eco1 scan: %s into chain %d after %s, ahead of %s" [$inst getName] $chain \
+              [$previous getName] [[$follower getInst] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set fill_masters {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_masters
+global_connect
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+set handle [open $reports/patch_cells.txt w]
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    puts $handle [format "%-20s %-24s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+                      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+close $handle
+
+set handle [open $::env(ECO1_NETS) w]
+foreach name [lsort [dict keys $touched]] {
+    if {[$block findNet $name] ne "NULL"} {
+        puts $handle $name
+    }
+}
+close $handle
+puts "eco1: [llength $new_cells] cells added, [llength $patch_moves] pins moved, [dict size $touched] nets to reroute"
+write_db $::env(ECO1_OUTPUT)
