@@ -60,8 +60,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=reset",
-      "+test=apb_core_reset",
+      "+test=resets",
       "+test=deskew",
       "+test=delineate",
       "+test=inject",
@@ -70,7 +69,8 @@
       "+test=clear",
       "+test=readout",
       "+test=histogram",
-      "+test=registers"
+      "+test=registers",
+      "+test=one_shot"
     ]
   },
   "spec": "doc/specification.rst",

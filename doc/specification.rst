@@ -258,9 +258,15 @@ counted in the count mode, it does not step the LFSR, and INJ_CTRL[14] reads
 is not eligible. The one-shot works with every fire mode and action. INJ_FIRED
 and the injected counter of the fired header's HopID each count one.
 
-A write to INJ_CTRL clears the shot, whatever the value written. A header
-that fires in the cycle of the write's ``cfg_req`` fires and is counted, and
-the write then leaves the injector re-armed, so that a later header can fire
+INJ_CTRL[14] reads 1 while the injector is armed and no shot is held, so with
+INJ_CTRL[13] at 0 it reads 1 until the shot is taken. A fire with action none
+takes the shot like any other. LATE_PAYLOAD keeps counting while the shot is
+held.
+
+Every write to INJ_CTRL clears the shot at the end of its ``cfg_req`` cycle,
+whatever the value and the byte strobes. A header decided in that cycle sees
+the shot as it stood before the write: if it fires, it is counted, and the
+write then leaves the injector re-armed, so that a later header can fire
 again. With INJ_CTRL[13] at 1 the write also disarms the trigger arming, and
 the next trig_in arms the injector as in release 1.0.1. Once the shot is
 taken, a later trig_in does not re-arm it.
