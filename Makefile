@@ -7,10 +7,10 @@
 include flow/tm_part.mk
 include flow/eco_route.mk
 include flow/tm_part_b.mk
-include flow/one_shot.mk
 
 include flow/top/top.mk
 include flow/top/top_b.mk
+include flow/one_shot.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/view_check.mk

@@ -146,3 +146,40 @@ eco1-patch-bad: $(ECO1)/tm_part/patch.tcl
 	  --lib ../../$(PART_BUILD)/lib --out ../../$(ECO1)/tm_part/patch_bad.tcl --report ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt \
 	  --drop eco1_slot1_block > /dev/null; then echo "eco1: the patch check passed a patch without eco1_slot1_block"; exit 1; \
 	else echo "eco1: bad case, $$(tail -1 ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt)"; fi
+
+# ----------------------------------------------------------------------------
+# Tops reassembled with the ECO'd partition
+# ----------------------------------------------------------------------------
+
+# The top keeps its release 1.0.1 database: the partition's abstract must be
+# the release one to the byte, so that no top cell, pin or wire can move. Only
+# the GDS is streamed again, with the new partition layout.
+ECO1_TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO1_TOP_GDS  := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# $(call eco1_top,LEVEL,TOP_RESULTS,PART_LEVEL,RELEASE_VIEWS)
+define eco1_top
+$(ECO1)/$(1)/stamps/top: $(2)/11_final.odb $(2)/11_final.def $(ECO1)/$(3)/views/$(PART).lef $(4)/$(PART).lef \
+                         $(ECO1)/$(3)/$(PART).gds
+	$$(stamp)
+$(ECO1)/$(1)/$(1).gds: $(ECO1)/$(1)/stamps/top
+	@mkdir -p $(ECO1)/$(1)
+	@cmp -s $(ECO1)/$(3)/views/$(PART).lef $(4)/$(PART).lef \
+	  || { echo "eco1 $(1): the partition abstract differs from release 1.0.1"; exit 1; }
+	@cp $(2)/11_final.odb $(2)/11_final.def $(ECO1)/$(1)/
+	@echo "eco1 $(1): gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO1)/$(1)/klayout.lyt --lef-files $(ECO1_TOP_LEFS) $(ECO1)/$(3)/views/$(PART).lef \
+	  --reference-dir $(ECO1)/$(1) > /dev/null
+	@env GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=lairg_tm -rd in_def=$(ECO1)/$(1)/11_final.def \
+	  -rd in_files="$(ECO1_TOP_GDS) $(ECO1)/$(3)/$(PART).gds" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(ECO1)/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO1)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(ECO1)/$(1)/gds.log; exit 1; }
+
+.PHONY: eco1-$(1)
+eco1-$(1): $(ECO1)/$(1)/$(1).gds
+endef
+
+$(eval $(call eco1_top,lairg_tm,$(TOP_RESULTS),tm_part,$(TOP_PART_REAL)))
+$(eval $(call eco1_top,lairg_tm_b,$(TOPB_RESULTS),tm_part_b,$(TOPB_VIEWS)))

@@ -8,3 +8,22 @@ design  = "designs/tm_part_eco1.json"
 synth = "build/eco1/tm_part/1_synth.v"
 odb   = "build/eco1/tm_part/final.odb"
 gds   = "build/eco1/tm_part/tm_part.gds"
+
+# ----------------------------------------------------------------------------
+# Faults in the one-shot logic
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "one_shot_write_loses"
+build = "patch -s -p1 -d build/eco1/src < tests/faults/one_shot_write_loses.patch"
+fails = "bench"
+
+[[fault]]
+name  = "one_shot_slot1_free"
+build = "patch -s -p1 -d build/eco1/src < tests/faults/one_shot_slot1_free.patch"
+fails = "bench"
+
+[[fault]]
+name  = "one_shot_armed_read"
+build = "patch -s -p1 -d build/eco1/src < tests/faults/one_shot_armed_read.patch"
+fails = "bench"

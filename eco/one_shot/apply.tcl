@@ -47,8 +47,32 @@ foreach {kind scene} {max slow min fast} {
 
 remove_fillers
 
-proc patch_net {name} {
+# Names that came from escaped Verilog keep a backslash before each bracket
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
     set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [escaped $name]]
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [escaped $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco1: no instance $name"
+    }
+    return $inst
+}
+
+proc patch_net {name} {
+    set net [find_net $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $name]
     }
@@ -74,15 +98,10 @@ foreach entry $patch_cells {
 }
 
 set touched [dict create]
-foreach entry $patch_cells {
-    foreach {pin net_name} [lindex $entry 2] {
-        dict set touched $net_name 1
-    }
-}
 foreach entry $patch_moves {
     lassign $entry inst_name pin old new
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    if {[[$iterm getNet] getName] ne $old} {
+    set iterm [[find_inst $inst_name] findITerm $pin]
+    if {[$iterm getNet] ne [find_net $old]} {
         error "eco1: $inst_name/$pin is on [[$iterm getNet] getName], not $old"
     }
     $iterm disconnect
@@ -97,12 +116,12 @@ foreach entry $patch_moves {
 
 # Each new cell starts at the centre of the existing pins on its nets, then
 # is legalised with every other cell locked
-proc pin_centre {inst} {
+proc pin_centre {inst {skip {}}} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $skip [$net getName]]} continue
         foreach other [$net getITerms] {
             set owner [$other getInst]
             if {[lsearch -exact $::new_cells $owner] >= 0} continue
@@ -138,7 +157,89 @@ foreach round {1 2} {
     }
 }
 
-set registers [lmap name $patch_registers {$block findInst $name}]
+# Each tapped net with buffered copies is taken from the copy whose driver
+# is nearest the cell, and the cells are placed again from their new nets
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Centre of the new cells on the same nets, for a cell with no other pins
+proc new_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            set owner [$other getInst]
+            if {$owner eq $inst || [lsearch -exact $::new_cells $owner] < 0} continue
+            lappend xs [[$owner getBBox] xMin]
+            lappend ys [[$owner getBBox] yMin]
+        }
+    }
+    if {[llength $xs] == 0} {
+        return [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set copies 0
+foreach inst $new_cells {
+    set centre [pin_centre $inst $patch_alternatives]
+    if {$centre eq ""} {
+        set centre [new_centre $inst]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $patch_alternatives [$net getName]]} continue
+        set best $net
+        set best_distance 1e12
+        foreach name [dict get $patch_alternatives [$net getName]] {
+            set driver [driver_of [find_net $name]]
+            if {$driver eq ""} continue
+            set other [$driver getBBox]
+            set distance [expr {abs([$other xMin] - [lindex $centre 0]) + abs([$other yMin] - [lindex $centre 1])}]
+            if {$distance < $best_distance} {
+                set best [find_net $name]
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr copies
+        }
+    }
+}
+puts "eco1: $copies pins moved to a nearer copy of their net"
+foreach inst $new_cells {
+    $inst setPlacementStatus NONE
+}
+set placed_x {}
+set placed_y {}
+foreach round {1 2} {
+    foreach inst $new_cells {
+        if {[$inst getPlacementStatus] eq "PLACED"} continue
+        set centre [pin_centre $inst]
+        if {$centre eq "" && $round == 1} continue
+        if {$centre eq ""} {
+            set centre [list [expr {round([tcl::mathop::+ {*}$placed_x] / double([llength $placed_x]))}] \
+                             [expr {round([tcl::mathop::+ {*}$placed_y] / double([llength $placed_y]))}]]
+        }
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+        lappend placed_x [lindex $centre 0]
+        lappend placed_y [lindex $centre 1]
+    }
+}
+
+set registers [lmap name $patch_registers {find_inst $name}]
 set register_x [expr {round(([[[lindex $registers 0] getBBox] xMin] + [[[lindex $registers 1] getBBox] xMin]) / 2.0)}]
 set register_y [expr {round(([[[lindex $registers 0] getBBox] yMin] + [[[lindex $registers 1] getBBox] yMin]) / 2.0)}]
 
@@ -221,17 +322,28 @@ dict set touched [$leaf getName] 1
 # Chains run from scan_in[k] to scan_out[k] through SI and QN. The two new
 # flops go one into each of the two chains that are one flop short, after
 # the chain's flop nearest to them.
+# The next scan input behind a net, through hold buffers and inverters that
+# may stand between a flop and its successor
 proc scan_next {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
+    set nets [list $net]
+    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+        set following {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
+                    return $iterm
+                }
+                if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+                    set output [[[$iterm getInst] findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend following $output
+                    }
+                }
+            }
         }
-    }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[string match DLL* [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
-            return $iterm
-        }
+        set nets $following
     }
     return ""
 }
@@ -245,11 +357,11 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         if {[string match SDF* [[$inst getMaster] getName]]} {
             lappend flops $iterm
         }
-        set output [$inst findITerm QN]
-        if {$output eq "NULL"} {
-            set output [$inst findITerm Q]
+        foreach pin {QN Q} {
+            if {[set output [$inst findITerm $pin]] ne "NULL"} break
         }
         set net [$output getNet]
+        if {$net eq "NULL"} break
     }
     lappend chains $flops
     puts "eco1 scan: chain $chain, [llength $flops] flops"
@@ -265,7 +377,6 @@ if {[llength $short] != [llength $registers]} {
     error "eco1: [llength $short] chains are one short of $longest, for [llength $registers] new flops"
 }
 
-set scan_enable [[[[lindex [lindex $chains 0] 0] getInst] findITerm SE] getNet]
 foreach inst $registers chain $short {
     set box [$inst getBBox]
     set nearest ""
@@ -286,10 +397,10 @@ foreach inst $registers chain $short {
     set shift_net [$follower getNet]
     $follower disconnect
     [$inst findITerm SI] connect $shift_net
-    $follower connect [[$inst findITerm QN] getNet]
+    $follower connect [find_net [dict get $patch_scan_out [$inst getName]]]
+    set scan_enable [[$previous findITerm SE] getNet]
     [$inst findITerm SE] connect $scan_enable
     dict set touched [$shift_net getName] 1
-    dict set touched [[[$inst findITerm QN] getNet] getName] 1
     dict set touched [$scan_enable getName] 1
     puts [format "eco1 scan: %s into chain %d after %s, ahead of %s" [$inst getName] $chain \
               [$previous getName] [[$follower getInst] getName]]
@@ -334,10 +445,20 @@ foreach inst $new_cells {
 }
 close $handle
 
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
 set handle [open $::env(ECO1_NETS) w]
 foreach name [lsort [dict keys $touched]] {
-    if {[$block findNet $name] ne "NULL"} {
-        puts $handle $name
+    set net [find_net $name]
+    if {$net ne "NULL"} {
+        puts $handle [$net getName]
     }
 }
 close $handle

@@ -62,14 +62,30 @@ def cell_of(net):
     return netlist.by_name[driver[0]][0] if driver else "port"
 
 
+ports = set(netlist.ports["input"]) | set(netlist.ports["output"])
+alternatives = {}
+
+
 def pick(name, value):
-    """The net nearest the source among those equal to value."""
-    candidates = taps.nets(value)[0]
+    """The net nearest the source among those equal to value. A port's own
+    net is never tapped, since the port's buffer must stay its only load. The
+    other equal nets are written too: the ECO stage takes the one whose
+    driver is nearest the new cell."""
+    candidates = [net for net in taps.nets(value)[0] if net not in ports]
     if not candidates:
         fail(f"no net carries {name}")
     sources = [net for net in candidates if not cell_of(net).startswith("BUF")]
     chosen = (sources or candidates)[0]
-    say(f"tap {name:16s} {chosen:14s} {cell_of(chosen):24s} of {len(candidates)} equal nets")
+
+    # The buffers behind the chosen net carry it too, whatever the patterns
+    tree = [chosen]
+    for net in tree:
+        for instance, pin in netlist.loads.get(net, []):
+            cell, pins = netlist.by_name[instance]
+            if cell.startswith("BUF") and pins.get("Y") in candidates and pins["Y"] not in tree:
+                tree.append(pins["Y"])
+    alternatives[chosen] = tree
+    say(f"tap {name:16s} {chosen:14s} {cell_of(chosen):24s} of {len(candidates)} equal nets, {len(tree)} in its buffer tree")
     return chosen
 
 
@@ -132,7 +148,7 @@ cells = [
                                           "Y": "eco1_ctrl_write_n"}),
 
     # one_shot register: reset, then a write of byte 1 loads wdata[15]
-    ("eco1_one_shot_keep", "NOR2x1" + L, {"A": "ctrl_write_b1", "B": "eco1_one_shot_n",
+    ("eco1_one_shot_keep", "NOR2x1" + L, {"A": "ctrl_write_b1", "B": "eco1_one_shot_copy_n",
                                           "Y": "eco1_one_shot_keep"}),
     ("eco1_one_shot_next", "AO32x1" + L, {"A1": "ctrl_write_b1", "A2": "wdata15", "A3": "reset_n",
                                           "B1": "eco1_one_shot_keep", "B2": "reset_n",
@@ -140,17 +156,22 @@ cells = [
     ("inj_one_shot_reg", "SDFHx1" + L, {"D": "eco1_one_shot_d", "QN": "eco1_one_shot_n"}),
 
     # Shot state: set by a fire with one_shot at 1, cleared by the write
-    ("eco1_shot_set_n", "AO21x1" + L, {"A1": "fire0_n", "A2": "fire1_n", "B": "eco1_one_shot_n",
+    ("eco1_shot_set_n", "AO21x1" + L, {"A1": "fire0_n", "A2": "fire1_n", "B": "eco1_one_shot_copy_n",
                                        "Y": "eco1_shot_set_n"}),
-    ("eco1_shot_hold", "NAND2x1" + L, {"A": "eco1_shot_n", "B": "eco1_shot_set_n",
+    ("eco1_shot_hold", "NAND2x1" + L, {"A": "eco1_shot_copy_n", "B": "eco1_shot_set_n",
                                        "Y": "eco1_shot_hold"}),
     ("eco1_shot_next", "AND3x1" + L, {"A": "reset_n", "B": "eco1_ctrl_write_n", "C": "eco1_shot_hold",
                                       "Y": "eco1_shot_d"}),
     ("inj_shot_reg", "SDFHx1" + L, {"D": "eco1_shot_d", "QN": "eco1_shot_n"}),
-    ("eco1_shot", "INVx1" + L, {"A": "eco1_shot_n", "Y": "eco1_shot"}),
+
+    # Each new flop drives its timed loads alone; a buffer takes the others
+    # and the scan chain, whose next flop may stand far away
+    ("eco1_shot_copy", "BUFx2" + L, {"A": "eco1_shot_n", "Y": "eco1_shot_copy_n"}),
+    ("eco1_one_shot_copy", "BUFx2" + L, {"A": "eco1_one_shot_n", "Y": "eco1_one_shot_copy_n"}),
 
     # Enable term of both slots, which the shot joins
-    ("eco1_enable_shot", "OR2x2" + L, {"A": "enable_n", "B": "eco1_shot", "Y": "eco1_enable_shot_n"}),
+    ("eco1_enable", "INVx1" + L, {"A": "enable_n", "Y": "eco1_enable"}),
+    ("eco1_enable_shot", "NAND2x1" + L, {"A": "eco1_enable", "B": "eco1_shot_n", "Y": "eco1_enable_shot_n"}),
 
     # Slot 1 blocked where slot 0 would take the shot
     ("eco1_slot0_miss", "AO33x2" + L, {"A1": "mode0", "A2": "mode1_n", "A3": "count_hit_n",
@@ -161,9 +182,9 @@ cells = [
     ("eco1_match1", "OR2x2" + L, {"A": "match1_n", "B": "eco1_slot1_block", "Y": "eco1_match1_n"}),
 
     # INJ_CTRL read back: bit 14 cleared by the shot, bit 15 the one_shot bit
-    ("eco1_read_armed", "OA31x2" + L, {"A1": "read_pending_n", "A2": "read_ctrl_n", "A3": "eco1_shot_n",
+    ("eco1_read_armed", "OA31x2" + L, {"A1": "read_pending_n", "A2": "read_ctrl_n", "A3": "eco1_shot_copy_n",
                                        "B1": "rdata14_d", "Y": "eco1_rdata14_d"}),
-    ("eco1_read_one_shot", "NOR3x1" + L, {"A": "read_pending_n", "B": "read_ctrl_n", "C": "eco1_one_shot_n",
+    ("eco1_read_one_shot", "NOR3x1" + L, {"A": "read_pending_n", "B": "read_ctrl_n", "C": "eco1_one_shot_copy_n",
                                           "Y": "eco1_read_one_shot"}),
     ("eco1_read_bit15", "OR2x2" + L, {"A": "rdata15_d", "B": "eco1_read_one_shot", "Y": "eco1_rdata15_d"}),
 ]
@@ -195,13 +216,15 @@ for net in enable + enable_n:
             moves.append((instance, pin, net, "eco1_enable_shot_n"))
 
 # Slot 1's match is read only by its eligibility, which synthesis has
-# merged into several gates: every load of the register takes the blocked
-# match
+# merged into several gates: every functional load of the register takes
+# the blocked match, and the scan chain keeps the register's own output
 match1, match1_n = taps.nets(signals["match1"])
 if match1_n != [tap["match1_n"]] or any(netlist.driver[net][0] not in [load for load, _ in netlist.loads[tap["match1_n"]]]
                                         for net in match1):
     fail(f"slot 1's match is carried by {match1 + match1_n} beyond its register and inverters")
 for instance, pin in netlist.loads.get(tap["match1_n"], []):
+    if pin in ("SI", "SE"):
+        continue
     moves.append((instance, pin, tap["match1_n"], "eco1_match1_n"))
 
 for register, net, new in (("cfg_rsp_rdata[14]", tap["rdata14_d"], "eco1_rdata14_d"),
@@ -277,6 +300,12 @@ with open(args.out, "w") as handle:
         handle.write(f"    {{{{{instance}}} {pin} {{{old}}} {{{new}}}}}\n")
     handle.write("}\n")
     handle.write(f"set patch_registers {{{' '.join(new_registers)}}}\n")
+    handle.write("set patch_scan_out {inj_one_shot_reg eco1_one_shot_copy_n inj_shot_reg eco1_shot_copy_n}\n")
+    handle.write("set patch_alternatives {\n")
+    for net, equal in sorted(alternatives.items()):
+        if len(equal) > 1:
+            handle.write(f"    {{{net}}} {{{' '.join('{' + other + '}' for other in equal)}}}\n")
+    handle.write("}\n")
 say(f"PASS gate patch: {len(cells)} cells, {len(moves)} moved pins")
 with open(args.report, "w") as handle:
     handle.write("\n".join(lines) + "\n")

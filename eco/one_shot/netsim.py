@@ -70,7 +70,8 @@ def read_netlist(path, top):
     text = re.sub(r"//[^\n]*", "", text)
     ports = {"input": [], "output": []}
     widths = {}
-    for kind, msb, lsb, names in re.findall(r"\b(input|output|wire)\s*(?:\[(\d+):(\d+)\])?\s*([^;]*);", text):
+    declaration = r"^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\])?\s*([^;]*);"
+    for kind, msb, lsb, names in re.findall(declaration, text, re.M):
         for name in re.findall(NAME, names):
             name = clean(name)
             if msb:
@@ -208,6 +209,16 @@ class Netlist:
                     value[net] = draw(f"{free_seed}:{net}")
                 self.free_nets = getattr(self, "free_nets", set()) | free
             pending = remaining
+
+        # Every gate must agree with its inputs once all nets are known
+        for cell, name, pins in self.instances:
+            info = self.cells.get(cell)
+            if info is None or info[2] or not info[0] or any(f is None for f in info[1].values()):
+                continue
+            local = {pin: value[pins[pin]] for pin in info[0] if pin in pins}
+            for pin in info[1]:
+                if pin in pins and eval(self.function(cell, pin), {}, {"v": local}) & mask != value[pins[pin]]:
+                    raise RuntimeError(f"netsim: {name}/{pin} disagrees with its inputs")
         return value, state, mask
 
 

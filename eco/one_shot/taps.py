@@ -6,7 +6,7 @@ import random
 
 from netsim import Netlist, default_liberty
 
-PATTERNS = 1024
+PATTERNS = 4096
 
 
 def flop(netlist, *names):
@@ -62,9 +62,15 @@ class Taps:
             fixed[name] = pack(read_addresses, bit)
 
         self.value, self.state, self.mask = netlist.simulate(PATTERNS, seed, fixed)
+
+        # A net is taken only if it also carries the signal with test_mode
+        # free, so that no test-mode bypass stands in for a functional net
+        test = dict(fixed)
+        del test["test_mode"]
+        self.test_value = netlist.simulate(PATTERNS, seed, test)[0]
         self.signatures = {}
         for net, value in self.value.items():
-            if not net.startswith("1'b"):
+            if not net.startswith("1'b") and self.test_value.get(net) == value:
                 self.signatures.setdefault(value, []).append(net)
 
     def reg(self, *names):
