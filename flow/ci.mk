@@ -5,10 +5,11 @@
 CI_OUT   := build/signoff/ci
 CI_TOP_CORES  ?= 9
 CI_PART_CORES ?= 6
+CI_ECO1_CORES ?= 4
 # Each step logs its start, end and seconds
 CI_STEP  := scripts/ci_step.sh
 
-.PHONY: test test-function test-function-top test-function-part test-place test-early
+.PHONY: test test-function test-function-top test-function-part test-function-eco1 test-place test-early
 
 # The four groups run side by side. Both levels' function runs build the
 # whole chip's testbench, and their Verilator builds compile on four cores
@@ -16,16 +17,20 @@ CI_STEP  := scripts/ci_step.sh
 # a 36 min CI run beside a layout build. The top's mutant runs end last,
 # alone, so they take more cores.
 test:
-	$(MAKE) -j 4 test-function-top test-function-part test-place test-early
+	$(MAKE) -j 5 test-function-top test-function-part test-function-eco1 test-place test-early
 
-# Function: lock, design, bench, coverage and mutants of both levels
-test-function: test-function-top test-function-part
+# Function: lock, design, bench, coverage and mutants of both levels, and
+# of release 1.1's partition on the patched copy, with its faults
+test-function: test-function-top test-function-part test-function-eco1
 
 test-function-top:
 	$(CI_STEP) function_lairg_tm signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(CI_OUT)/lairg_tm
 
 test-function-part:
 	$(CI_STEP) function_tm_part signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_PART_CORES) --out $(CI_OUT)/tm_part
+
+test-function-eco1: eco1-src
+	$(CI_STEP) function_tm_part_eco1 signoff run signoff/tm_part_eco1.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_ECO1_CORES) --out $(CI_OUT)/tm_part_eco1
 
 # Partition through global placement, with the floorplan and scan check
 test-place: $(PART_BUILD)/6_stitch.odb
