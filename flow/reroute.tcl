@@ -12,9 +12,11 @@
 # Every other wired net is therefore held for the route as a special net,
 # whose shapes the router takes as fixed: its wire is detached, a copy of
 # its shapes stands in as special wiring, and the wire is attached again
-# unchanged after the route. The router does not check corner spacing
-# against special wiring, so a rerouted wire can break it beside a held one
-# (7 markers of its own checker on the partition's trial).
+# unchanged after the route. The copy includes the router's patches (the
+# RECT entries of the wire), which the wire path iterator skips. The router
+# takes no account of special wiring in its checks, and its reroute broke
+# corner spacing to held wires 7 times on the partition's trial, so held
+# nets near the new guides also stand as obstructions during the route.
 
 # ----------------------------------------------------------------------------
 # Nets and wires
@@ -56,7 +58,43 @@ proc reroute_wire_shapes {net} {
       }
     }
   }
+  foreach patch [reroute_wire_patches $wire] {
+    lappend shapes [list [[lindex $patch 0] getName] {*}[lrange $patch 1 end]]
+  }
   return $shapes
+}
+
+# The router's patches on a wire, one {layer xmin ymin xmax ymax} each. A
+# patch is stored as four offsets from the last point of its path (opcode 14
+# and three operands), and the decoder gives that point and the layer. One
+# decoder serves every call, since deleting them broke the heap.
+set reroute_decoder [odb::dbWireDecoder]
+
+proc reroute_wire_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    return {}
+  }
+  set patches {}
+  set decoder $::reroute_decoder
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode == 8} {
+      lassign [$decoder getPoint] x y
+      lassign [lindex $offsets [llength $patches]] x0 y0 x1 y1
+      lappend patches [list [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  if {[llength $patches] != [llength $offsets]} {
+    error "reroute: [llength $offsets] patches stored on the wire of [[$wire getNet] getName], [llength $patches] decoded"
+  }
+  return $patches
 }
 
 # Pin shapes of the net's instance terminals and ports, one list a terminal
@@ -234,6 +272,9 @@ proc reroute_hold {net} {
       }
     }
   }
+  foreach patch [reroute_wire_patches $wire] {
+    odb::dbSBox_create $swire {*}$patch NONE
+  }
   $wire detach
   $net setSpecial
   return [list $net $wire $swire]
@@ -241,9 +282,95 @@ proc reroute_hold {net} {
 
 proc reroute_release {entry} {
   lassign $entry net wire swire
+  if {[dict exists $::reroute_blockages [$net getName]]} {
+    foreach blockage [dict get $::reroute_blockages [$net getName]] {
+      odb::dbObstruction_destroy $blockage
+    }
+    dict unset ::reroute_blockages [$net getName]
+  }
   odb::dbSWire_destroy $swire
   $net clearSpecial
   $wire attach $net
+}
+
+# The router's checker read no marker at all around the trial's rerouted
+# wires once every other net was held as special wiring, and 22 on the same
+# database with nothing held. Held nets near the new guides therefore also
+# stand as obstructions, which the router does check, on M2 and above.
+# Their vias onto M1 pins are left out, so that pin access is unchanged. The
+# margin (um) around each guide covers every spacing rule of the kit. An
+# obstruction box ends where its wire goes on, and the router read a false
+# end-of-line marker at one such joint on the trial and spent 45 iterations
+# on it, which the checker on the released wires did not confirm.
+set reroute_blockages [dict create]
+set reroute_ring 1.0
+
+proc reroute_obstruct {held names} {
+  set block [ord::get_db_block]
+  set margin [expr {round($::reroute_ring * [$block getDbUnitsPerMicron])}]
+  set bucket [expr {4 * $margin}]
+  set boxes [dict create]
+  foreach name $names {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set x0 [expr {[$box xMin] - $margin}]
+      set y0 [expr {[$box yMin] - $margin}]
+      set x1 [expr {[$box xMax] + $margin}]
+      set y1 [expr {[$box yMax] + $margin}]
+      for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+        for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+          dict lappend boxes "$gx $gy" [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+
+  set count 0
+  dict for {name entry} $held {
+    if {[dict exists $::reroute_blockages $name]} continue
+    set shapes {}
+    set near 0
+    foreach sbox [[lindex $entry 2] getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M1"} continue
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } elseif {[[$sbox getTechLayer] getName] ne "M1"} {
+        lappend shapes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      for {set gx [expr {$x0 / $bucket}]} {!$near && $gx <= $x1 / $bucket} {incr gx} {
+        for {set gy [expr {$y0 / $bucket}]} {!$near && $gy <= $y1 / $bucket} {incr gy} {
+          if {![dict exists $boxes "$gx $gy"]} continue
+          foreach box [dict get $boxes "$gx $gy"] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+      if {$near} break
+    }
+    if {!$near} continue
+    set blockages {}
+    foreach shape $shapes {
+      lappend blockages [odb::dbObstruction_create $block {*}$shape]
+    }
+    dict set ::reroute_blockages $name $blockages
+    incr count
+  }
+  puts "reroute: $count held nets near the new guides also stand as obstructions"
 }
 
 # ----------------------------------------------------------------------------
@@ -414,6 +541,7 @@ proc reroute_route {prefix reasons_name held_name} {
   upvar $held_name held
   set block [ord::get_db_block]
   reroute_global [dict keys $reasons]
+  reroute_obstruct $held [dict keys $reasons]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]} break
     if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
@@ -433,6 +561,7 @@ proc reroute_route {prefix reasons_name held_name} {
     }
     odb::dbWire_destroy [$net getWire]
     reroute_global [dict keys $reasons]
+    reroute_obstruct $held [dict keys $reasons]
   }
 }
 

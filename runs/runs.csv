@@ -81,3 +81,8 @@ clean3_a950c81_partb,tm_part_b,signoff,a950c81,9.3,0.0,5.1,,0,7201,same run; --r
 clean3_a950c81_top,lairg_tm,signoff,a950c81,25.0,0.0,17.2,,0,3630,same run; --record SIGNOFF PASS (29 passed); --release SIGNOFF PASS (30 passed; record 21 of 21); record byte for byte the committed one
 clean3_a950c81_topb,lairg_tm_b,signoff,a950c81,25.2,0.0,10.8,,0,3610,same run; --record SIGNOFF PASS (30 passed); --release SIGNOFF PASS (31 passed; record 21 of 21); own checks; hand-off and view checks passed
 ci_6dfdbe4,ci,test,6dfdbe4,,,,,,,clean clone; empty HOME; no other run on the machine; passed in 498 s
+ecotrial_63075b9_part,tm_part,eco,63075b9-dirty,10.5,,2.4,,0,,make eco-route-trial-part on the final partition rebuilt at 01:20; 9 nets rerouted in 136 s; 0 router markers; 54 checker markers in the box against 47 before (7 corner spacing against held wires)
+ecosignoff_63075b9_part,tm_part,signoff,63075b9-dirty,10.5,,5.0,,11,,eco-route-trial-signoff on that trial; 7 hold buffers; 14 nets rerouted in 214 s with 1 short left against a held wire; signoff --only routing drc lvs FAIL (10 corner spacing on M2 and M3 and 1 short; LVS 1 short; DRC pass); slacks are the flow's own
+ecotrial_63075b9_patches,tm_part,eco,63075b9-dirty,,,,,,,held copies with the router's patches; same 7 corner markers and 1 more; a second run rerouting the 13 marker nets stuck at 1 marker and was stopped after 10 min by a kill meant for another run on the machine
+ecotrial_63075b9_blockages,tm_part,eco,63075b9-dirty,8.5,,2.4,,1,,held nets within 1 um of the new guides also stand as obstructions; 2133 such nets; 9 nets rerouted in 904 s; 1 false end-of-line marker against an obstruction; 47 checker markers in the box as before the change; check found none at rerouted wires
+ecosignoff_63075b9_blockages,tm_part,signoff,63075b9-dirty,8.5,,5.0,,0,,eco-route-trial-signoff on that trial; 7 hold buffers; 14 nets plus 2 in a second run after the check in 444 s; signoff --only routing drc lvs SIGNOFF PARTIAL with routing (6 of 6) drc and lvs PASS; slacks are the flow's own

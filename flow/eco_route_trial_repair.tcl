@@ -1,0 +1,160 @@
+# ============================================================================
+# eco_route_trial_repair.tcl : hold and setup repair of the routed trial
+# ============================================================================
+
+# B's repair on the extracted trial, up to the legalised cells. The nets that
+# it changes are written to ECO_REPAIR_NETS and rerouted by the ECO route in
+# sessions of their own, because a plain detailed route from a fresh session
+# sweeps the whole partition and moves wires of nets that the ECO never
+# touched.
+
+set stage_input $::env(BUILD)/2_route.odb
+source flow/load.tcl
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+read_sdc constraints/tm_part/flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $::env(BUILD)/2_route.spef
+}
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+set hold_margin  5.0
+set setup_margin 5.0
+
+proc fill_cell {master} {
+    return [expr {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]
+                  || [string match DECAP* [$master getName]]}]
+}
+
+proc slack {kind scene} {
+    set paths [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+# ----------------------------------------------------------------------------
+# Cells and nets before repair
+# ----------------------------------------------------------------------------
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    if {[fill_cell [$inst getMaster]]} continue
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [net_pins $net]
+}
+
+set before [list [slack max slow] [slack min slow] [slack min fast]]
+puts [format "repair before: setup %.1f ps (slow), hold %.1f ps (slow), %.1f ps (fast)" {*}$before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+repair_design
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Endpoints still under the margin on the extraction take a buffer at the
+# pin, as in B's repair
+foreach corner [dict keys $corner_tags] {
+    read_spef -corner $corner $::env(BUILD)/2_route.spef
+}
+set hold_buffer BUFx2_ASAP7_75t_L
+set setup_room  100.0
+set short [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+               -group_path_count 100 -endpoint_path_count 1]
+set pins {}
+foreach path $short {
+    set pin [get_property $path endpoint]
+    lappend pins [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+}
+unset short
+set count 0
+foreach entry $pins {
+    lassign $entry name hold setup
+    if {$setup < $setup_room} {
+        puts [format "repair: %s left at %.1f ps of hold, %.1f ps of setup" $name $hold $setup]
+        continue
+    }
+    incr count
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+        -buffer_name hold_pin$count -net_name hold_pin_net$count
+    puts [format "repair: %s at %.1f ps of hold takes hold_pin%d" $name $hold $count]
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# ----------------------------------------------------------------------------
+
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend changed $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Nets for the ECO route
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+set handle [open $::env(ECO_REPAIR_NETS) w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
+
+set handle [open $reports/repair_changes.rpt w]
+puts $handle [format "# repair: setup %.1f, hold %.1f (slow), %.1f (fast) ps before" {*}$before]
+foreach inst $changed {
+    set name [$inst getName]
+    set from [expr {[dict exists $masters $name] ? [dict get $masters $name] : "new"}]
+    puts $handle "$name  $from  [[$inst getMaster] getName]"
+}
+close $handle
+puts "repair: [llength $changed] cells new or resized, [dict size $touched] nets to reroute"
+
+write_db $build/3_repair_placed.odb
