@@ -13,7 +13,8 @@ to T4 come from the top's first sign-off run, row T5 from comparing the
 top's passing run with flat timing, and rows K1 to K11 from a
 review of the rebuilt clock section against the specification alone. Rows
 F1 to F3 come from rebuilding release 1.0 from a clean checkout, and F4
-from the build of release 1.0.1. Bench
+from the build of release 1.0.1. Rows R13 to R17 come from a review of the
+release 1.1 change before it was made. Bench
 runs are named by their plusargs.
 
 .. list-table::
@@ -337,6 +338,57 @@ runs are named by their plusargs.
        than 37 ps after the mean of the core_clk registers at SS its SLVT
        twin, which has the same outline (commit cd672fe).
      - sign-off ``clocks`` on the release build of a950c81
+   * - R13
+     - A one-shot kept in the trigger arming flag disarms nothing with
+       INJ_CTRL[13] at 0, where that flag is not read, and with arm on
+       trigger the next trig_in sets it again. A disarm taken from the
+       registered fire count lands a cycle late, so the next beat's header
+       fires too.
+     - high
+     - The shot is a register of its own beside the fire decision, set in
+       the fire's cycle and cleared by a write to INJ_CTRL, the write
+       winning.
+     - ``+test=one_shot`` (consecutive matching beats in every fire mode,
+       arm on trigger with a second trig_in, a write in a fire's cycle);
+       fault ``one_shot_write_loses``
+   * - R14
+     - Blocking slot 1 with slot 0's fire puts a gate on the partition's
+       worst setup path (9.2 ps of slack), which the ECO can only size and
+       buffer around.
+     - high
+     - The shot joins the registered enable term of both slots, and slot
+       1's block is built from slot 0's match and mode terms. A trial ECO
+       on the final partition gives the changed paths' slack before the
+       patch is committed.
+     - ``runs/one_shot_eco.rst``; sign-off timing of both ECO'd partitions
+       and flat timing
+   * - R15
+     - The RW bit INJ_CTRL[15] needs a register beside the shot state, and
+       both in the nearest chain unbalance the partition's chains.
+     - medium
+     - One new flop goes into each of the two chains that are one flop
+       short, so the eight chains become equal at 1,117. The two top chains
+       through them grow by eight flops each.
+     - own scan check and shift simulation of both ECO'd partitions and
+       both tops
+   * - R16
+     - The ECO route's output had never passed sign-off: the trials left 7
+       corner-spacing markers of the router's checker against held wires.
+     - high
+     - The partition trial is taken through hold repair and a final
+       database to sign-off's routing, DRC and LVS, and the route repairs
+       the markers if sign-off counts them.
+     - ``runs/eco_route_signoff.rst``
+   * - R17
+     - The new registers' clock leaf may be gated, so that they miss
+       fires, or carry registers of the worst setup or hold path, whose
+       arrival moves when the leaf is rerouted.
+     - medium
+     - The ECO stage takes the nearest leaf whose path from the clock port
+       passes no clock gate and whose sinks are on neither worst path, and
+       times every sink of it again at SS and FF.
+     - ECO stage timing of the leaf's sinks (``runs/one_shot_eco.rst``);
+       sign-off ``equiv`` and timing
 
 2 Runs
 ======

@@ -414,3 +414,81 @@ The own scan shift simulation passes on the B netlist (the partition run
 of ``make check-scan-b``): 8 chains of 1,116 to 1,117 flip-flops, as in A. The
 flat timing of the top on the B views and the top's reassembly with the
 lowered north edge have not been run.
+
+10 One-shot ECO (release 1.1)
+=============================
+
+Release 1.1 adds the one-shot of specification section 6.3 to both
+revisions as an ECO on their release 1.0.1 databases. ``rtl/``, the
+testbench and the release flow build release 1.0.1 as before. The RTL and
+testbench change are the patches ``eco/one_shot/rtl.patch`` and
+``eco/one_shot/tb.patch``, which ``make eco1-src`` applies to a copy in
+``build/eco1/src``. ``make eco1-synth`` synthesizes the patched RTL with the
+release synthesis script, and that netlist is what sign-off's ``equiv``
+proves the ECO'd partitions against.
+
+10.1 Logic
+----------
+
+The patched RTL adds two registers, ``inj_one_shot_reg`` (INJ_CTRL[15]) and
+``inj_shot_reg`` (the shot). The shot is set by a fire with the one-shot bit
+at 1 and cleared by a write to INJ_CTRL, the write winning. It joins the
+enable term that both slots' eligibility gates read from the enable
+register, through one NAND gate with the enable register's inverse, so that
+the armed and valid registers keep their paths. Slot 1's block is made from
+slot 0's match register and its mode terms (count one short of its limit,
+LFSR below its threshold), which are taken from the nets that already carry
+them, and it is joined to slot 1's match register. INJ_CTRL[14] and [15]
+are joined at the read-data registers' inputs.
+
+10.2 Gate patch
+---------------
+
+``eco/one_shot/gate_patch.py`` writes the patch for one routed partition
+netlist. It finds the nets that carry the RTL signals the patch reads by a
+bit-parallel simulation of the netlist from random register and port
+states (``eco/one_shot/netsim.py`` and ``taps.py``): a net is taken when it
+equals the signal in 4,096 states with ``test_mode`` at 0 and with it free.
+Port nets are never taken, so each port keeps its buffer as its only load.
+The script then checks its own result: it applies the patch to the model
+of the netlist and compares every register input with the synthesized
+patched RTL over 2 x 512 states. It fails on a patch without slot 1's block
+(``make eco1-patch-bad``). The patch has 18 cells, two of them flip-flops
+and two buffers that keep each new flip-flop's output to its timed loads,
+and moves 9 pins of existing cells.
+
+10.3 Stages
+-----------
+
+The stages run in ``build/eco1/tm_part`` and ``build/eco1/tm_part_b``, one
+set for each revision, from its release 1.0.1 final database and netlist.
+
+============  ==================================================================
+Stage         Work
+============  ==================================================================
+patch         gate patch from the release netlist and the patched RTL
+apply         cells added near the centre of their nets' pins, each tapped net
+              taken from its nearest buffered copy, and a late one (the fire and
+              the mode terms) from the net where it arrives first off the worst
+              setup path; every existing cell locked, four free sites either side
+              of each new cell; clock leaf and scan
+route         the ECO route of ``flow/eco_route.mk`` on the changed nets, with
+              the checker's pass on the rerouted wires and the reroute check
+timing        extracted timing of the changed paths and of the clock leaf's
+              sinks, on the release database and on the routed one
+final         database, DEF, netlist and SPEF
+gds, views    GDS stream, abstract and one timing view a corner
+============  ==================================================================
+
+The new flip-flops take the nearest clock leaf whose path from the clock
+port passes no clock gate and whose sinks are on neither the worst setup
+nor the worst hold path of the release partition. The partition's chains
+6 and 7 are one flop short (1,116 against 1,117), and each new flop goes
+into one of them after the chain's flop nearest to it, so that all eight
+chains are 1,117 long. Each top chain runs through one partition chain of
+each of the eight partitions, so top chains 6 and 7 grow by eight flops.
+
+The tops keep their release 1.0.1 databases. ``make eco1-lairg_tm`` and
+``make eco1-lairg_tm_b`` check that the ECO'd partition's abstract equals
+the release one to the byte and stream the top's GDS again with the new
+partition layout.

@@ -109,7 +109,8 @@ check-scan-bad: $(CHECK_LIBERTY)
 # Four-state reset run
 # ----------------------------------------------------------------------------
 
-XCHECK = python3 scripts/xcheck.py --design designs/lairg_tm.json --bench tb/xcheck_tb.sv \
+XCHECK_DESIGN ?= designs/lairg_tm.json
+XCHECK = python3 scripts/xcheck.py --design $(XCHECK_DESIGN) --bench tb/xcheck_tb.sv \
          --model $(CHECK_MODELS) $(CHECK_GATE) $(CHECK_LATCH)
 
 .PHONY: check-xcheck check-xcheck-bad

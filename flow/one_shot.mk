@@ -52,6 +52,7 @@ ECO1_THREADS := 4
 ECO1_CPUS    ?= 11-14
 ECO1_TOOLS   := eco/one_shot/gate_patch.py eco/one_shot/taps.py eco/one_shot/netsim.py
 ECO1_OPENROAD = taskset -c $(ECO1_CPUS) openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit
+ECO_CPUS     = $(ECO1_CPUS)
 
 # $(call eco1_stages,LEVEL,RELEASE_BUILD,RELEASE_DB,RELEASE_NAME) defines the
 # stages of one revision in build/eco1/LEVEL
@@ -78,10 +79,14 @@ $(ECO1)/$(1)/stamps/route: $(ECO1)/$(1)/1_patch.odb flow/eco_route.tcl flow/rero
 	$$(stamp)
 $(ECO1)/$(1)/2_route.odb: $(ECO1)/$(1)/stamps/route
 	@echo "eco1 $(1): route"
-	@start=$$$$(date +%s); FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS) ECO_ROUTE_INPUT=$(ECO1)/$(1)/1_patch.odb \
-	  ECO_ROUTE_OUTPUT=$$@ ECO_ROUTE_NETS=$(ECO1)/$(1)/patch_nets.txt ECO_ROUTE_REPORTS=$(ECO1)/$(1)/reports/reroute \
-	  $(ECO1_OPENROAD) flow/eco_route.tcl > $(ECO1)/$(1)/route.log 2>&1 || { tail -20 $(ECO1)/$(1)/route.log; exit 1; }; \
-	  echo "eco1 $(1): route done in $$$$(( $$$$(date +%s) - start )) s"
+	@start=$$$$(date +%s); \
+	$$(call eco_route,FLOW_HOME=$(FLOW_HOME) BUILD=$(2) THREADS=$(ECO1_THREADS),$(ECO1)/$(1)/1_patch.odb,$$@,$(ECO1)/$(1)/patch_nets.txt,$(ECO1)/$(1)/reports/reroute) \
+	  > $(ECO1)/$(1)/route_passes.log; \
+	echo "eco1 $(1): route done in $$$$(( $$$$(date +%s) - start )) s"; \
+	cat $(ECO1)/$(1)/route_passes.log; \
+	tclsh scripts/check_reroute.tcl $(ECO1)/$(1)/reports/reroute_wires_before.txt $(ECO1)/$(1)/reports/reroute_wires_after.txt \
+	  $(ECO1)/$(1)/reports/reroute_nets.txt > $(ECO1)/$(1)/reroute_check.txt || { cat $(ECO1)/$(1)/reroute_check.txt; rm -f $$@; exit 1; }; \
+	cat $(ECO1)/$(1)/reroute_check.txt
 
 $(ECO1)/$(1)/stamps/timing: $(ECO1)/$(1)/2_route.odb $(3) eco/one_shot/timing.tcl $(PART_LOAD)
 	$$(stamp)
@@ -183,3 +188,22 @@ endef
 
 $(eval $(call eco1_top,lairg_tm,$(TOP_RESULTS),tm_part,$(TOP_PART_REAL)))
 $(eval $(call eco1_top,lairg_tm_b,$(TOPB_RESULTS),tm_part_b,$(TOPB_VIEWS)))
+
+# ----------------------------------------------------------------------------
+# Own checks on the release 1.1 levels
+# ----------------------------------------------------------------------------
+
+# The release checks, run on the ECO'd partitions, the reassembled tops and
+# the patched RTL, with their logs in build/checks_eco1
+ECO1_CHECKS_A = CHECKS=build/checks_eco1 PART_CHECK_DB=$(ECO1)/tm_part/final.odb PART_NETLIST=$(ECO1)/tm_part/tm_part.v \
+                PART_SPEF=$(ECO1)/tm_part/tm_part.spef TOP_CHECK_DB=$(ECO1)/lairg_tm/11_final.odb FLAT_REQUIRE_SPEF=1 \
+                XCHECK_DESIGN=designs/lairg_tm_eco1.json
+ECO1_CHECKS_B = CHECKS=build/checks_eco1 PARTB_CHECK_DB=$(ECO1)/tm_part_b/final.odb PARTB_NETLIST=$(ECO1)/tm_part_b/tm_part.v \
+                PARTB_SPEF=$(ECO1)/tm_part_b/tm_part.spef TOPB_CHECK_DB=$(ECO1)/lairg_tm_b/11_final.odb
+
+.PHONY: checks-eco1 checks-eco1-b
+checks-eco1: eco1-src
+	$(MAKE) -k checks $(ECO1_CHECKS_A)
+
+checks-eco1-b:
+	$(MAKE) -k checks-b $(ECO1_CHECKS_B)

@@ -542,8 +542,11 @@ proc reroute_route {prefix reasons_name held_name} {
   set block [ord::get_db_block]
   reroute_global [dict keys $reasons]
   reroute_obstruct $held [dict keys $reasons]
+  # The router reads false end-of-line markers where an obstruction box ends
+  # and its wire goes on, and would spend its full 64 iterations on them. It
+  # stops at 20, and the check in a fresh session judges the real wires.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]} break
+    if {![catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1 -droute_end_iter 20} message]} break
     if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
       error $message
     }

@@ -31,8 +31,14 @@ foreach inst [$block getInsts] {
 # Registers at either end of the worst setup and hold paths, which the new
 # registers' clock leaf must not reach
 set critical [dict create]
+set worst_nets [dict create]
 foreach {kind scene} {max slow min fast} {
     set path [lindex [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1] 0]
+    if {$kind eq "max"} {
+        foreach point [get_property $path points] {
+            dict set worst_nets [get_full_name [get_nets -of_objects [get_property $point pin]]] 1
+        }
+    }
     foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
         if {[get_property $pin is_port]} continue
         dict set critical [get_full_name [get_cells -of_objects $pin]] $kind
@@ -158,7 +164,8 @@ foreach round {1 2} {
 }
 
 # Each tapped net with buffered copies is taken from the copy whose driver
-# is nearest the cell, and the cells are placed again from their new nets
+# is nearest the cell, a late one from the net where it arrives first, and
+# the cells are placed again from their new nets
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -200,11 +207,22 @@ foreach inst $new_cells {
         if {[$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $patch_alternatives [$net getName]]} continue
         set best $net
         set best_distance 1e12
+        set late [expr {[lsearch -exact $patch_timed [$net getName]] >= 0}]
         foreach name [dict get $patch_alternatives [$net getName]] {
             set driver [driver_of [find_net $name]]
             if {$driver eq ""} continue
-            set other [$driver getBBox]
-            set distance [expr {abs([$other xMin] - [lindex $centre 0]) + abs([$other yMin] - [lindex $centre 1])}]
+            if {$late} {
+                # A late signal is taken where it arrives first, off the
+                # worst setup path, whose slack a new load would cut
+                set pin [get_pins -of_objects [get_nets [list $name]] -filter "direction == output"]
+                set distance [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+                if {[dict exists $worst_nets $name]} {
+                    set distance [expr {$distance + 1e6}]
+                }
+            } else {
+                set other [$driver getBBox]
+                set distance [expr {abs([$other xMin] - [lindex $centre 0]) + abs([$other yMin] - [lindex $centre 1])}]
+            }
             if {$distance < $best_distance} {
                 set best [find_net $name]
                 set best_distance $distance
@@ -409,6 +427,11 @@ foreach inst $registers chain $short {
 # ----------------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------------
+
+# Four free sites either side of each new cell: abutted new cells left
+# end-of-line markers between their own M2 pin wires that the router could
+# not clear
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 4 -right 4
 
 set locked {}
 foreach inst [$block getInsts] {

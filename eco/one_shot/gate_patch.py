@@ -66,7 +66,10 @@ ports = set(netlist.ports["input"]) | set(netlist.ports["output"])
 alternatives = {}
 
 
-def pick(name, value):
+timed = set()
+
+
+def pick(name, value, late=False):
     """The net nearest the source among those equal to value. A port's own
     net is never tapped, since the port's buffer must stay its only load. The
     other equal nets are written too: the ECO stage takes the one whose
@@ -84,6 +87,11 @@ def pick(name, value):
             cell, pins = netlist.by_name[instance]
             if cell.startswith("BUF") and pins.get("Y") in candidates and pins["Y"] not in tree:
                 tree.append(pins["Y"])
+    # A late signal is taken where it arrives first, from any net that
+    # carries it, and the ECO stage chooses by arrival time
+    if late:
+        tree = [chosen] + [net for net in candidates if net != chosen]
+        timed.add(chosen)
     alternatives[chosen] = tree
     say(f"tap {name:16s} {chosen:14s} {cell_of(chosen):24s} of {len(candidates)} equal nets, {len(tree)} in its buffer tree")
     return chosen
@@ -117,15 +125,15 @@ tap = {
     "address_high":    pick("address_high", signals["address_high"]),
     "ctrl_write_b1":   pick("ctrl_write_b1", signals["ctrl_write_b1"]),
     "wdata15":         pick("wdata15", signals["wdata15"]),
-    "fire0_n":         pick("fire0_n", negative("fire0")),
-    "fire1_n":         pick("fire1_n", negative("fire1")),
+    "fire0_n":         pick("fire0_n", negative("fire0"), late=True),
+    "fire1_n":         pick("fire1_n", negative("fire1"), late=True),
     "match0_n":        pick("match0_n", negative("match0")),
     "mode0":           pick("mode0", signals["mode0"]),
     "mode0_n":         pick("mode0_n", negative("mode0")),
     "mode1":           pick("mode1", signals["mode1"]),
     "mode1_n":         pick("mode1_n", negative("mode1")),
-    "count_hit_n":     pick("count_hit_n", negative("count_hit")),
-    "lfsr_hit_n":      pick("lfsr_hit_n", negative("lfsr_hit")),
+    "count_hit_n":     pick("count_hit_n", negative("count_hit"), late=True),
+    "lfsr_hit_n":      pick("lfsr_hit_n", negative("lfsr_hit"), late=True),
     "read_pending_n":  pick("read_pending_n", negative("read_pending")),
     "read_ctrl_n":     pick("read_ctrl_n", negative("read_ctrl")),
     "enable_n":        flop_output(flop(netlist, "inj_enable")),
@@ -301,6 +309,7 @@ with open(args.out, "w") as handle:
     handle.write("}\n")
     handle.write(f"set patch_registers {{{' '.join(new_registers)}}}\n")
     handle.write("set patch_scan_out {inj_one_shot_reg eco1_one_shot_copy_n inj_shot_reg eco1_shot_copy_n}\n")
+    handle.write(f"set patch_timed {{{' '.join('{' + net + '}' for net in sorted(timed))}}}\n")
     handle.write("set patch_alternatives {\n")
     for net, equal in sorted(alternatives.items()):
         if len(equal) > 1:
