@@ -10,8 +10,8 @@ include flow/tm_part_b.mk
 
 include flow/top/top.mk
 include flow/top/top_b.mk
-include flow/one_shot.mk
 include flow/handoff.mk
+include flow/one_shot.mk
 include flow/checks.mk
 include flow/view_check.mk
 include flow/ci.mk

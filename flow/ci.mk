@@ -45,10 +45,15 @@ test-early: $(PART_BUILD)/6_stitch.odb top-synth
 # Whole sign-off, every level from the sources
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
-# A then B, each level built, signed off and checked, then the hand-off
-# views, with the branches side by side where their inputs allow (see the
-# script). Every verdict is collected, so a failing level does not hide the
-# others.
+.PHONY: signoff signoff-1.0.1
+# Release 1.1: the release 1.0.1 layouts of both revisions, the one-shot ECO
+# on each, and sign-off, own checks and hand-off of the four ECO levels
 signoff:
+	@MAKE="$(MAKE)" bash scripts/signoff_eco1.sh
+
+# Release 1.0.1: A then B, each level built, signed off and checked, then the
+# hand-off views, with the branches side by side where their inputs allow
+# (see the script). Every verdict is collected, so a failing level does not
+# hide the others.
+signoff-1.0.1:
 	@MAKE="$(MAKE)" bash scripts/signoff_all.sh

@@ -172,7 +172,7 @@ $(ECO1)/$(1)/$(1).gds: $(ECO1)/$(1)/stamps/top
 	@mkdir -p $(ECO1)/$(1)
 	@cmp -s $(ECO1)/$(3)/views/$(PART).lef $(4)/$(PART).lef \
 	  || { echo "eco1 $(1): the partition abstract differs from release 1.0.1"; exit 1; }
-	@cp $(2)/11_final.odb $(2)/11_final.def $(ECO1)/$(1)/
+	@cp $(2)/11_final.odb $(2)/11_final.def $(2)/11_final.v $(2)/lairg_tm.spef $(ECO1)/$(1)/
 	@echo "eco1 $(1): gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(ECO1)/$(1)/klayout.lyt --lef-files $(ECO1_TOP_LEFS) $(ECO1)/$(3)/views/$(PART).lef \
@@ -207,3 +207,40 @@ checks-eco1: eco1-src
 
 checks-eco1-b:
 	$(MAKE) -k checks-b $(ECO1_CHECKS_B)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the release 1.1 levels
+# ----------------------------------------------------------------------------
+
+# As release 1.0.1's, in build/handoff_eco1. The top's views are written
+# again, since they carry the partition's timing.
+.PHONY: handoff-eco1 $(addprefix handoff-eco1-,tm_part tm_part_b lairg_tm lairg_tm_b)
+handoff-eco1: $(addprefix handoff-eco1-,tm_part tm_part_b lairg_tm lairg_tm_b)
+handoff-eco1 handoff-eco1-%: HANDOFF := build/handoff_eco1
+
+# $(call eco1_part_handoff,LEVEL)
+define eco1_part_handoff
+handoff-eco1-$(1): eco1-$(1)
+	@mkdir -p $$(HANDOFF)/$(1)
+	@cp $(ECO1)/$(1)/$(PART).gds $(ECO1)/$(1)/views/* $$(HANDOFF)/$(1)/
+	$$(call handoff_files,$(1),$(ECO1)/$(1)/final.odb,$(ECO1)/$(1)/$(PART).spef,constraints/tm_part,$(SRAM_LIB))
+endef
+
+# $(call eco1_top_handoff,LEVEL,PART_LEVEL)
+define eco1_top_handoff
+handoff-eco1-$(1): eco1-$(1)
+	@mkdir -p $(ECO1)/$(1)/views $$(HANDOFF)/$(1)
+	@for corner in SS TT FF; do \
+	  env FLOW_HOME=$(FLOW_HOME) TOP_RESULTS=$(ECO1)/$(1) TOP_THREADS=$(TOP_THREADS) TOP_PART_VIEWS=$(ECO1)/$(2)/views \
+	    VIEW_CORNER=$$$$corner openroad -no_init -exit flow/top/views.tcl > $(ECO1)/$(1)/views_$$$$corner.log 2>&1 \
+	    || { tail -20 $(ECO1)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	@cp $(ECO1)/$(1)/$(1).gds $(ECO1)/$(1)/lairg_tm.spef $(ECO1)/$(1)/views/* $$(HANDOFF)/$(1)/
+	@cp $(ECO1)/$(1)/11_final.v $$(HANDOFF)/$(1)/lairg_tm.v
+	$$(call handoff_files,$(1),$(ECO1)/$(1)/11_final.odb,$(ECO1)/$(1)/lairg_tm.spef,constraints/lairg_tm,$(ECO1)/$(2)/views/tm_part_SS.lib)
+endef
+
+$(eval $(call eco1_part_handoff,tm_part))
+$(eval $(call eco1_part_handoff,tm_part_b))
+$(eval $(call eco1_top_handoff,lairg_tm,tm_part))
+$(eval $(call eco1_top_handoff,lairg_tm_b,tm_part_b))
