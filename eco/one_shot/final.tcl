@@ -17,6 +17,17 @@ file mkdir $reports
 check_placement -verbose
 global_connect
 
+# A patch net named like a patch cell stops Verilog readers that keep one
+# name space for both, so such a net takes a suffix
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        set name [$net getName]
+        $net rename ${name}_net
+        puts "final: net $name renamed ${name}_net"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------

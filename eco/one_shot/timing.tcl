@@ -84,19 +84,22 @@ foreach entry $patch_moves {
 }
 
 # Every sink of the new registers' clock leaf, at its data pin
-if {[info exists ::env(ECO1_LEAF)] && [file exists $::env(ECO1_LEAF)]} {
-    set leaf_handle [open $::env(ECO1_LEAF)]
-    foreach line [split [read $leaf_handle] \n] {
-        if {$line eq ""} continue
-        set inst [file dirname $line]
-        set cell [get_cells -quiet [list $inst]]
-        if {$cell eq ""} continue
-        set data [get_pins -quiet -of_objects $cell -filter "direction == input && (name == D || name == SI)"]
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        puts $handle "sink $inst [slack_at max slow $data] [slack_at min fast $data] [slack_through max slow $outputs] [slack_through min fast $outputs]"
-    }
-    close $leaf_handle
+if {![file exists $::env(ECO1_LEAF)]} {
+    error "eco1 timing: no clock leaf list $::env(ECO1_LEAF)"
 }
+set leaf_handle [open $::env(ECO1_LEAF)]
+foreach line [split [read $leaf_handle] \n] {
+    if {$line eq ""} continue
+    set inst [string map {\\ {}} [file dirname $line]]
+    set cell [get_cells -quiet [list $inst]]
+    if {$cell eq ""} {
+        error "eco1 timing: no cell $inst of the clock leaf"
+    }
+    set data [get_pins -quiet -of_objects $cell -filter "direction == input && (name == D || name == SI)"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    puts $handle "sink $inst [slack_at max slow $data] [slack_at min fast $data] [slack_through max slow $outputs] [slack_through min fast $outputs]"
+}
+close $leaf_handle
 close $handle
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
