@@ -144,12 +144,19 @@ $(eval $(call eco1_stages,tm_part_b,$(PART_B_BUILD),$(PART_B_BUILD)/4_final.odb,
 .PHONY: eco1-parts
 eco1-parts: eco1-tm_part eco1-tm_part_b
 
-# The patch check must fail on a patch without slot 1's block
+# The patch check must fail on a patch without slot 1's block, and on one
+# whose count term comes from _13308_, a partial compare of the release
+# netlist that equals slot 0's term in random states (sign-off's equiv
+# found it on an earlier patch)
 .PHONY: eco1-patch-bad
 eco1-patch-bad: $(ECO1)/tm_part/patch.tcl
 	@cd eco/one_shot && if python3 gate_patch.py --netlist ../../$(PART_BUILD)/$(PART).v --patched ../../$(ECO1_PART)/1_synth.v \
 	  --lib ../../$(PART_BUILD)/lib --out ../../$(ECO1)/tm_part/patch_bad.tcl --report ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt \
 	  --drop eco1_slot1_block > /dev/null; then echo "eco1: the patch check passed a patch without eco1_slot1_block"; exit 1; \
+	else echo "eco1: bad case, $$(tail -1 ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt)"; fi
+	@cd eco/one_shot && if python3 gate_patch.py --netlist ../../$(PART_BUILD)/$(PART).v --patched ../../$(ECO1_PART)/1_synth.v \
+	  --lib ../../$(PART_BUILD)/lib --out ../../$(ECO1)/tm_part/patch_bad.tcl --report ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt \
+	  --tap count_hit_n=_13308_ > /dev/null; then echo "eco1: the patch check passed slot 0's count term from a partial compare"; exit 1; \
 	else echo "eco1: bad case, $$(tail -1 ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt)"; fi
 
 # ----------------------------------------------------------------------------

@@ -16,8 +16,8 @@ gds   = "build/eco1/tm_part/tm_part.gds"
 [frozen]
 start  = "build/tm_part/11_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "inj_one_shot_reg", "inj_shot_reg"]
-reason = "the one-shot ECO adds its patch cells (eco1_*) and the two new registers, which are new sinks of one clock leaf, in free sites with every release 1.0.1 cell locked; ports, pins, outline, the place of every old cell and the clock tree stay as in release 1.0.1"
+except = ["inj_one_shot_reg", "inj_shot_reg"]
+reason = "the one-shot ECO adds its patch cells and two new registers in free sites with every release 1.0.1 cell locked, and the registers are new sinks of one clock leaf; ports, pins, outline, the place of every old cell and the clock tree stay as in release 1.0.1"
 
 # ----------------------------------------------------------------------------
 # Faults in the one-shot logic

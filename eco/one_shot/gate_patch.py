@@ -7,7 +7,7 @@ import argparse
 import sys
 
 from netsim import Netlist, default_liberty
-from taps import Taps, flop
+from taps import PATTERNS, Taps, flop
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="netlist of the routed release 1.0.1 partition")
@@ -16,6 +16,7 @@ parser.add_argument("--lib", required=True, help="folder of the unpacked Liberty
 parser.add_argument("--out", required=True, help="patch file for the ECO stage")
 parser.add_argument("--report", required=True)
 parser.add_argument("--drop", default="", help="leave one patch cell out (check of the check)")
+parser.add_argument("--tap", default="", help="NAME=NET: take a tap from another net (check of the check)")
 args = parser.parse_args()
 
 lines = []
@@ -123,7 +124,7 @@ tap = {
     "write":           pick("write", signals["write"]),
     "address_low":     pick("address_low", signals["address_low"]),
     "address_high":    pick("address_high", signals["address_high"]),
-    "ctrl_write_b1":   pick("ctrl_write_b1", signals["ctrl_write_b1"]),
+    "strobe1":         pick("strobe1", signals["strobe1"]),
     "wdata15":         pick("wdata15", signals["wdata15"]),
     "fire0_n":         pick("fire0_n", negative("fire0"), late=True),
     "fire1_n":         pick("fire1_n", negative("fire1"), late=True),
@@ -142,6 +143,11 @@ tap = {
     "rdata15_d":       netlist.by_name[flop(netlist, "cfg_rsp_rdata[15]")][1]["D"],
 }
 
+if args.tap:
+    name, net = args.tap.split("=")
+    say(f"tap {name} forced to {net}")
+    tap[name] = net
+
 # ----------------------------------------------------------------------------
 # Patch cells
 # ----------------------------------------------------------------------------
@@ -155,10 +161,14 @@ cells = [
     ("eco1_ctrl_write_n", "NAND3x1" + L, {"A": "write", "B": "address_low", "C": "address_high",
                                           "Y": "eco1_ctrl_write_n"}),
 
-    # one_shot register: reset, then a write of byte 1 loads wdata[15]
-    ("eco1_one_shot_keep", "NOR2x1" + L, {"A": "ctrl_write_b1", "B": "eco1_one_shot_copy_n",
+    # one_shot register: reset, then a write of byte 1 loads wdata[15]. The
+    # byte's own decode drives the field registers with little slack to
+    # spare, so the patch decodes the write again from its early terms.
+    ("eco1_ctrl_write_b1", "AND4x1" + L, {"A": "write", "B": "address_low", "C": "address_high",
+                                          "D": "strobe1", "Y": "eco1_ctrl_write_b1"}),
+    ("eco1_one_shot_keep", "NOR2x1" + L, {"A": "eco1_ctrl_write_b1", "B": "eco1_one_shot_copy_n",
                                           "Y": "eco1_one_shot_keep"}),
-    ("eco1_one_shot_next", "AO32x1" + L, {"A1": "ctrl_write_b1", "A2": "wdata15", "A3": "reset_n",
+    ("eco1_one_shot_next", "AO32x1" + L, {"A1": "eco1_ctrl_write_b1", "A2": "wdata15", "A3": "reset_n",
                                           "B1": "eco1_one_shot_keep", "B2": "reset_n",
                                           "Y": "eco1_one_shot_d"}),
     ("inj_one_shot_reg", "SDFHx1" + L, {"D": "eco1_one_shot_d", "QN": "eco1_one_shot_n"}),
@@ -258,12 +268,19 @@ for name, master, pins in cells:
     netlist.instances.append((master, name, resolved))
     netlist.by_name[name] = (master, resolved)
 
-fixed = {"scan_en": 0, "test_mode": 0}
+# The states are those of the tap search, near misses included, and the
+# macros' outputs take two draws to find the inputs that depend on them
+# The third run holds the injector enabled, armed and valid, so that the
+# eligibility terms that the patch changes decide every pattern
+active = dict(taps.fixed)
+for name in ("inj_enable", "now_valid"):
+    active[flop(netlist, name)] = mask
+active[flop(netlist, "inj_arm_on_trigger")] = 0
 mismatches, compared, skipped = [], 0, 0
-for seed in (11, 12):
+for seed, fixed in ((11, taps.fixed), (12, taps.fixed), (13, active)):
     results = []
     for model in (netlist, patched):
-        runs = [model.simulate(512, seed, fixed, free_seed=free)[0:2] for free in (0, 1)]
+        runs = [model.simulate(PATTERNS, seed, fixed, free_seed=free)[0:2] for free in (0, 1)]
         results.append(runs)
     (release_0, release_state), (release_1, _) = results[0]
     (patched_0, patched_state), (patched_1, _) = results[1]
@@ -285,7 +302,7 @@ for seed in (11, 12):
         compared += 1
         if release_0[ours] != patched_0[theirs]:
             mismatches.append(f"{name}/D differs (seed {seed})")
-say(f"check: {compared} register inputs compared with the patched RTL over 2 x 512 states, "
+say(f"check: {compared} register inputs compared with the patched RTL over 3 x {PATTERNS} states, "
     f"{skipped} left out behind macro outputs, {len(mismatches)} differ")
 if mismatches:
     for text in sorted(set(mismatches))[:20]:

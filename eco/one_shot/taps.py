@@ -41,26 +41,43 @@ class Taps:
         netlist = self.netlist
         generator = random.Random(seed)
 
-        # Half the patterns put the injector count one short of its limit,
-        # and a quarter of the request addresses on INJ_CTRL, or a random
-        # sample would never reach those terms
-        limits = [generator.getrandbits(16) if generator.random() < 0.8 else generator.choice([0, 1, 2])
-                  for _ in range(PATTERNS)]
-        counts = [((limit or 1) - 1) & 0xFFFF if pattern % 2 == 0 else generator.getrandbits(16)
-                  for pattern, limit in enumerate(limits)]
-        addresses = [0x10 if generator.random() < 0.25 else generator.getrandbits(8) for _ in range(PATTERNS)]
-        read_addresses = [0x10 if generator.random() < 0.25 else generator.getrandbits(8) for _ in range(PATTERNS)]
+        # A third of the patterns put the injector count one short of its
+        # limit and a third one bit off it, and likewise the LFSR against its
+        # threshold and the request addresses against INJ_CTRL's. Random
+        # states alone never reach those terms, and near misses tell a whole
+        # compare from a partial one that synthesis keeps beside it.
+        def near(value, width):
+            choice = generator.randrange(3)
+            if choice == 0:
+                return value
+            if choice == 1:
+                return value ^ (1 << generator.randrange(width))
+            return generator.getrandbits(width)
 
+        limits = [generator.getrandbits(16) if generator.random() < 0.8 else generator.choice([0, 1, 2, 0xFFFF])
+                  for _ in range(PATTERNS)]
+        counts = [near(((limit or 1) - 1) & 0xFFFF, 16) for limit in limits]
+        thresholds = [generator.getrandbits(16) if generator.random() < 0.8 else generator.choice([0, 1, 0xFFFF])
+                      for _ in range(PATTERNS)]
+        lfsrs = [near(threshold, 16) if generator.random() < 0.5
+                 else (threshold + generator.choice([-1, 1])) & 0xFFFF for threshold in thresholds]
+        addresses = [near(0x10, 8) for _ in range(PATTERNS)]
+        read_addresses = [near(0x10, 8) for _ in range(PATTERNS)]
         fixed = {"scan_en": 0, "test_mode": 0}
         for bit, name in enumerate(vector(netlist, "inj_count_limit", 16)):
             fixed[name] = pack(limits, bit)
         for bit, name in enumerate(vector(netlist, "count", 16)):
             fixed[name] = pack(counts, bit)
+        for bit, name in enumerate(vector(netlist, "lfsr_state", 16)):
+            fixed[name] = pack(lfsrs, bit)
+        for bit, name in enumerate(vector(netlist, "inj_threshold", 16)):
+            fixed[name] = pack(thresholds, bit)
         for bit in range(8):
             fixed[f"cfg_req_addr[{bit}]"] = pack(addresses, bit)
         for bit, name in enumerate(vector(netlist, "u_regs.read_addr", 8)):
             fixed[name] = pack(read_addresses, bit)
 
+        self.fixed = fixed
         self.value, self.state, self.mask = netlist.simulate(PATTERNS, seed, fixed)
 
         # A net is taken only if it also carries the signal with test_mode
@@ -109,6 +126,7 @@ class Taps:
         netlist = self.netlist
         return {
             "write":          self.port("cfg_req_valid") & self.port("cfg_req_write"),
+            "strobe1":        self.port("cfg_req_strb[1]"),
             "address_low":    predicate(lambda p: address[p] & 0xF == 0),
             "address_high":   predicate(lambda p: address[p] >> 4 == 1),
             "read_ctrl":      predicate(lambda p: read_address[p] == 0x10),
