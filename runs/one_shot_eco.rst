@@ -160,3 +160,37 @@ Icarus read as one name space.
 
 The final stage now gives such a net the suffix ``_net`` before it writes
 the database, DEF, netlist and SPEF. No wire or cell changes.
+
+6 First sign-off of the ECO'd partition
+=======================================
+
+The first run of ``signoff/tm_part_eco1.toml`` on A, with the patch of
+section 4, failed three checks. ``frozen`` listed ``eco1_*`` under
+``except`` while only the two new clock sinks change what it keeps, and the
+table now names those alone. ``slack`` and ``equiv`` found faults of the
+patch:
+
+.. code-block:: text
+
+   FAIL  slack   fail setup/func/SS: -0.00885 ns (at least 0), cfg_req_strb[1] to inj_one_shot_reg/D;
+                 5 of 18383 endpoints miss, by 0.0216 ns in all
+   FAIL  equiv   fail registers: 16 of 8936 registers' next states differ from the synthesised netlist:
+                 u_injector.count[0]_reg, u_injector.count[10]_reg, ... and 11 more
+
+The one-shot bit loaded its byte from the release decode of INJ_CTRL's
+second byte, an AND3 that drives the byte's six field registers with a slew
+of 194 ps, and the new load cost that net's registers their margin; the
+stage's own timing, whose port budgets do not count from the tree as
+sign-off's do, read +7.7 ps. The patch now decodes the write again in an
+AND4 of the early write and address terms and the strobe.
+
+Slot 1's block had taken slot 0's count term from ``_13289_``, which the
+tap search had found equal to it in 4,096 random states. It is a partial
+compare: on states one bit off the term it differs (count 0x8000 with a
+limit of 0 or 1, count 0xFFFE with 0x7FFF). ``_13308_``, the first patch's
+choice, is another. The tap search now puts a third of the counts, LFSR
+states and request addresses one bit off their compares, which leaves
+``_13374_`` and its buffer as the only nets that carry the term, and the
+patch check runs a third set of states with the injector enabled, armed
+and valid. That check fails with ``_13308_`` forced (``make
+eco1-patch-bad``), where the earlier check had passed it.

@@ -401,8 +401,14 @@ foreach inst $registers chain $short {
     set nearest_distance 1e12
     set flops [lindex $chains $chain]
     # The last flop of a chain drives the port, so a flop is placed after a
-    # flop that has a successor
+    # flop that has a successor. The new flop's scan input loads its
+    # predecessor's output, so a predecessor whose own paths have less than
+    # 50 ps of setup is passed over: the first trial put one after a
+    # histogram counter bit on a carry chain, which then missed by 13 ps.
     foreach iterm [lrange $flops 0 end-1] {
+        set cell [get_cells -quiet [list [string map {\\ {}} [[$iterm getInst] getName]]]]
+        set output [get_pins -quiet -of_objects $cell -filter "name == QN"]
+        if {$output eq "" || [get_property $output slack_max] < 50.0} continue
         set other [[$iterm getInst] getBBox]
         set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
         if {$distance < $nearest_distance} {
