@@ -86,3 +86,9 @@ ecosignoff_63075b9_part,tm_part,signoff,63075b9-dirty,10.5,,5.0,,11,,eco-route-t
 ecotrial_63075b9_patches,tm_part,eco,63075b9-dirty,,,,,,,held copies with the router's patches; same 7 corner markers and 1 more; a second run rerouting the 13 marker nets stuck at 1 marker and was stopped after 10 min by a kill meant for another run on the machine
 ecotrial_63075b9_blockages,tm_part,eco,63075b9-dirty,8.5,,2.4,,1,,held nets within 1 um of the new guides also stand as obstructions; 2133 such nets; 9 nets rerouted in 904 s; 1 false end-of-line marker against an obstruction; 47 checker markers in the box as before the change; check found none at rerouted wires
 ecosignoff_63075b9_blockages,tm_part,signoff,63075b9-dirty,8.5,,5.0,,0,,eco-route-trial-signoff on that trial; 7 hold buffers; 14 nets plus 2 in a second run after the check in 444 s; signoff --only routing drc lvs SIGNOFF PARTIAL with routing (6 of 6) drc and lvs PASS; slacks are the flow's own
+part_rebuild_cbd43c4,tm_part,signoff,cbd43c4,9.2,0.0,2.4,,0,7200,release 1.0.1 partition rebuilt by make part from flows equal to a950c81's; signoff --release SIGNOFF PASS (29 passed; record 19 of 19)
+eco1_trial1_a,tm_part_eco1,eco,0fefb88,-65.6,,2.4,,,,first one-shot patch on A; the shot register's output carried 19 fF (far scan successor and read-back) and 162 ps; inverter and OR into the enable term
+eco1_trial2_a,tm_part_eco1,eco,e9b47ab,-7.6,,2.4,,4,,NAND into the enable term and output buffers; fire tapped at the end of its buffer tree and a partial count compare; 4 end-of-line markers between abutted new cells
+eco1_trial3_a,tm_part_eco1,eco,e9b47ab,7.7,,2.4,,0,,late taps by arrival and four free sites; 87 nets rerouted; reroute check pass; first sign-off: setup -8.85 ps at the one-shot bit's decode and equiv fails 16 count registers (partial compare _13289_)
+eco1_trial3_b,tm_part_b_eco1,eco,e9b47ab,9.5,,5.0,,0,,the same patch on B; 87 nets rerouted; reroute check pass; not signed off (same faults)
+eco1_trial4_a,tm_part_eco1,eco,9223c4b,-13.0,,2.4,,0,,near-miss taps and own decode of the one-shot write; the new shot flop after a histogram counter bit on a carry chain cost it 13 ps; stopped after timing

@@ -22,6 +22,48 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
+**Release 1.1 is in progress and not signed off.** It adds a one-shot to
+the injector (`INJ_CTRL[15]`, specification section 6.3) to both
+revisions as an ECO on their routed release 1.0.1 databases (physical
+design section 10, `runs/one_shot_eco.rst`). `rtl/`, the testbench and the
+release flow are those of release 1.0.1; the RTL and testbench change are
+patches in `eco/one_shot/`, which make applies to a copy in `build/eco1/src`.
+`make signoff` now builds release 1.1 (the release 1.0.1 layouts, the ECO
+of both partitions, the reassembled tops, sign-off of the four ECO levels
+`tm_part_eco1`, `tm_part_b_eco1`, `lairg_tm_eco1` and `lairg_tm_b_eco1`,
+their own checks and hand-off views); `make signoff-1.0.1` is release
+1.0.1's whole sign-off as before.
+
+What stands at this commit:
+
+- The specification, interface, reference model and testbench take the
+  one-shot. The patched bench passes its 12 runs on the patched RTL and
+  every one-shot sub-case fails on the release 1.0.1 RTL; coverage of the
+  patched RTL is 99.71% of lines and 99.73% of branches, mutants 29 of 30
+  and 18 of 20, and three faults planted in the one-shot logic are each
+  caught by the bench (sign-off `faults`, 3 of 3). CI runs these checks
+  beside the release ones.
+- The ECO route's output passes sign-off's routing, DRC and LVS on the
+  partition trial, after a repair of the corner-spacing markers that the
+  router left against held wires (`runs/eco_route_signoff.rst`).
+- The gate patch (19 cells, 9 moved pins) is written by
+  `eco/one_shot/gate_patch.py` and the ECO stages run on both revisions.
+  A trial of an earlier patch on both partitions routed clean (no checker
+  marker at a rerouted wire, reroute check passing) with setup +7.7 ps (A)
+  and +9.5 ps (B) in the stage's own timing; its sign-off run found a setup
+  miss of 8.85 ps at the one-shot bit's decode and 16 count registers
+  differing from the patched RTL in `equiv`, both fixed in the patch since
+  (`runs/one_shot_eco.rst`, sections 3 to 6).
+- The patch of this commit was being routed on both partitions when this
+  commit was made; no ECO level is signed off yet. Not run: sign-off of the
+  four ECO levels with `--record` and `--release`, the own checks on the
+  ECO levels (`make checks-eco1`, `make checks-eco1-b`), their hand-off
+  views and view checks, and one clean `make signoff` of release 1.1.
+
+The release 1.0.1 partition rebuilt on this machine from the current
+checkout, whose partition and top flows equal release 1.0.1's, passed
+`signoff run --release` (29 checks, record 19 of 19).
+
 **Release 1.0.1 is commit a950c81.** `make signoff` of a fresh clone of
 that commit, with an empty `build/` and the locked limits beside the
 checkout, ran in one piece and ended with status 0 after 4 h 10 min 40 s
