@@ -247,6 +247,13 @@ database there and is redone when the content of its inputs changes.
 | `make eco-route-trial-part` | on a copy of the final partition: resize a cell, add a buffer, reroute only the changed nets, and compare timing and wires before and after (`eco-route-trial-top` on the top) |
 | `make view-check` | each top's Liberty view against the top's own timing at the capture, lane and APB ports, at SS and FF |
 | `make pictures` | the layout pictures of all four levels in `runs/` from a build |
-| `make signoff` | A and then B from a clean checkout to GDS, `signoff` of all four (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), the own checks and the hand-off views |
+| `make eco-route-trial-signoff` | the partition trial of the ECO route taken through hold repair, final database and GDS, for `signoff/eco_route_trial.toml` |
+| `make eco1-src`, `make eco1-synth` | the release 1.1 RTL and testbench as patched copies in `build/eco1/src`, and the patched RTL's netlist |
+| `make eco1-tm_part`, `make eco1-tm_part_b` | the one-shot ECO on a revision's routed partition: gate patch, placement, clock leaf and scan, ECO route, timing before and after, final database, GDS and views |
+| `make eco1-lairg_tm`, `make eco1-lairg_tm_b` | a top reassembled with its ECO'd partition (GDS; the abstract must equal release 1.0.1's) |
+| `make checks-eco1`, `make checks-eco1-b`, `make handoff-eco1` | the own checks and hand-off views of the release 1.1 levels |
+| `make eco1-patch-bad` | the gate patch check on two bad patches, which must fail |
+| `make signoff` | release 1.1: both revisions' release 1.0.1 layouts, the one-shot ECO, `signoff` of the four ECO levels (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), their own checks, hand-off and view checks |
+| `make signoff-1.0.1` | release 1.0.1: A and then B from a clean checkout to GDS, `signoff` of all four, the own checks and the hand-off views |
 
 CI runs `.ci/run`, which calls `make test`.
