@@ -449,13 +449,21 @@ netlist. It finds the nets that carry the RTL signals the patch reads by a
 bit-parallel simulation of the netlist from random register and port
 states (``eco/one_shot/netsim.py`` and ``taps.py``): a net is taken when it
 equals the signal in 4,096 states with ``test_mode`` at 0 and with it free.
+A third of the states put the injector count, the LFSR and the request
+addresses on their compares and a third one bit off them, since synthesis
+keeps partial compares beside the whole ones that equal them in random
+states.
 Port nets are never taken, so each port keeps its buffer as its only load.
 The script then checks its own result: it applies the patch to the model
 of the netlist and compares every register input with the synthesized
-patched RTL over 2 x 512 states. It fails on a patch without slot 1's block
-(``make eco1-patch-bad``). The patch has 18 cells, two of them flip-flops
-and two buffers that keep each new flip-flop's output to its timed loads,
-and moves 9 pins of existing cells.
+patched RTL over 3 x 4,096 states, the third set with the injector
+enabled, armed and valid. It fails on a patch without slot 1's block and on
+one that takes slot 0's count term from a partial compare (``make
+eco1-patch-bad``). The patch has 19 cells, two of them flip-flops and two
+buffers that keep each new flip-flop's output to its timed loads, and
+moves 9 pins of existing cells. The one-shot bit decodes its write from
+the early write and address terms rather than from the release decode of
+INJ_CTRL's second byte, whose registers have little setup to spare.
 
 10.3 Stages
 -----------
@@ -484,8 +492,8 @@ The new flip-flops take the nearest clock leaf whose path from the clock
 port passes no clock gate and whose sinks are on neither the worst setup
 nor the worst hold path of the release partition. The partition's chains
 6 and 7 are one flop short (1,116 against 1,117), and each new flop goes
-into one of them after the chain's flop nearest to it, so that all eight
-chains are 1,117 long. Each top chain runs through one partition chain of
+into one of them after the chain's nearest flop whose own paths keep
+50 ps of setup, so that all eight chains are 1,117 long. Each top chain runs through one partition chain of
 each of the eight partitions, so top chains 6 and 7 grow by eight flops.
 
 The tops keep their release 1.0.1 databases. ``make eco1-lairg_tm`` and
