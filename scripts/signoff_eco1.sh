@@ -14,43 +14,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-MAKE=${MAKE:-make}
-CORES=${SIGNOFF_CORES:-6}
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    JUDGE_OPTION=--release
-else
-    JUDGE_OPTION=--record
-fi
-V=build/signoff/verdicts_eco1
-L=build/signoff/logs_eco1
-rm -rf "$V" "$L"
-mkdir -p "$V" "$L"
-
-say()  { echo "$(date -u +%H:%M:%S) $*"; }
-mark() { echo "$2" > "$V/$1"; say "$1: $2"; }
-
-wait_for() {
-    while [ ! -e "$V/$1" ]; do sleep 20; done
-    [ "$(cat "$V/$1")" = ok ]
-}
-
-step() {
-    local name=$1; shift
-    say "$name: started"
-    if "$@" > "$L/$name.log" 2>&1; then mark "$name" ok; else mark "$name" fail; return 1; fi
-}
-
-judge() {
-    local name=$1 config=$2
-    say "signoff $name: started"
-    signoff run "$config" $JUDGE_OPTION -j "$CORES" --out "build/signoff/$name" > "$L/signoff_$name.log" 2>&1
-    local verdict
-    verdict=$(tail -1 "$L/signoff_$name.log")
-    case "$verdict" in
-        "SIGNOFF PASS"*) mark "signoff_$name" ok ;;
-        *)               mark "signoff_$name" "fail: $verdict" ;;
-    esac
-}
+SIGNOFF_VERDICTS=build/signoff/verdicts_eco1
+SIGNOFF_LOGS=build/signoff/logs_eco1
+source scripts/signoff_steps.sh
 
 # ----------------------------------------------------------------------------
 # Branches
