@@ -459,7 +459,7 @@ of the netlist and compares every register input with the synthesized
 patched RTL over 3 x 4,096 states, the third set with the injector
 enabled, armed and valid. It fails on a patch without slot 1's block and on
 one that takes slot 0's count term from a partial compare (``make
-eco1-patch-bad``). The patch has 19 cells, two of them flip-flops and two
+eco1-patch-bad``). The patch has 21 cells, two of them flip-flops and two
 buffers that keep each new flip-flop's output to its timed loads, and
 moves 9 pins of existing cells. The one-shot bit decodes its write from
 the early write and address terms rather than from the release decode of

@@ -152,7 +152,7 @@ eco1-parts: eco1-tm_part eco1-tm_part_b
 eco1-patch-bad: $(ECO1)/tm_part/patch.tcl
 	@cd eco/one_shot && if python3 gate_patch.py --netlist ../../$(PART_BUILD)/$(PART).v --patched ../../$(ECO1_PART)/1_synth.v \
 	  --lib ../../$(PART_BUILD)/lib --out ../../$(ECO1)/tm_part/patch_bad.tcl --report ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt \
-	  --drop eco1_slot1_block > /dev/null; then echo "eco1: the patch check passed a patch without eco1_slot1_block"; exit 1; \
+	  --drop eco1_slot0_hit > /dev/null; then echo "eco1: the patch check passed a patch without eco1_slot0_hit"; exit 1; \
 	else echo "eco1: bad case, $$(tail -1 ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt)"; fi
 	@cd eco/one_shot && if python3 gate_patch.py --netlist ../../$(PART_BUILD)/$(PART).v --patched ../../$(ECO1_PART)/1_synth.v \
 	  --lib ../../$(PART_BUILD)/lib --out ../../$(ECO1)/tm_part/patch_bad.tcl --report ../../$(ECO1)/tm_part/reports/gate_patch_bad.txt \

@@ -194,3 +194,21 @@ states and request addresses one bit off their compares, which leaves
 patch check runs a third set of states with the injector enabled, armed
 and valid. That check fails with ``_13308_`` forced (``make
 eco1-patch-bad``), where the earlier check had passed it.
+
+7 Scan predecessor and slot 1's block
+=====================================
+
+With the exact count term and its own decode of the one-shot write, the
+next trial put the shot flop after ``u_stats.u_hist.count[929]_reg``,
+whose output starts a histogram counter's carry chain, and the added scan
+load made that chain miss by 13.0 ps at SS. The stage now passes over a
+predecessor whose own paths keep less than 50 ps of setup.
+
+The trial after that read -0.3 ps at SS in A and -0.4 ps in B, from
+``u_injector.count[0]_reg`` through slot 0's exact count term
+(``_13374_``, 684 ps) and three patch gates (AO33, NOR3, OR2: 108 ps) into
+slot 1's eligibility and on to ``edit_flip[101]_reg``. The block now joins
+slot 1's match in one AO31 from an AOI22 of the mode and hit terms, with
+the mode decode and the one-shot bit's inverse made from early signals, so
+that the late term passes two gates. That patch (21 cells) was being routed
+when this record was last written, and its figures are not in this record.

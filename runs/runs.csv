@@ -93,3 +93,5 @@ eco1_trial3_a,tm_part_eco1,eco,e9b47ab,7.7,,2.4,,0,,late taps by arrival and fou
 eco1_trial3_b,tm_part_b_eco1,eco,e9b47ab,9.5,,5.0,,0,,the same patch on B; 87 nets rerouted; reroute check pass; not signed off (same faults)
 eco1_trial4_a,tm_part_eco1,eco,9223c4b,-13.0,,2.4,,0,,near-miss taps and own decode of the one-shot write; the new shot flop after a histogram counter bit on a carry chain cost it 13 ps; stopped after timing
 ci_38ac572,ci,test,38ac572,,,,,,,clean clone; empty HOME; beside two ECO routes at nice 10 (load about 12); passed in 1409 s; critical step tm_part_eco1 function checks 1408 s (release steps: tm_part 806 s and lairg_tm 1050 s against 502 s on a quiet machine)
+eco1_trial5_a,tm_part_eco1,eco,59cc30e,-0.3,,2.4,,0,,exact count term (_13374_ at 684 ps) through AO33 NOR3 OR2 into slot 1's eligibility; 92 nets rerouted (5 at checker markers in a second run); reroute check pass; stopped after timing
+eco1_trial5_b,tm_part_b_eco1,eco,59cc30e,-0.4,,5.0,,0,,the same on B; stopped after timing

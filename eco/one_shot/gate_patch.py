@@ -128,7 +128,7 @@ tap = {
     "wdata15":         pick("wdata15", signals["wdata15"]),
     "fire0_n":         pick("fire0_n", negative("fire0"), late=True),
     "fire1_n":         pick("fire1_n", negative("fire1"), late=True),
-    "match0_n":        pick("match0_n", negative("match0")),
+    "match0":          pick("match0", signals["match0"]),
     "mode0":           pick("mode0", signals["mode0"]),
     "mode0_n":         pick("mode0_n", negative("mode0")),
     "mode1":           pick("mode1", signals["mode1"]),
@@ -191,13 +191,15 @@ cells = [
     ("eco1_enable", "INVx1" + L, {"A": "enable_n", "Y": "eco1_enable"}),
     ("eco1_enable_shot", "NAND2x1" + L, {"A": "eco1_enable", "B": "eco1_shot_n", "Y": "eco1_enable_shot_n"}),
 
-    # Slot 1 blocked where slot 0 would take the shot
-    ("eco1_slot0_miss", "AO33x2" + L, {"A1": "mode0", "A2": "mode1_n", "A3": "count_hit_n",
-                                       "B1": "mode1", "B2": "mode0_n", "B3": "lfsr_hit_n",
-                                       "Y": "eco1_slot0_miss"}),
-    ("eco1_slot1_block", "NOR3x1" + L, {"A": "eco1_one_shot_n", "B": "match0_n", "C": "eco1_slot0_miss",
-                                        "Y": "eco1_slot1_block"}),
-    ("eco1_match1", "OR2x2" + L, {"A": "match1_n", "B": "eco1_slot1_block", "Y": "eco1_match1_n"}),
+    # Slot 1 blocked where slot 0 would take the shot. Slot 0's count term
+    # arrives late on the count chain, so it passes two gates only.
+    ("eco1_mode_count", "AND2x2" + L, {"A": "mode0", "B": "mode1_n", "Y": "eco1_mode_count"}),
+    ("eco1_mode_lfsr", "AND2x2" + L, {"A": "mode1", "B": "mode0_n", "Y": "eco1_mode_lfsr"}),
+    ("eco1_one_shot", "INVx1" + L, {"A": "eco1_one_shot_copy_n", "Y": "eco1_one_shot"}),
+    ("eco1_slot0_hit", "AOI22x1" + L, {"A1": "eco1_mode_count", "A2": "count_hit_n", "B1": "eco1_mode_lfsr",
+                                       "B2": "lfsr_hit_n", "Y": "eco1_slot0_hit"}),
+    ("eco1_match1", "AO31x2" + L, {"A1": "eco1_one_shot", "A2": "match0", "A3": "eco1_slot0_hit",
+                                   "B": "match1_n", "Y": "eco1_match1_n"}),
 
     # INJ_CTRL read back: bit 14 cleared by the shot, bit 15 the one_shot bit
     ("eco1_read_armed", "OA31x2" + L, {"A1": "read_pending_n", "A2": "read_ctrl_n", "A3": "eco1_shot_copy_n",
