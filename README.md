@@ -46,19 +46,25 @@ What stands at this commit:
 - The ECO route's output passes sign-off's routing, DRC and LVS on the
   partition trial, after a repair of the corner-spacing markers that the
   router left against held wires (`runs/eco_route_signoff.rst`).
-- The gate patch (19 cells, 9 moved pins) is written by
+- The gate patch (21 cells, 9 moved pins) is written by
   `eco/one_shot/gate_patch.py` and the ECO stages run on both revisions.
-  A trial of an earlier patch on both partitions routed clean (no checker
-  marker at a rerouted wire, reroute check passing) with setup +7.7 ps (A)
-  and +9.5 ps (B) in the stage's own timing; its sign-off run found a setup
-  miss of 8.85 ps at the one-shot bit's decode and 16 count registers
-  differing from the patched RTL in `equiv`, both fixed in the patch since
-  (`runs/one_shot_eco.rst`, sections 3 to 6).
-- The patch of this commit was being routed on both partitions when this
-  commit was made; no ECO level is signed off yet. Not run: sign-off of the
-  four ECO levels with `--record` and `--release`, the own checks on the
-  ECO levels (`make checks-eco1`, `make checks-eco1-b`), their hand-off
-  views and view checks, and one clean `make signoff` of release 1.1.
+  Five trials on the routed partitions are recorded
+  (`runs/one_shot_eco.rst`): all but the second routed with no checker
+  marker at a rerouted wire and passed the reroute check (the second left
+  four end-of-line markers between abutted new cells, which now stand
+  apart). The first sign-off run, on
+  the third, found a setup miss of 8.85 ps at the one-shot bit's write
+  decode and 16 count registers differing from the patched RTL in
+  `equiv` (slot 0's count term had been taken from a partial compare);
+  the fifth read -0.3 ps (A) and -0.4 ps (B) at SS through slot 1's
+  block. Each fault is fixed in the patch of this commit.
+- That patch was being routed on both partitions when this commit was
+  made, so no ECO level is signed off yet. Not run: sign-off of the four
+  ECO levels with `--record` and `--release`, the own checks on the ECO
+  levels (`make checks-eco1`, `make checks-eco1-b`), their hand-off views
+  and view checks, the tops' TT views, and one clean `make signoff` of
+  release 1.1. CI with the release 1.1 checks passed on a clean clone
+  beside two ECO routes in 1,409 s; it was not timed on a quiet machine.
 
 The release 1.0.1 partition rebuilt on this machine from the current
 checkout, whose partition and top flows equal release 1.0.1's, passed
