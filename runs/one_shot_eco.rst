@@ -71,10 +71,11 @@ net's obstruction box ends (as in the ECO route's own sign-off record), so
 its ECO runs stop at 20 iterations and the check on the real wires
 decides what is rerouted again.
 
-4 Result
-========
+4 Third trial
+=============
 
-The table below gives the stage's figures on both revisions. The slacks
+The table below gives the stage's figures of the third trial on both
+revisions. The slacks
 are those of the stage's own extraction and timing, at SS for setup and FF
 for hold.
 
@@ -210,5 +211,51 @@ The trial after that read -0.3 ps at SS in A and -0.4 ps in B, from
 slot 1's eligibility and on to ``edit_flip[101]_reg``. The block now joins
 slot 1's match in one AO31 from an AOI22 of the mode and hit terms, with
 the mode decode and the one-shot bit's inverse made from early signals, so
-that the late term passes two gates. That patch (21 cells) was being routed
-when this record was last written, and its figures are not in this record.
+that the late term passes two gates. That patch (21 cells) is the one of section 8.
+
+8 Result and sign-off
+=====================
+
+The patch of 21 cells was routed on both revisions by commit 5a35c41
+(make eco1-tm_part and eco1-tm_part_b, cores 11 to 14 and 7 to 10). The
+router left no marker; the check found 3 end-of-line markers on M3 of
+``_03441_`` (the fire mode's register output, which gained a load), and
+two more runs of that net left them, so the stage ended with them.
+Sign-off's ``routing`` check passed with them. The table below gives the
+figures of both revisions.
+
+======================================  ==================  ==================
+Figure                                  A                   B
+======================================  ==================  ==================
+Cells added, removed, resized, moved    21, 0, 0, 0         21, 0, 0, 0
+Nets rerouted (sign-off frozen)         97                  97
+Reroute check                           pass, 99 nets       pass, 99 nets
+Setup WNS at SS (sign-off)              +7.1 ps             +7.1 ps
+Hold WNS at FF (sign-off)               +2.4 ps             +4.9 ps
+Leaf sinks, setup at the data pin       +21.2 to +16.9 ps   +39.8 to +35.2 ps
+Leaf sinks, hold at the data pin        +14.3 to +13.8 ps   +14.3 to +13.8 ps
+Leaf sinks, largest change of hold      0.8 ps              0.8 ps
+Sign-off, --record                      SIGNOFF PASS (30)   SIGNOFF PASS (30)
+======================================  ==================  ==================
+
+The new flops hang on ``clknet_leaf_225_core_clk_regs`` (20 sinks, 2.9 um
+away) and go into chains 6 and 7 after ``u_stats.u_hist.count[963]_reg``
+and ``u_stats.u_hist.count[1252]_reg``. In the sign-off runs ``equiv`` and
+``rtl`` prove the ECO'd netlists against the patched RTL, ``frozen`` passes
+with the two new clock sinks excepted, and bench, gate simulation,
+coverage, mutants (96.7% and 90%) and the three one-shot faults pass.
+
+The own checks of A's ECO level (``make checks-eco1``) passed: scan shift
+through all eight chains of 1,117 flops, the four-state reset run on the
+patched RTL (0 unknown control outputs), flat timing of the top with the
+ECO'd partitions (+7.1 ps setup at SS, +2.4 ps hold at FF), utilization,
+channels, SLVT share and loads. The top's scan shift passes through all
+eight top chains: chains 6 and 7, which pass through the partition chains
+that took the new flops, are 9,219 flops long (9,211 at release 1.0.1),
+the change's own scan target, and the other six 9,212.
+
+Not run in this record: the sign-off of the two reassembled tops, the
+``--release`` runs, the hand-off views and view checks of the ECO levels, and a clean
+``make signoff`` of release 1.1. The timing table prints a line for the
+AND4's pin D, which it takes for a flop's data pin; it has no timing of its
+own there.

@@ -95,3 +95,5 @@ eco1_trial4_a,tm_part_eco1,eco,9223c4b,-13.0,,2.4,,0,,near-miss taps and own dec
 ci_38ac572,ci,test,38ac572,,,,,,,clean clone; empty HOME; beside two ECO routes at nice 10 (load about 12); passed in 1409 s; critical step tm_part_eco1 function checks 1408 s (release steps: tm_part 806 s and lairg_tm 1050 s against 502 s on a quiet machine)
 eco1_trial5_a,tm_part_eco1,eco,59cc30e,-0.3,,2.4,,0,,exact count term (_13374_ at 684 ps) through AO33 NOR3 OR2 into slot 1's eligibility; 92 nets rerouted (5 at checker markers in a second run); reroute check pass; stopped after timing
 eco1_trial5_b,tm_part_b_eco1,eco,59cc30e,-0.4,,5.0,,0,,the same on B; stopped after timing
+eco1_final_a,tm_part_eco1,signoff,5a35c41,7.1,0.0,2.4,,0,7203,21 cells added; 9 pins moved; 99 nets rerouted (3 end-of-line markers of the checker left on _03441_); reroute check pass; signoff --record SIGNOFF PASS (30 passed); equiv and rtl pass; own checks of A's ECO level pass (top chains 6 and 7 at 9219)
+eco1_final_b,tm_part_b_eco1,signoff,5a35c41,7.1,0.0,4.9,,0,7203,the same patch on B; signoff --record SIGNOFF PASS (30 passed)

@@ -71,3 +71,37 @@ tm_part_b,setup_slack_ns,0.009298
 tm_part_b,synth_cells,43761
 tm_part_b,timed_endpoints,37264
 tm_part_b,wire_length_um,301588
+tm_part_b_eco1,bench_beats_per_cycle,1
+tm_part_b_eco1,bench_cycles,4440
+tm_part_b_eco1,bench_headers_per_cycle,2
+tm_part_b_eco1,bench_latency_max_cycles,13
+tm_part_b_eco1,bench_latency_min_cycles,13
+tm_part_b_eco1,cell_area_um2,7203.48
+tm_part_b_eco1,core_area_um2,16796.2
+tm_part_b_eco1,die_area_um2,17088.9
+tm_part_b_eco1,excepted_endpoints,0
+tm_part_b_eco1,exceptions,4
+tm_part_b_eco1,hold_slack_ns,0.004918
+tm_part_b_eco1,period_ns,0.941
+tm_part_b_eco1,power_mw,74.4165
+tm_part_b_eco1,setup_slack_ns,0.007063
+tm_part_b_eco1,synth_cells,43682
+tm_part_b_eco1,timed_endpoints,37272
+tm_part_b_eco1,wire_length_um,302329
+tm_part_eco1,bench_beats_per_cycle,1
+tm_part_eco1,bench_cycles,4440
+tm_part_eco1,bench_headers_per_cycle,2
+tm_part_eco1,bench_latency_max_cycles,13
+tm_part_eco1,bench_latency_min_cycles,13
+tm_part_eco1,cell_area_um2,7202.75
+tm_part_eco1,core_area_um2,17915.9
+tm_part_eco1,die_area_um2,18215.7
+tm_part_eco1,excepted_endpoints,0
+tm_part_eco1,exceptions,4
+tm_part_eco1,hold_slack_ns,0.002388
+tm_part_eco1,period_ns,0.941
+tm_part_eco1,power_mw,74.4157
+tm_part_eco1,setup_slack_ns,0.007139
+tm_part_eco1,synth_cells,43682
+tm_part_eco1,timed_endpoints,37272
+tm_part_eco1,wire_length_um,303797

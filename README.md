@@ -47,24 +47,37 @@ What stands at this commit:
   partition trial, after a repair of the corner-spacing markers that the
   router left against held wires (`runs/eco_route_signoff.rst`).
 - The gate patch (21 cells, 9 moved pins) is written by
-  `eco/one_shot/gate_patch.py` and the ECO stages run on both revisions.
-  Five trials on the routed partitions are recorded
-  (`runs/one_shot_eco.rst`): all but the second routed with no checker
-  marker at a rerouted wire and passed the reroute check (the second left
-  four end-of-line markers between abutted new cells, which now stand
-  apart). The first sign-off run, on
-  the third, found a setup miss of 8.85 ps at the one-shot bit's write
-  decode and 16 count registers differing from the patched RTL in
-  `equiv` (slot 0's count term had been taken from a partial compare);
-  the fifth read -0.3 ps (A) and -0.4 ps (B) at SS through slot 1's
-  block. Each fault is fixed in the patch of this commit.
-- That patch was being routed on both partitions when this commit was
-  made, so no ECO level is signed off yet. Not run: sign-off of the four
-  ECO levels with `--record` and `--release`, the own checks on the ECO
-  levels (`make checks-eco1`, `make checks-eco1-b`), their hand-off views
-  and view checks, the tops' TT views, and one clean `make signoff` of
-  release 1.1. CI with the release 1.1 checks passed on a clean clone
-  beside two ECO routes in 1,409 s; it was not timed on a quiet machine.
+  `eco/one_shot/gate_patch.py`. On both partitions it passes sign-off with
+  `--record`: **`tm_part_eco1` SIGNOFF PASS (30 checks)** and
+  **`tm_part_b_eco1` SIGNOFF PASS (30 checks)**, on the build of commit
+  5a35c41 (`runs/one_shot_eco.rst`, section 8). `equiv` and `rtl` prove
+  the ECO'd netlists against the patched RTL; the own checks of A's ECO
+  level pass, with the top's scan chains 6 and 7 at 9,219 flops.
+- Five earlier trials on the routed partitions are recorded there. The
+  first sign-off run, on the third, found a setup miss of 8.85 ps at the
+  one-shot bit's write decode and 16 count registers differing from the
+  patched RTL in `equiv` (slot 0's count term had been taken from a partial
+  compare); the fifth read -0.3 ps at SS through slot 1's block.
+- Not run: sign-off of the two reassembled tops (`lairg_tm_eco1`,
+  `lairg_tm_b_eco1`), `--release` at the four ECO levels, the hand-off
+  views and view checks of the ECO levels, the tops' TT views, and one
+  clean `make signoff` of release 1.1. CI with the release 1.1 checks
+  passed on a clean clone beside two ECO routes in 1,409 s; it was not
+  timed on a quiet machine.
+
+The table below gives the figures of the two ECO'd partitions from their
+sign-off runs with `--record` on the build of commit 5a35c41.
+
+| Target | Specification or change | tm_part_eco1 | tm_part_b_eco1 |
+|---|---|---|---|
+| Setup at SS | slack >= 0 | +7.1 ps | +7.1 ps |
+| Hold at FF | slack >= 0 | +2.4 ps | +4.9 ps |
+| Frozen against release 1.0.1 | ports, pins, pin order, outline, placement, clock tree | pass; 21 cells added, 0 removed, 0 resized, 0 moved; 97 nets rerouted | pass; the same |
+| Equivalence with the patched RTL | `equiv`, `rtl` | pass | pass |
+| Coverage, mutants, faults | 90%; 26 of 30, 14 of 20; one-shot faults caught | pass; 96.7%, 90%; 3 of 3 | the same |
+| Scan chains | 8 equal chains | 8 of 1,117, shift passes; top chains 6 and 7 at 9,219 | 8 of 1,117, shift passes |
+| Flat timing with the ECO'd partitions | slack >= 0 | +7.1 ps setup, +2.4 ps hold | not finished at this commit |
+| Static IR drop | 0.5% | 0.45% | 0.47% |
 
 The release 1.0.1 partition rebuilt on this machine from the current
 checkout, whose partition and top flows equal release 1.0.1's, passed
