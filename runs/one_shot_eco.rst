@@ -259,3 +259,35 @@ Not run in this record: the sign-off of the two reassembled tops, the
 ``make signoff`` of release 1.1. The timing table prints a line for the
 AND4's pin D, which it takes for a flop's data pin; it has no timing of its
 own there.
+
+9 Tops
+======
+
+The tops were reassembled by ``make eco1-lairg_tm`` and ``make
+eco1-lairg_tm_b``: the ECO'd partitions' abstracts equal release 1.0.1's,
+so each top keeps its release database, and its GDS was streamed again
+with the new partition layout. A run of sign-off's logic, timing and
+project groups on each (no bench, layout or decks) gave the figures below.
+It failed ``frozen`` because the configuration started from the top's
+release database, which is the final layout itself
+(``error run: frozen.start is the final layout itself``); the tables now
+start from the release DEF, and a run of ``frozen`` alone then passed on
+A (7 of 7). ``goals`` and ``record`` failed for want of the bench figures
+and of a recorded row, as a partial run must.
+
+=============================  ==============  ==============
+Figure (partial run)           lairg_tm_eco1   lairg_tm_b_eco1
+=============================  ==============  ==============
+Setup WNS at SS                +24.6 ps        +24.9 ps
+Hold WNS at FF                 +17.2 ps        +10.8 ps
+Port skew at SS                43.2 ps         34.0 ps
+Clock slew at TT               40.10 ps        39.71 ps
+equiv, rtl, levels, slack      pass            pass
+=============================  ==============  ==============
+
+The whole sign-off of the tops (about 75 minutes each here), their
+``--release`` runs, hand-off views and view checks were not run. The own
+checks of B's ECO level had passed the scan shift of the partition and the
+top (top chains 6 and 7 at 9,219) and flat timing in mode func (+7.1 ps
+setup at SS, +5.3 ps hold at FF) when this record was written; the rest
+of them was still running.

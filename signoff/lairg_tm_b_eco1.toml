@@ -16,6 +16,6 @@ odb   = "build/eco1/lairg_tm_b/11_final.odb"
 gds   = "build/eco1/lairg_tm_b/lairg_tm_b.gds"
 
 [frozen]
-start  = "build/lairg_tm_b/11_final.odb"
+start  = "build/lairg_tm_b/11_final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the one-shot change is inside the partition; the top keeps its release 1.0.1 netlist, ports, pins, outline, placement and clock tree, and reads the partition's new views and GDS"

@@ -58,8 +58,11 @@ What stands at this commit:
   one-shot bit's write decode and 16 count registers differing from the
   patched RTL in `equiv` (slot 0's count term had been taken from a partial
   compare); the fifth read -0.3 ps at SS through slot 1's block.
-- Not run: sign-off of the two reassembled tops (`lairg_tm_eco1`,
-  `lairg_tm_b_eco1`), `--release` at the four ECO levels, the hand-off
+- The reassembled tops are not signed off. A run of sign-off's logic,
+  timing and project groups read setup +24.6 ps (A) and +24.9 ps (B) at
+  SS, hold +17.2 and +10.8 ps at FF, with `equiv`, `rtl`, `levels` and
+  `slack` passing (`runs/one_shot_eco.rst`, section 9).
+- Not run: the whole sign-off of the two tops, `--release` at the four ECO levels, the hand-off
   views and view checks of the ECO levels, the tops' TT views, and one
   clean `make signoff` of release 1.1. CI with the release 1.1 checks
   passed on a clean clone beside two ECO routes in 1,409 s; it was not
