@@ -287,7 +287,7 @@ equiv, rtl, levels, slack      pass            pass
 
 The whole sign-off of the tops (about 75 minutes each here), their
 ``--release`` runs, hand-off views and view checks were not run. The own
-checks of B's ECO level had passed the scan shift of the partition and the
-top (top chains 6 and 7 at 9,219) and flat timing in mode func (+7.1 ps
-setup at SS, +5.3 ps hold at FF) when this record was written; the rest
-of them was still running.
+checks of B's ECO level (``make checks-eco1-b``) passed: scan shift of
+the partition and the top (top chains 6 and 7 at 9,219), flat timing in
+both modes (func: +7.1 ps setup at SS, +5.3 ps hold at FF), channels, SLVT
+share, utilization (53.36%), B's pins against A and loads.

@@ -97,3 +97,5 @@ eco1_trial5_a,tm_part_eco1,eco,59cc30e,-0.3,,2.4,,0,,exact count term (_13374_ a
 eco1_trial5_b,tm_part_b_eco1,eco,59cc30e,-0.4,,5.0,,0,,the same on B; stopped after timing
 eco1_final_a,tm_part_eco1,signoff,5a35c41,7.1,0.0,2.4,,0,7203,21 cells added; 9 pins moved; 99 nets rerouted (3 end-of-line markers of the checker left on _03441_); reroute check pass; signoff --record SIGNOFF PASS (30 passed); equiv and rtl pass; own checks of A's ECO level pass (top chains 6 and 7 at 9219)
 eco1_final_b,tm_part_b_eco1,signoff,5a35c41,7.1,0.0,4.9,,0,7203,the same patch on B; signoff --record SIGNOFF PASS (30 passed)
+ci_edd2373,ci,test,edd2373,,,,,,,clean clone; empty HOME; beside B's own ECO checks on 7 cores; passed in 897 s; steps: tm_part 407 s, lairg_tm 610 s, tm_part_eco1 896 s (the critical step)
+eco1_checks_b,tm_part_b_eco1,checks,5a35c41,7.1,0.0,5.3,,,,make checks-eco1-b pass: scan shift partition and top (top chains 6 and 7 at 9219); flat timing both modes; channels; SLVT; utilization 53.36%; pins against A; loads

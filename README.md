@@ -51,8 +51,9 @@ What stands at this commit:
   `--record`: **`tm_part_eco1` SIGNOFF PASS (30 checks)** and
   **`tm_part_b_eco1` SIGNOFF PASS (30 checks)**, on the build of commit
   5a35c41 (`runs/one_shot_eco.rst`, section 8). `equiv` and `rtl` prove
-  the ECO'd netlists against the patched RTL; the own checks of A's ECO
-  level pass, with the top's scan chains 6 and 7 at 9,219 flops.
+  the ECO'd netlists against the patched RTL; the own checks of both ECO
+  levels pass (`make checks-eco1`, `make checks-eco1-b`), with the top's
+  scan chains 6 and 7 at 9,219 flops.
 - Five earlier trials on the routed partitions are recorded there. The
   first sign-off run, on the third, found a setup miss of 8.85 ps at the
   one-shot bit's write decode and 16 count registers differing from the
@@ -65,8 +66,8 @@ What stands at this commit:
 - Not run: the whole sign-off of the two tops, `--release` at the four ECO levels, the hand-off
   views and view checks of the ECO levels, the tops' TT views, and one
   clean `make signoff` of release 1.1. CI with the release 1.1 checks
-  passed on a clean clone beside two ECO routes in 1,409 s; it was not
-  timed on a quiet machine.
+  passed on a clean clone of edd2373 with an empty `HOME` in 897 s, beside
+  the own checks of B's ECO level on 7 cores.
 
 The table below gives the figures of the two ECO'd partitions from their
 sign-off runs with `--record` on the build of commit 5a35c41.
@@ -79,7 +80,7 @@ sign-off runs with `--record` on the build of commit 5a35c41.
 | Equivalence with the patched RTL | `equiv`, `rtl` | pass | pass |
 | Coverage, mutants, faults | 90%; 26 of 30, 14 of 20; one-shot faults caught | pass; 96.7%, 90%; 3 of 3 | the same |
 | Scan chains | 8 equal chains | 8 of 1,117, shift passes; top chains 6 and 7 at 9,219 | 8 of 1,117, shift passes |
-| Flat timing with the ECO'd partitions | slack >= 0 | +7.1 ps setup, +2.4 ps hold | not finished at this commit |
+| Flat timing with the ECO'd partitions | slack >= 0 | +7.1 ps setup, +2.4 ps hold | +7.1 ps setup, +5.3 ps hold |
 | Static IR drop | 0.5% | 0.45% | 0.47% |
 
 The release 1.0.1 partition rebuilt on this machine from the current
