@@ -146,7 +146,11 @@ significant bit first, XORed with 0x55. For example the header with PDF 1,
 HopID 5 and length 8 is 0x22080051, and PDF 2, HopID 3, length 1 is 0x65010032.
 
 A packet occupies ``1 + max(1, ceil(Length / 4))`` words, so the shortest
-packet has 8 bytes and a bonded beat holds at most two headers.
+packet has 8 bytes and a bonded beat holds at most two headers without an HEC
+error. A header with an HEC error takes one word (section 4.2), so a beat can
+hold three headers, at least one of them with an HEC error: an HEC error, a
+header of length 0 to 4, its payload word and the next header; or a header of
+length 0 to 4, its payload word, an HEC error and a header found by the hunt.
 
 4.2 Delineation
 ---------------
@@ -164,7 +168,9 @@ HEC_ERRORS counts one, the HEC-error counter of its HopID field counts one
 every enabled word is checked in order, and the first with a correct HEC is
 taken as a header and starts track. Each lock starts in hunt.
 
-The first header of a beat is slot 0 and the second is slot 1. The first
+The first header without an HEC error in a beat is slot 0 and the second is
+slot 1. A header with an HEC error takes no slot; it is only counted (section
+7.1). The first
 payload word of a header is the next enabled packet word after it, in the same
 beat or in a later one.
 
@@ -282,8 +288,9 @@ Latency, throughput and the address map are unchanged.
 
 A header without an HEC error adds one packet, ``4 + Length`` bytes and, if it
 fired, one injection to the counters of its HopID. A header with an HEC error
-adds one HEC error and nothing else. The two headers of a beat with the same
-HopID form one event (packets +2, bytes and the other counts summed). Each
+adds one HEC error and nothing else, as an event of its own. The two slots of
+a beat with the same HopID form one event (packets +2, bytes and the other
+counts summed). A beat therefore brings up to three events. Each
 counter is 32 bits and wraps.
 
 7.2 Engines
@@ -292,15 +299,28 @@ counter is 32 bits and wraps.
 Two counter engines each hold one pair of SRAMs. SRAM A holds {bytes, packets}
 and SRAM B holds {injected, HEC errors}, bits [63:32] and [31:0], at address
 HopID. A counter's value is the sum of its two engines' words modulo 2^32, so
-an event may go to either engine. Two events of one beat go to engine 0 (slot
-0) and engine 1 (slot 1). A lone event goes to engine 0, unless the readout
-takes engine 0 in that cycle, in which case it goes to engine 1.
+an event may go to either engine, and both engines may take the same HopID in
+one cycle.
+
+The engines take at most two events in a cycle, in this order: the slots'
+events of the beat (slot 0, then slot 1), the oldest waiting HEC-error event,
+then the beat's HEC-error events in header order. The first goes to engine 0
+and the second to engine 1; a lone event goes to engine 0, unless the readout
+takes engine 0 in that cycle, in which case it goes to engine 1. An HEC-error
+event that is not taken waits in a queue of four, which gives one event per
+cycle, oldest first. The queue gains one event in a beat with three events
+and loses one in a cycle whose beat brings at most one event (an idle cycle
+included), so it fills only after four more beats with three events, each with
+an HEC error, than such cycles. An HEC-error event that finds four events waiting is not
+counted; HEC_ERRORS counts it all the same. The slots' events never wait.
 
 7.3 Read-modify-write
 ---------------------
 
 Each SRAM has its own pipeline. The event of a beat at pin cycle ``n`` is in E0
-in cycle ``n + 9``, in E1 in cycle ``n + 10`` and in E2 in cycle ``n + 11``.
+in cycle ``n + 9``, in E1 in cycle ``n + 10`` and in E2 in cycle ``n + 11``; an
+HEC-error event that waits (section 7.2) is in each stage one cycle later for
+each cycle that it waits.
 
 =======  =======================================================================
 Stage    Work
@@ -323,7 +343,9 @@ held write data is not a bypass source and the read data is taken as 0, while
 the sum register of the event that was in E1 in cycle ``c`` is a bypass source
 as usual. The first event that counts after a clear is therefore the one in E1
 in cycle ``c``: an event counts if and only if its beat's stamp is at least
-CLEAR_TIME - 9. CLEAR_TIME records ``tb_time`` in cycle ``c``.
+CLEAR_TIME - 9, except that an HEC-error event that waited counts if and only
+if it is in E1 in cycle ``c`` or later. CLEAR_TIME records ``tb_time`` in cycle
+``c``.
 
 7.4 Readout
 -----------
@@ -331,9 +353,11 @@ CLEAR_TIME - 9. CLEAR_TIME records ``tb_time`` in cycle ``c``.
 A readout request for HopID ``h`` reads both engines through their pipelines as
 zero-increment events and returns two words, {bytes, packets} then {injected,
 HEC errors}, each the sum of the engines. It takes an engine only in a cycle in
-which that beat brings at most one event, and the lone event then goes to the
-other engine. The readout waits only while every beat brings two events of
-different HopIDs. No event is refused or delayed for it. An event is in every
+which the engines take at most one event (section 7.2), and the lone event then
+goes to the other engine. The readout waits only while the engines take two
+events in every cycle: while every beat brings two events of different HopIDs,
+or waiting HEC-error events fill the free engine. No event is refused or
+delayed for it. An event is in every
 read that takes its engine after the event's E2, and in none before.
 
 A partition answers requests in order and holds up to four that are
