@@ -117,10 +117,11 @@ sweep is given in section 9 of the specification.
 
 The APB port follows APB3 with ``PSTRB``. Registers in the APB domain answer
 with no wait state. Registers in the core domain answer after the bridge's
-handshake, with three to six wait states while the core runs. An access to a
-core register while the core is in reset completes with ``PSLVERR`` and has no
-effect (section 8 of the specification). Unmapped addresses read 0, ignore
-writes and answer without error. Byte strobes apply to every writable field.
+handshake, with three to six wait states while the core runs. An access to any
+word address of 0x0100-0x01FF or 0x1000-0x2FFF while the core is in reset,
+mapped or not, completes with ``PSLVERR`` and has no effect (section 8 of the
+specification). Otherwise an unmapped address, a byte address off a word
+boundary included, reads 0, ignores writes and answers without error. Byte strobes apply to every writable field.
 
 6 Register map
 ==============
@@ -152,6 +153,7 @@ Offset   Name          Access  Reset        Fields
 ===========================
 
 These registers are in the core domain and are reset by ``core_rst_n``.
+TB_CMD and RDO_CMD read 0.
 
 =======  ============  ======  ======  =========================================================
 Offset   Name          Access  Reset   Fields
@@ -172,46 +174,49 @@ Offset   Name          Access  Reset   Fields
 =====================
 
 These registers are in the core domain and are reset by ``core_rst_n``. The
-offset is from the partition's base. Rules ``r`` of ``NUM_RULES`` and up read
-0 and ignore writes, and so do rule fields that name a rule of that number or
-above when used.
+offset is from the partition's base. CMD reads 0. A clear of the per-HopID
+counters (CMD[0]) leaves the error counters, LATE_PAYLOAD and INJ_FIRED
+counting. The registers of rules ``r`` of ``NUM_RULES`` and up read 0 and
+ignore writes, and so do TRIG_MASK bits from ``NUM_RULES`` up. Rule numbers of
+``NUM_RULES`` and above in HIST_CFG and INJ_CTRL read back as written and never
+match.
 
-=======  ==================  ======  ======  ==========================================================
-Offset   Name                Access  Reset   Fields
-=======  ==================  ======  ======  ==========================================================
-0x000    STATUS              RW1C    0       [0] deskew error, [1] framing error, [2] HEC error (sticky);
-                                             [3] locked (RO), [6:4] locked skew, signed (RO)
-0x004    DESKEW_ERRORS       RO      0       [31:0] deskew errors
-0x008    FRAMING_ERRORS      RO      0       [31:0] framing errors
-0x00C    HEC_ERRORS          RO      0       [31:0] headers with an HEC error
-0x010    LATE_PAYLOAD        RO      0       [31:0] injector rule matches decided too late
-0x014    INJ_FIRED           RO      0       [31:0] packets edited by the injector
-0x018    CMD                 WO      --      [0] clear counters, [1] clear histograms
-0x01C    CLEAR_TIME_LO       RO      0       [31:0] timebase in the cycle of the last counter clear
-0x020    CLEAR_TIME_HI       RO      0       [15:0]
-0x024    TRIG_MASK           RW      0       [11:0] rules whose match asserts trig_out
-0x028    TRIG_OUT_TIME_LO    RO      0       [31:0] timebase in the last cycle with trig_out at 1
-0x02C    TRIG_OUT_TIME_HI    RO      0       [15:0]
-0x030    TRIG_IN_TIME_LO     RO      0       [31:0] timebase in the last cycle with the trig_in register at 1
-0x034    TRIG_IN_TIME_HI     RO      0       [15:0]
-0x040    INJ_CTRL            RW      0       [0] enable, [3:1] action, [5:4] fire mode, [11:8] rule,
-                                             [12] flip target (0 header, 1 first payload word),
-                                             [13] arm on trigger, [14] armed (RO),
-                                             [15] one-shot (release 1.1; reads 0 in release 1.0.1)
-0x044    INJ_COUNT           RW      0       [15:0] N of the count mode
-0x048    INJ_LFSR            RW      0       [15:0] LFSR state (a write loads it), [31:16] threshold
-0x04C    INJ_FLIP_MASK       RW      0       [31:0] bits flipped in the target word
-0x050    INJ_HEC_MASK        RW      0       [7:0] bits flipped in the HEC byte
-0x054    INJ_REWRITE_VALUE   RW      0       [31:0] new bits of a rewritten record
-0x058    INJ_REWRITE_MASK    RW      0       [31:0] record bits that are rewritten
-0x080    HIST_CFG0..7        RW      0       at 0x080 + 4 * h: [0] enable, [7:4] start rule,
-                                             [11:8] stop rule, [15:12] bin shift
-0x100    RULE_CTRL           RW      0       at 0x100 + 16 * r: [0] enable, [7:4] PDF value,
-                                             [11:8] PDF mask, [18:12] HopID value, [25:19] HopID mask
-0x104    RULE_LEN            RW      0       at 0x104 + 16 * r: [7:0] minimum length, [15:8] maximum
-0x108    RULE_PAY_VALUE      RW      0       at 0x108 + 16 * r: [31:0] payload word value
-0x10C    RULE_PAY_MASK       RW      0       at 0x10C + 16 * r: [31:0] payload word mask (0: no payload term)
-=======  ==================  ======  ======  ==========================================================
+=======  ==================  ======  ==========  ==========================================================
+Offset   Name                Access  Reset       Fields
+=======  ==================  ======  ==========  ==========================================================
+0x000    STATUS              RW1C    0           [0] deskew error, [1] framing error, [2] HEC error (sticky);
+                                                 [3] locked (RO), [6:4] locked skew, signed (RO)
+0x004    DESKEW_ERRORS       RO      0           [31:0] deskew errors
+0x008    FRAMING_ERRORS      RO      0           [31:0] framing errors
+0x00C    HEC_ERRORS          RO      0           [31:0] headers with an HEC error
+0x010    LATE_PAYLOAD        RO      0           [31:0] injector rule matches decided too late
+0x014    INJ_FIRED           RO      0           [31:0] packets edited by the injector
+0x018    CMD                 WO      --          [0] clear the per-HopID counters, [1] clear histograms
+0x01C    CLEAR_TIME_LO       RO      0           [31:0] timebase in the cycle of the last counter clear
+0x020    CLEAR_TIME_HI       RO      0           [15:0]
+0x024    TRIG_MASK           RW      0           [11:0] rules whose match asserts trig_out
+0x028    TRIG_OUT_TIME_LO    RO      0           [31:0] timebase in the last cycle with trig_out at 1
+0x02C    TRIG_OUT_TIME_HI    RO      0           [15:0]
+0x030    TRIG_IN_TIME_LO     RO      0           [31:0] timebase in the last cycle with the trig_in register at 1
+0x034    TRIG_IN_TIME_HI     RO      0           [15:0]
+0x040    INJ_CTRL            RW      0x00004000  [0] enable, [3:1] action, [5:4] fire mode, [11:8] rule,
+                                                 [12] flip target (0 header, 1 first payload word),
+                                                 [13] arm on trigger, [14] armed (RO),
+                                                 [15] one-shot (release 1.1; reads 0 in release 1.0.1)
+0x044    INJ_COUNT           RW      0           [15:0] N of the count mode
+0x048    INJ_LFSR            RW      0           [15:0] LFSR state (a write loads it), [31:16] threshold
+0x04C    INJ_FLIP_MASK       RW      0           [31:0] bits flipped in the target word
+0x050    INJ_HEC_MASK        RW      0           [7:0] bits flipped in the HEC byte
+0x054    INJ_REWRITE_VALUE   RW      0           [31:0] new bits of a rewritten record
+0x058    INJ_REWRITE_MASK    RW      0           [31:0] record bits that are rewritten
+0x080    HIST_CFG0..7        RW      0           at 0x080 + 4 * h: [0] enable, [7:4] start rule,
+                                                 [11:8] stop rule, [15:12] bin shift
+0x100    RULE_CTRL           RW      0           at 0x100 + 16 * r: [0] enable, [7:4] PDF value,
+                                                 [11:8] PDF mask, [18:12] HopID value, [25:19] HopID mask
+0x104    RULE_LEN            RW      0           at 0x104 + 16 * r: [7:0] minimum length, [15:8] maximum
+0x108    RULE_PAY_VALUE      RW      0           at 0x108 + 16 * r: [31:0] payload word value
+0x10C    RULE_PAY_MASK       RW      0           at 0x10C + 16 * r: [31:0] payload word mask (0: no payload term)
+=======  ==================  ======  ==========  ==========================================================
 
 The partition's word address on ``cfg_req_addr`` is the offset divided by 4.
 The injector actions (INJ_CTRL[3:1]) and fire modes (INJ_CTRL[5:4]) are coded
@@ -244,14 +249,27 @@ Clear and events on one counter            events in E1 in the clear's cycle and
                                            do not (specification 7.3); CLEAR_TIME tells the cycle
 Clear and a readout in flight              the readout returns a value from before or after the clear
                                            (order free), never a mix of fields
-Successive reads of one counter            each event is in every read after it and in none before it
+Successive reads of one counter            each engine's part holds every event whose E2 precedes the
+                                           cycle that takes that engine, and none after (specification
+                                           7.4); a read during traffic need not equal the counter at one
+                                           moment; successive reads never go back
 Completions of four histograms in one      all counted; bins 0 to 4 in flip-flops, higher bins through
 cycle on one SRAM                          pending registers (specification 7.5)
+Histogram clear and a readout in flight    the histogram word comes whole from before or whole from after
+                                           the clear (order free)
 Register write during traffic              headers decided in the third cycle after the write's cfg_req
                                            and later use the new value; the two cycles in between are free
-CMD and RDO_CMD while a sweep runs         RDO_CMD is ignored while RDO_STATUS[0] is 1
+TRIG_EN write and a trigger in the matrix  the pulse takes the enables from before or after the write
+                                           (order free), the same for all its destinations
+RDO_CMD while a sweep runs                 RDO_CMD acts in the cycle after the core performs the write,
+                                           and is ignored if a sweep runs in that cycle
 APB write and core reset                   decided in the core domain (specification 8.2)
-TB_CMD load while histograms are armed     every armed timer is disarmed (specification 7.5)
+TB_CMD load while histograms are armed     every armed timer is disarmed unless the load steps tb_time by
+                                           exactly +1 (specification 7.5)
+HIST_CFG write while its timer is armed    the timer keeps its start while HIST_CFG[0] stays 1
+                                           (specification 7.5)
+INJ_CTRL write and trig_in with [13] at 1  a trig_in register at 1 in the write's cfg_req cycle does not
+                                           arm the injector; one in a later cycle does
 One-shot: both headers of a beat would     slot 0 fires, slot 1 is neither fired nor counted nor steps
 fire                                       the LFSR (release 1.1, specification 6.3)
 One-shot: write to INJ_CTRL in the cycle   the header fires and is counted, then the write re-arms the

@@ -114,6 +114,8 @@ a valid beat of lane 1 in cycle ``t + s``. A valid beat whose partner is
 missing at that offset is a deskew error: STATUS[0] is set, DESKEW_ERRORS
 counts one, and the lock is dropped. The skew is measured again after every
 common idle run, also while locked. A common gap of one cycle keeps the lock.
+STATUS[3] and STATUS[6:4] keep their value through a common idle run until the
+next measurement locks or fails.
 
 After reset the partition is unlocked until the first common idle run. While
 unlocked the monitor is blind: it sees no beat, finds no header, counts nothing
@@ -197,7 +199,10 @@ beat when the first payload word is there or in the next valid bonded beat and
 that beat's later lane is presented no later than cycle ``n + 4`` (up to three
 idle cycles). A match on a later word is too late for the injector: it does
 not fire, and LATE_PAYLOAD counts one for each such header whose other terms
-of the injector's rule match while the injector is enabled.
+of the injector's rule match while the injector is enabled. Such a header is
+counted when the next bonded beat of its lock comes later than cycle ``n + 4``
+or without its first payload word, and not if the lock ends first. A disabled
+rule, or one numbered ``NUM_RULES`` or above, counts nothing.
 
 ``trig_out`` is 1 for one cycle, in cycle ``m + 8``, for every beat (pin cycle
 ``m``) that decides a match of a rule in TRIG_MASK. TRIG_OUT_TIME records
@@ -217,15 +222,18 @@ cycle.
 6.1 Fire modes
 --------------
 
-Matches are taken in header order, slot 0 before slot 1.
+Matches are taken in header order, slot 0 before slot 1. Only matches while
+the injector is enabled and armed, with no shot held (section 6.3), are counted
+or step the LFSR.
 
 - match: every match fires.
 - count: a 16-bit count of matches starts at 0 and is cleared by every write
   to INJ_CTRL or INJ_COUNT. A match increments it, and fires when the count
   reaches N (INJ_COUNT, 0 read as 1), which clears the count.
-- LFSR rate: a match fires when the LFSR state is below the threshold, and then
-  steps the LFSR. A step is a right shift, XORing 0xB400 in when the bit
-  shifted out is 1. A write to INJ_LFSR loads the state.
+- LFSR rate: a match fires when the LFSR state is below the threshold. Each
+  such match then steps the LFSR, whether it fires or not. A step is a right
+  shift, XORing 0xB400 in when the bit shifted out is 1. A write to INJ_LFSR
+  loads the state.
 
 6.2 Actions
 -----------
@@ -253,8 +261,8 @@ counts one.
 6.3 One-shot
 ------------
 
-Release 1.1 adds a one-shot to the injector. Release 1.0.1 reads
-INJ_CTRL[15] as 0 and ignores writes to it.
+Release 1.1 adds a one-shot to the injector. Releases 1.0.1 and 1.0.2 read
+INJ_CTRL[15] as 0 and ignore writes to it.
 
 With INJ_CTRL[15] (``one_shot``) at 1, the first header that fires takes the
 shot and disarms the injector until the next write to INJ_CTRL. From the
@@ -354,11 +362,11 @@ A readout request for HopID ``h`` reads both engines through their pipelines as
 zero-increment events and returns two words, {bytes, packets} then {injected,
 HEC errors}, each the sum of the engines. It takes an engine only in a cycle in
 which the engines take at most one event (section 7.2), and the lone event then
-goes to the other engine. The readout waits only while the engines take two
-events in every cycle: while every beat brings two events of different HopIDs,
-or waiting HEC-error events fill the free engine. No event is refused or
-delayed for it. An event is in every
-read that takes its engine after the event's E2, and in none before.
+goes to the other engine. The two engines may be taken in different cycles.
+The readout waits only while the engines take two events in every cycle: while
+every beat brings two events of different HopIDs, or waiting HEC-error events
+fill the free engine. No event is refused or delayed for it. An event is in
+every read that takes its engine after the event's E2, and in none before.
 
 A partition answers requests in order and holds up to four that are
 outstanding. The top never sends more.
@@ -374,6 +382,10 @@ shift)`` and makes it idle, and then a start match on an idle timer arms it
 with the match's stamp. A step of ``tb_time`` other than +1 disarms every
 timer, so a completion always measures elapsed cycles.
 
+With HIST_CFG[0] at 0 the timer is idle. A HIST_CFG write that leaves [0] at 1
+keeps an armed timer's start, and a completion takes the shift in force when
+its stop is decided.
+
 Bins 0 to 4 of every histogram are counted in flip-flops and take any number of
 completions in a cycle. Bins 5 to 63 are kept in two 1R1W 128x64 SRAMs,
 histograms 0 to 3 in SRAM 0 and 4 to 7 in SRAM 1, at address ``(h mod 4) * 32 +
@@ -387,7 +399,9 @@ pending register is always drained before it is needed again and no completion
 is lost. The readout of a histogram word waits at most five cycles.
 
 A clear of the histograms (CMD[1]) sets every count to 0 and every timer idle.
-A completion in the clear's cycle may or may not be counted.
+It acts in the cycle ``c`` after its ``cfg_req``. Matches of beats stamped
+``tb_time(c) - 7`` or later act on the cleared histograms. Earlier matches and
+their completions, pending ones included, are wiped.
 
 8 Top
 =====
@@ -451,12 +465,17 @@ OR in a pipelined tree.
 RDO_CMD starts a sweep over the partitions in RDO_CTRL's mask, in ascending
 order, and over the indices from RDO_RANGE's first to its last. For counters
 each index is a HopID and gives two words, {bytes, packets} then {injected,
-HEC errors}. For histograms each index ``i`` is word ``i mod 32`` of histogram
-``i / 32`` and gives one word {bin 2w+1, bin 2w}, with bins 0 to 4 taken from
-their flip-flops. A first index above the last gives no word. The words enter a
-FIFO of 16 words and leave on the capture port. RDO_STATUS[0] is 1 from the
-start until the last word has been transferred, and RDO_STATUS[31:16] then
-counts one.
+HEC errors}. Counter indices 128 to 255 read HopID ``index - 128``. For
+histograms each index ``i`` is word ``i mod 32`` of histogram ``i / 32`` and
+gives one word {bin 2w+1, bin 2w}, with bins 0 to 4 taken from their
+flip-flops. A first index above the last gives no word. The words enter a FIFO
+of 16 words and leave on the capture port.
+
+RDO_CTRL and RDO_RANGE are taken when a sweep starts, and writes to them during
+a sweep act from the next one. RDO_STATUS[0] is 1 from the start and reads 0
+from the third cycle after the last word is transferred, and RDO_STATUS[31:16]
+then counts one. A sweep with no word ends at once and counts in
+RDO_STATUS[31:16].
 
 9 Resets
 ========
