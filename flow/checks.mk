@@ -24,7 +24,6 @@ PART_NETLIST   ?= $(firstword $(wildcard build/tm_part/tm_part.v) $(CHECKS)/tm_p
 TOP_NETLIST    ?= $(firstword $(wildcard build/lairg_tm/11_final.v) $(CHECKS)/lairg_tm/netlist.v)
 PART_SPEF      ?= $(wildcard build/tm_part/tm_part.spef)
 TOP_SPEF       ?= $(firstword $(wildcard build/lairg_tm/lairg_tm.spef build/lairg_tm/11_final.spef))
-FLAT_REQUIRE_SPEF ?= 0
 
 PART_INSTANCES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 CHECK_MODELS   := tb/models/fakeregfile_128x64.sv
@@ -73,7 +72,7 @@ endef
 
 .PHONY: checks checks-bad
 checks: check-scan check-xcheck check-flat check-utilization check-channels check-slvt check-loads
-checks-bad: check-scan-bad check-xcheck-bad check-flat-bad check-utilization-bad check-channels-bad check-slvt-bad \
+checks-bad: check-scan-bad check-xcheck-bad check-flat-bad check-flat-spef-bad check-utilization-bad check-channels-bad check-slvt-bad \
             check-pins-b-bad check-loads-bad
 
 # ----------------------------------------------------------------------------
@@ -128,12 +127,12 @@ check-xcheck-bad:
 
 FLAT_ENV = FLAT_TOP=lairg_tm FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_PART=tm_part FLAT_PART_NETLIST=$(PART_NETLIST) \
            FLAT_PART_INSTANCES="$(PART_INSTANCES)" FLAT_TOP_SPEF=$(TOP_SPEF) FLAT_PART_SPEF=$(PART_SPEF) \
-           FLAT_REQUIRE_SPEF=$(FLAT_REQUIRE_SPEF) FLAT_LIB_DIR=$(CHECK_LIB_DIR)
+           FLAT_LIB_DIR=$(CHECK_LIB_DIR)
 
 # One session a mode and corner
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: check-flat check-flat-bad $(addprefix check-flat-,$(FLAT_RUNS))
+.PHONY: check-flat check-flat-bad check-flat-spef-bad $(addprefix check-flat-,$(FLAT_RUNS))
 check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 
 $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(TOP_NETLIST) $(PART_NETLIST)
@@ -143,6 +142,10 @@ $(addprefix check-flat-,$(FLAT_RUNS)): check-flat-%: $(TOP_NETLIST) $(PART_NETLI
 check-flat-bad: $(TOP_NETLIST) $(PART_NETLIST)
 	$(call fails,flat_bad,env $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_func_tight.sdc \
 	    $(CHECK_STA) scripts/flat_timing.tcl)
+
+check-flat-spef-bad: $(TOP_NETLIST) $(PART_NETLIST)
+	$(call fails,flat_spef_bad,env $(FLAT_ENV) FLAT_TOP_SPEF= FLAT_MODE=func FLAT_CORNER=SS \
+	    FLAT_SDC=constraints/lairg_tm/func.sdc $(CHECK_STA) scripts/flat_timing.tcl)
 
 # ----------------------------------------------------------------------------
 # Utilization, outline, channels and SLVT
@@ -197,7 +200,7 @@ TOPB_SPEF      ?= build/lairg_tm_b/lairg_tm.spef
 
 FLATB_ENV = FLAT_TOP=lairg_tm FLAT_TOP_NETLIST=$(TOPB_NETLIST) FLAT_PART=tm_part FLAT_PART_NETLIST=$(PARTB_NETLIST) \
             FLAT_PART_INSTANCES="$(PART_INSTANCES)" FLAT_TOP_SPEF=$(TOPB_SPEF) FLAT_PART_SPEF=$(PARTB_SPEF) \
-            FLAT_REQUIRE_SPEF=1 FLAT_LIB_DIR=$(CHECK_LIB_DIR)
+            FLAT_LIB_DIR=$(CHECK_LIB_DIR)
 
 .PHONY: checks-b check-scan-b check-flat-b check-channels-b check-slvt-b $(addprefix check-flat-b-,$(FLAT_RUNS))
 .PHONY: check-utilization-b check-pins-b check-pins-b-bad

@@ -203,7 +203,7 @@ $(eval $(call eco1_top,lairg_tm_b,$(TOPB_RESULTS),tm_part_b,$(TOPB_VIEWS)))
 # The release checks, run on the ECO'd partitions, the reassembled tops and
 # the patched RTL, with their logs in build/checks_eco1
 ECO1_CHECKS_A = CHECKS=build/checks_eco1 PART_CHECK_DB=$(ECO1)/tm_part/final.odb PART_NETLIST=$(ECO1)/tm_part/tm_part.v \
-                PART_SPEF=$(ECO1)/tm_part/tm_part.spef TOP_CHECK_DB=$(ECO1)/lairg_tm/11_final.odb FLAT_REQUIRE_SPEF=1 \
+                PART_SPEF=$(ECO1)/tm_part/tm_part.spef TOP_CHECK_DB=$(ECO1)/lairg_tm/11_final.odb \
                 XCHECK_DESIGN=designs/lairg_tm_eco1.json
 ECO1_CHECKS_B = CHECKS=build/checks_eco1 PARTB_CHECK_DB=$(ECO1)/tm_part_b/final.odb PARTB_NETLIST=$(ECO1)/tm_part_b/tm_part.v \
                 PARTB_SPEF=$(ECO1)/tm_part_b/tm_part.spef TOPB_CHECK_DB=$(ECO1)/lairg_tm_b/11_final.odb

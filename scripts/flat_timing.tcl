@@ -37,7 +37,6 @@ set sdc          [required FLAT_SDC]
 set lib_dir      [required FLAT_LIB_DIR]
 set top_spef     [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set part_spef    [expr {[info exists ::env(FLAT_PART_SPEF)] ? $::env(FLAT_PART_SPEF) : ""}]
-set need_spef    [expr {[info exists ::env(FLAT_REQUIRE_SPEF)] && $::env(FLAT_REQUIRE_SPEF)}]
 
 foreach path [concat $top_netlist $part_netlist $sdc $top_spef $part_spef] {
     if {![file isfile $path]} {
@@ -94,7 +93,7 @@ if {$part_spef ne ""} {
 }
 set with_spef [expr {$top_spef ne "" && $part_spef ne ""}]
 if {!$with_spef} {
-    verdict "parasitics" [expr {!$need_spef}] \
+    verdict "parasitics" 0 \
         "top [expr {$top_spef eq "" ? "none" : $top_spef}], partition [expr {$part_spef eq "" ? "none" : $part_spef}]; without both, wires are not counted and clocks are ideal"
 } else {
     puts "note: parasitics $top_spef, $part_spef on [llength $instances] instances"

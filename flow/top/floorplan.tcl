@@ -64,7 +64,7 @@ foreach inst [partitions] {
   incr index
 }
 
-# No top cell sits beside the partitions, so the 2.16 um channels stay empty
+# No top cell sits beside the partitions, so the 2.376 um channels stay empty
 foreach row [$block getRows] {
   set bottom [[$row getBBox] yMin]
   if {$bottom >= [to_dbu $strip_height] && $bottom < [to_dbu $band_bottom]} {
