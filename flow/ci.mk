@@ -5,11 +5,10 @@
 CI_OUT   := build/signoff/ci
 CI_TOP_CORES  ?= 9
 CI_PART_CORES ?= 6
-CI_ECO1_CORES ?= 4
 # Each step logs its start, end and seconds
 CI_STEP  := scripts/ci_step.sh
 
-.PHONY: test test-function test-function-top test-function-part test-function-eco1 test-place test-early
+.PHONY: test test-function test-function-top test-function-part test-place test-early
 
 # The four groups run side by side. Both levels' function runs build the
 # whole chip's testbench, and their Verilator builds compile on four cores
@@ -17,20 +16,16 @@ CI_STEP  := scripts/ci_step.sh
 # a 36 min CI run beside a layout build. The top's mutant runs end last,
 # alone, so they take more cores.
 test:
-	$(MAKE) -j 5 test-function-top test-function-part test-function-eco1 test-place test-early
+	$(MAKE) -j 4 test-function-top test-function-part test-place test-early
 
-# Function: lock, design, bench, coverage and mutants of both levels, and
-# of release 1.1's partition on the patched copy, with its faults
-test-function: test-function-top test-function-part test-function-eco1
+# Function: lock, design, bench, coverage and mutants of both levels
+test-function: test-function-top test-function-part
 
 test-function-top:
 	$(CI_STEP) function_lairg_tm signoff run signoff/lairg_tm.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(CI_OUT)/lairg_tm
 
 test-function-part:
 	$(CI_STEP) function_tm_part signoff run signoff/tm_part.toml --only lock,design,bench,mutants -j $(CI_PART_CORES) --out $(CI_OUT)/tm_part
-
-test-function-eco1: eco1-src
-	$(CI_STEP) function_tm_part_eco1 signoff run signoff/tm_part_eco1.toml --only lock,design,bench,coverage,mutants,faults -j $(CI_ECO1_CORES) --out $(CI_OUT)/tm_part_eco1
 
 # Partition through global placement, with the floorplan and scan check
 test-place: $(PART_BUILD)/6_stitch.odb
@@ -45,15 +40,10 @@ test-early: $(PART_BUILD)/6_stitch.odb top-synth
 # Whole sign-off, every level from the sources
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-1.0.1
-# Release 1.1: the release 1.0.1 layouts of both revisions, the one-shot ECO
-# on each, and sign-off, own checks and hand-off of the four ECO levels
+.PHONY: signoff
+# A then B, each level built, signed off and checked, then the hand-off
+# views, with the branches side by side where their inputs allow (see the
+# script). Every verdict is collected, so a failing level does not hide the
+# others.
 signoff:
-	@MAKE="$(MAKE)" bash scripts/signoff_eco1.sh
-
-# Release 1.0.1: A then B, each level built, signed off and checked, then the
-# hand-off views, with the branches side by side where their inputs allow
-# (see the script). Every verdict is collected, so a failing level does not
-# hide the others.
-signoff-1.0.1:
 	@MAKE="$(MAKE)" bash scripts/signoff_all.sh
