@@ -30,7 +30,6 @@ module tm_delineator
   output logic                         beat_break,
   output logic [1:0][1:0]              beat_delay,
   output logic [1:0]                   slot_valid,
-  output logic [1:0]                   slot_bad,
   output logic [1:0][1:0]              slot_pos,
   output logic [1:0][3:0]              slot_pdf,
   output logic [1:0][6:0]              slot_hop,
@@ -45,6 +44,10 @@ module tm_delineator
   output logic                         carried_pend,
   output logic [3:0][1:0]              word_owner,
   output logic [1:0]                   cont_source,
+
+  // Headers with an HEC error
+  output logic [1:0]                   bad_valid,
+  output logic [1:0][6:0]              bad_hop,
 
   // Error events
   output logic [2:0]                   framing_count,
@@ -321,8 +324,9 @@ module tm_delineator
   // ==========================================================================
 
   logic [1:0]           pick_valid;
-  logic [1:0]           pick_bad;
   logic [1:0][1:0]      pick_pos;
+  logic [1:0]           pick_bad_valid;
+  logic [1:0][1:0]      pick_bad_pos;
   logic [1:0][31:0]     pick_header;
   logic [3:0][1:0]      pick_owner;
   logic [1:0]           pick_first_here;
@@ -352,21 +356,29 @@ module tm_delineator
   endfunction
 
   always_comb begin
-    // A third header in one beat is tracked but not reported
-    pick_valid = 2'd0;
-    pick_pos   = '0;
+    // A beat holds up to three headers, at most two of them with a correct
+    // HEC, so the slots take the correct ones and the rest are only counted.
+    pick_valid     = 2'd0;
+    pick_pos       = '0;
+    pick_bad_valid = 2'd0;
+    pick_bad_pos   = '0;
     for (int i = 3; i >= 0; i--) begin
-      if (walk_header[i]) begin
+      if (walk_header[i] && !walk_bad[i]) begin
         pick_valid[1] = pick_valid[0];
         pick_pos[1]   = pick_pos[0];
         pick_valid[0] = 1'b1;
         pick_pos[0]   = 2'(i);
       end
+      if (walk_bad[i]) begin
+        pick_bad_valid[1] = pick_bad_valid[0];
+        pick_bad_pos[1]   = pick_bad_pos[0];
+        pick_bad_valid[0] = 1'b1;
+        pick_bad_pos[0]   = 2'(i);
+      end
     end
 
     for (int k = 0; k < 2; k++) begin
       pick_header[k] = walk_data[32*pick_pos[k] +: 32];
-      pick_bad[k]    = walk_bad[pick_pos[k]];
     end
 
     for (int i = 0; i < 4; i++) begin
@@ -412,9 +424,10 @@ module tm_delineator
   always_ff @(posedge clk) begin
     beat_delay         <= walk_delay;
     slot_valid         <= pick_valid;
-    slot_bad           <= pick_bad;
+    bad_valid          <= pick_bad_valid;
     slot_pos           <= pick_pos;
     for (int k = 0; k < 2; k++) begin
+      bad_hop[k]     <= walk_data[32*pick_bad_pos[k] + 4 +: 7];
       slot_pdf[k]    <= pick_header[k][3:0];
       slot_hop[k]    <= pick_header[k][10:4];
       slot_length[k] <= pick_header[k][23:16];

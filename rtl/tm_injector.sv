@@ -30,7 +30,6 @@ module tm_injector
   input  logic                              beat_break,
   input  logic [1:0][1:0]                   beat_delay,
   input  logic [1:0]                        slot_valid,
-  input  logic [1:0]                        slot_bad,
   input  logic [1:0][1:0]                   slot_pos,
   input  logic [1:0][6:0]                   slot_hop,
   input  logic [1:0][7:0]                   slot_length,
@@ -43,6 +42,8 @@ module tm_injector
   input  logic                              carried_pend,
   input  logic [3:0][1:0]                   word_owner,
   input  logic [1:0]                        cont_source,
+  input  logic [1:0]                        bad_valid,
+  input  logic [1:0][6:0]                   bad_hop,
 
   // Match results, stage 7
   input  logic [2:0]                        match_valid,
@@ -53,7 +54,8 @@ module tm_injector
   // Events, stage 8
   output logic [1:0]                        ev_valid,
   output logic [1:0][6:0]                   ev_hop,
-  output logic [1:0]                        ev_hec_error,
+  output logic [1:0]                        ev_bad_valid,
+  output logic [1:0][6:0]                   ev_bad_hop,
   output logic [1:0][7:0]                   ev_length,
   output logic [1:0]                        ev_fired,
   output logic [2:0]                        mt_valid,
@@ -79,7 +81,6 @@ module tm_injector
   typedef struct packed {
     logic [1:0][1:0]  delay;
     logic [1:0]       slot_valid;
-    logic [1:0]       slot_bad;
     logic [1:0][1:0]  slot_pos;
     logic [1:0][6:0]  slot_hop;
     logic [1:0][7:0]  slot_length;
@@ -92,6 +93,8 @@ module tm_injector
     logic             carried_pend;
     logic [3:0][1:0]  owner;
     logic [1:0]       cont;
+    logic [1:0]       bad_valid;
+    logic [1:0][6:0]  bad_hop;
   } beat_info_t;
 
   beat_info_t       info_in;
@@ -102,7 +105,6 @@ module tm_injector
   always_comb begin
     info_in.delay        = beat_delay;
     info_in.slot_valid   = slot_valid;
-    info_in.slot_bad     = slot_bad;
     info_in.slot_pos     = slot_pos;
     info_in.slot_hop     = slot_hop;
     info_in.slot_length  = slot_length;
@@ -115,6 +117,8 @@ module tm_injector
     info_in.carried_pend = carried_pend;
     info_in.owner        = word_owner;
     info_in.cont         = cont_source;
+    info_in.bad_valid    = bad_valid;
+    info_in.bad_hop      = bad_hop;
   end
 
   always_ff @(posedge clk) begin
@@ -338,23 +342,25 @@ module tm_injector
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_valid    <= 2'd0;
-      mt_valid    <= 3'd0;
-      edit_valid  <= 1'b0;
-      fired_count <= 2'd0;
-      late_count  <= 2'd0;
+      ev_valid     <= 2'd0;
+      ev_bad_valid <= 2'd0;
+      mt_valid     <= 3'd0;
+      edit_valid   <= 1'b0;
+      fired_count  <= 2'd0;
+      late_count   <= 2'd0;
     end else begin
-      ev_valid    <= now.slot_valid & {2{now_valid}};
-      mt_valid    <= match_valid;
-      edit_valid  <= now_valid;
-      fired_count <= 2'(fire[0]) + 2'(fire[1]);
-      late_count  <= inj_enable ? 2'(inj_late[0]) + 2'(inj_late[1]) : 2'd0;
+      ev_valid     <= now.slot_valid & {2{now_valid}};
+      ev_bad_valid <= now.bad_valid & {2{now_valid}};
+      mt_valid     <= match_valid;
+      edit_valid   <= now_valid;
+      fired_count  <= 2'(fire[0]) + 2'(fire[1]);
+      late_count   <= inj_enable ? 2'(inj_late[0]) + 2'(inj_late[1]) : 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     ev_hop       <= now.slot_hop;
-    ev_hec_error <= now.slot_bad;
+    ev_bad_hop   <= now.bad_hop;
     ev_length    <= now.slot_length;
     ev_fired     <= fire;
     mt_rules     <= match_rules;

@@ -24,7 +24,6 @@ module tm_match
   input  logic                              beat_valid,
   input  logic                              beat_break,
   input  logic [1:0]                        slot_valid,
-  input  logic [1:0]                        slot_bad,
   input  logic [1:0][3:0]                   slot_pdf,
   input  logic [1:0][6:0]                   slot_hop,
   input  logic [1:0][7:0]                   slot_length,
@@ -73,7 +72,6 @@ module tm_match
       has_payload[r] = |rule_pay_mask[r];
       for (int k = 0; k < 2; k++) begin
         header_terms[k][r] = rule_enable[r]
-                          && !slot_bad[k]
                           && ((slot_pdf[k] & rule_pdf_mask[r]) == (rule_pdf_value[r] & rule_pdf_mask[r]))
                           && ((slot_hop[k] & rule_hop_mask[r]) == (rule_hop_value[r] & rule_hop_mask[r]))
                           && (slot_length[k] >= rule_min_length[r])

@@ -139,7 +139,6 @@ module tm_part
   logic                   beat_break;
   logic [1:0][1:0]        beat_delay;
   logic [1:0]             slot_valid;
-  logic [1:0]             slot_bad;
   logic [1:0][1:0]        slot_pos;
   logic [1:0][3:0]        slot_pdf;
   logic [1:0][6:0]        slot_hop;
@@ -154,6 +153,8 @@ module tm_part
   logic                   carried_pend;
   logic [3:0][1:0]        word_owner;
   logic [1:0]             cont_source;
+  logic [1:0]             bad_valid;
+  logic [1:0][6:0]        bad_hop;
   logic [2:0]             framing_count;
   logic [1:0]             hec_count;
 
@@ -177,7 +178,6 @@ module tm_part
     .beat_break         (beat_break),
     .beat_delay         (beat_delay),
     .slot_valid         (slot_valid),
-    .slot_bad           (slot_bad),
     .slot_pos           (slot_pos),
     .slot_pdf           (slot_pdf),
     .slot_hop           (slot_hop),
@@ -192,6 +192,8 @@ module tm_part
     .carried_pend       (carried_pend),
     .word_owner         (word_owner),
     .cont_source        (cont_source),
+    .bad_valid          (bad_valid),
+    .bad_hop            (bad_hop),
     .framing_count      (framing_count),
     .hec_count          (hec_count)
   );
@@ -314,7 +316,6 @@ module tm_part
     .beat_valid         (beat_valid),
     .beat_break         (beat_break),
     .slot_valid         (slot_valid),
-    .slot_bad           (slot_bad),
     .slot_pdf           (slot_pdf),
     .slot_hop           (slot_hop),
     .slot_length        (slot_length),
@@ -341,7 +342,8 @@ module tm_part
 
   logic [1:0]                  ev_valid;
   logic [1:0][6:0]             ev_hop;
-  logic [1:0]                  ev_hec_error;
+  logic [1:0]                  ev_bad_valid;
+  logic [1:0][6:0]             ev_bad_hop;
   logic [1:0][7:0]             ev_length;
   logic [1:0]                  ev_fired;
   logic [2:0]                  mt_valid;
@@ -373,7 +375,6 @@ module tm_part
     .beat_break         (beat_break),
     .beat_delay         (beat_delay),
     .slot_valid         (slot_valid),
-    .slot_bad           (slot_bad),
     .slot_pos           (slot_pos),
     .slot_hop           (slot_hop),
     .slot_length        (slot_length),
@@ -386,13 +387,16 @@ module tm_part
     .carried_pend       (carried_pend),
     .word_owner         (word_owner),
     .cont_source        (cont_source),
+    .bad_valid          (bad_valid),
+    .bad_hop            (bad_hop),
     .match_valid        (match_valid),
     .match_rules        (match_rules),
     .inj_match          (inj_match),
     .inj_late           (inj_late),
     .ev_valid           (ev_valid),
     .ev_hop             (ev_hop),
-    .ev_hec_error       (ev_hec_error),
+    .ev_bad_valid       (ev_bad_valid),
+    .ev_bad_hop         (ev_bad_hop),
     .ev_length          (ev_length),
     .ev_fired           (ev_fired),
     .mt_valid           (mt_valid),
@@ -429,7 +433,8 @@ module tm_part
     .stamp           (stamp_delay[6]),
     .ev_valid        (ev_valid),
     .ev_hop          (ev_hop),
-    .ev_hec_error    (ev_hec_error),
+    .ev_bad_valid    (ev_bad_valid),
+    .ev_bad_hop      (ev_bad_hop),
     .ev_length       (ev_length),
     .ev_fired        (ev_fired),
     .mt_valid        (mt_valid),
