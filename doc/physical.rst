@@ -419,13 +419,15 @@ lowered north edge have not been run.
 =============================
 
 Release 1.1 adds the one-shot of specification section 6.3 to both
-revisions as an ECO on their release 1.0.1 databases. ``rtl/``, the
-testbench and the release flow build release 1.0.1 as before. The RTL and
-testbench change are the patches ``eco/one_shot/rtl.patch`` and
-``eco/one_shot/tb.patch``, which ``make eco1-src`` applies to a copy in
-``build/eco1/src``. ``make eco1-synth`` synthesizes the patched RTL with the
-release synthesis script, and that netlist is what sign-off's ``equiv``
-proves the ECO'd partitions against.
+revisions as an ECO on their release 1.0.1 databases. The ECO is not part of
+the build: ``flow/one_shot.mk``, ``flow/eco_route.mk`` and
+``scripts/signoff_eco1.sh`` run at commit 795176f, where the Makefile
+includes them and ``rtl/`` is release 1.0.1's. The gate patch and the
+``[frozen]`` tables were made for release 1.0.1's databases. The RTL and testbench change are the patches
+``eco/one_shot/rtl.patch`` and ``eco/one_shot/tb.patch``, which ``make
+eco1-src`` applies to a copy in ``build/eco1/src``. ``make eco1-synth``
+synthesizes the patched RTL with the release synthesis script, and that
+netlist is what sign-off's ``equiv`` proves the ECO'd partitions against.
 
 10.1 Logic
 ----------
