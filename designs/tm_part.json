@@ -63,7 +63,7 @@
       "+test=reset",
       "+test=apb_core_reset",
       "+test=deskew",
-      "+test=delineate",
+      "+test=delineate,three_headers",
       "+test=inject",
       "+test=lookahead",
       "+test=trigger",

@@ -150,9 +150,10 @@ HopID 5 and length 8 is 0x22080051, and PDF 2, HopID 3, length 1 is 0x65010032.
 A packet occupies ``1 + max(1, ceil(Length / 4))`` words, so the shortest
 packet has 8 bytes and a bonded beat holds at most two headers without an HEC
 error. A header with an HEC error takes one word (section 4.2), so a beat can
-hold three headers, at least one of them with an HEC error: an HEC error, a
-header of length 0 to 4, its payload word and the next header; or a header of
-length 0 to 4, its payload word, an HEC error and a header found by the hunt.
+hold three headers, one or two of them with an HEC error. The word orders are:
+an HEC error, a header of length 0 to 4, its payload word and the next header
+(with or without an HEC error); or a header of length 0 to 4, its payload word,
+an HEC error and a header found by the hunt.
 
 4.2 Delineation
 ---------------
@@ -166,15 +167,15 @@ In track, the delineator knows how many payload words remain before the next
 header. The word at the next header position is checked. If its HEC is correct
 it is a header. If not, it is a header with an HEC error: STATUS[2] is set,
 HEC_ERRORS counts one, the HEC-error counter of its HopID field counts one
-(section 7), and the delineator enters hunt at the following word. In hunt,
-every enabled word is checked in order, and the first with a correct HEC is
-taken as a header and starts track. Each lock starts in hunt.
+(section 7, which gives the one case in which it does not), and the
+delineator enters hunt at the following word. In hunt, every enabled word is
+checked in order, and the first with a correct HEC is taken as a header and
+starts track. Each lock starts in hunt.
 
 The first header without an HEC error in a beat is slot 0 and the second is
-slot 1. A header with an HEC error takes no slot; it is only counted (section
-7.1). The first
-payload word of a header is the next enabled packet word after it, in the same
-beat or in a later one.
+slot 1. A header with an HEC error takes no slot and is only counted (section
+7.1). The first payload word of a header is the next enabled packet word after
+it, in the same beat or in a later one.
 
 5 Match rules
 =============
@@ -320,7 +321,8 @@ cycle, oldest first. The queue gains one event in a beat with three events
 and loses one in a cycle whose beat brings at most one event (an idle cycle
 included), so it fills only after four more beats with three events, each with
 an HEC error, than such cycles. An HEC-error event that finds four events waiting is not
-counted; HEC_ERRORS counts it all the same. The slots' events never wait.
+counted; HEC_ERRORS counts it all the same. The slots' events never wait. A
+core reset empties the queue, and a lost lock does not.
 
 7.3 Read-modify-write
 ---------------------

@@ -214,6 +214,7 @@ module lairg_tm_tb;
   int        gen_frame_pct[PARTS];
   int        gen_gap_pct  [PARTS];
   int        gen_long_pct [PARTS];
+  int        gen_lone_hec_pct [PARTS];
   bit        gen_prev_idle[PARTS];
   int        gen_alt      [PARTS];
   bit [31:0] gen_words    [PARTS][$];
@@ -239,6 +240,7 @@ module lairg_tm_tb;
     gen_frame_pct[p] = 0;
     gen_gap_pct[p] = 0;
     gen_long_pct[p] = 0;
+    gen_lone_hec_pct[p] = 0;
     gen_prev_idle[p] = 0;
     gen_alt[p] = 0;
     gen_words[p].delete();
@@ -298,6 +300,16 @@ module lairg_tm_tb;
   function automatic void push_stream_packet(int p);
     int length;
     bit [31:0] header;
+
+    // A lone header word with an HEC error lets a beat hold three headers. The
+    // draw is made only when the setting is on, so that other tests keep their
+    // random sequences.
+    if (gen_lone_hec_pct[p] > 0 && pick(1, 100) <= gen_lone_hec_pct[p]) begin
+      header = make_header(pick_pdf(p), pick(gen_hop_lo[p], gen_hop_hi[p]), pick(0, 255));
+      header[31:24] ^= 8'(pick(1, 255));
+      push_word(p, header, 4'hF);
+    end
+
     length = pick(gen_len_lo[p], gen_len_hi[p]);
     if (pick(1, 100) <= gen_long_pct[p])
       length = pick(200, 255);
@@ -2657,7 +2669,298 @@ module lairg_tm_tb;
       reg_check(part_addr(p, 'h108));
   endtask
 
-  task automatic run_test(string name);
+  // --------------------------------------------------------------------------
+  // Three headers in a beat after an HEC error
+  // --------------------------------------------------------------------------
+
+  // Full words from 'at' on, four to a bonded beat at skew 0, the last beat
+  // padded with gaps
+  function automatic int put_words(int p, longint at, bit [31:0] stream [$]);
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    int        beats;
+    beats = (stream.size() + 3) / 4;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < beats; b++) begin
+      /*verilator unroll_disable*/
+      for (int w = 0; w < 4; w++) begin
+        words[w] = (4 * b + w < stream.size()) ? stream[4 * b + w] : $urandom;
+        enables[w] = (4 * b + w < stream.size()) ? 4'hF : 4'h0;
+      end
+      put_bonded(p, at + b, 0, words, enables);
+    end
+    return beats;
+  endfunction
+
+  // Beat n holds HopIDs 30 and 31, beat n + 1 an HEC error on HopID 40, then
+  // 41 and 42, and 44 and 45 follow once 42's payload has passed
+  function automatic void put_three_headers(int p, longint at, int length);
+    bit [31:0] stream [$];
+    stream = '{make_header(1, 30, 4), payload_word($urandom), make_header(1, 31, 4), payload_word($urandom),
+               32'h0204_0281, make_header(1, 41, 0), payload_word($urandom), make_header(1, 42, length)};
+    /*verilator unroll_disable*/
+    for (int w = 0; w < payload_words(length); w++)
+      stream.push_back(payload_word($urandom));
+    stream.push_back(make_header(1, 44, 4));
+    stream.push_back(payload_word($urandom));
+    stream.push_back(make_header(1, 45, 4));
+    stream.push_back(payload_word($urandom));
+    void'(put_words(p, at, stream));
+  endfunction
+
+  task automatic clear_counts(int p);
+    bit [31:0] data;
+    reg_write(part_addr(p, 'h018), 32'h0000_0001);
+    reg_read(part_addr(p, 'h01C), data);
+    model[p].clear_counters(longint'(data) + tb_offset);
+  endtask
+
+  // HopIDs 30 to 45 of u_part0 after 'passes' runs of the example since the
+  // last clear, 'lengths' being the sum of HopID 42's lengths
+  task automatic check_three_counts(int passes, int lengths, int injected, int hec_total);
+    bit [31:0] data;
+    sweep(8'h01, 0, 30, 45);
+    /*verilator unroll_disable*/
+    for (int hop = 30; hop <= 45; hop++) begin
+      bit [63:0] counts;
+      bit [63:0] others;
+      counts = 0;
+      others = 0;
+      case (hop)
+        30, 31, 44, 45: counts = {32'(8 * passes), 32'(passes)};
+        41:             counts = {32'(4 * passes), 32'(passes)};
+        42: begin
+          counts = {32'(4 * passes + lengths), 32'(passes)};
+          others = {32'(injected), 32'd0};
+        end
+        40:             others = {32'd0, 32'(passes)};
+        default: ;
+      endcase
+      if (cap_words.size() < 2 * (hop - 29))
+        break;
+      if (cap_words[2 * (hop - 30)] !== counts)
+        fail($sformatf("HopID %0d reads {bytes, packets} = {%0d, %0d}, expected {%0d, %0d}", hop,
+                       cap_words[2 * (hop - 30)][63:32], cap_words[2 * (hop - 30)][31:0], counts[63:32], counts[31:0]));
+      if (cap_words[2 * (hop - 30) + 1] !== others)
+        fail($sformatf("HopID %0d reads {injected, HEC errors} = {%0d, %0d}, expected {%0d, %0d}", hop,
+                       cap_words[2 * (hop - 30) + 1][63:32], cap_words[2 * (hop - 30) + 1][31:0],
+                       others[63:32], others[31:0]));
+    end
+    reg_read(part_addr(0, 'h00C), data);
+    if (data !== 32'(hec_total))
+      fail($sformatf("HEC_ERRORS reads %0d, expected %0d", data, hec_total));
+    reg_check(part_addr(0, 'h000));
+  endtask
+
+  task automatic check_egress_word(int p, int word, bit [31:0] value);
+    bit [31:0] seen;
+    seen = lane_tx_data[128 * p + 32 * word +: 32];
+    if (lane_tx_valid[2 * p + word / 2] !== 1'b1 || seen !== value)
+      fail($sformatf("u_part%0d egress word %0d is %h (valid %b), expected %h", p, word, seen,
+                     lane_tx_valid[2 * p + word / 2], value));
+  endtask
+
+  task automatic test_three_headers();
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    bit [31:0] data;
+    bit [31:0] high;
+    bit [31:0] old_time;
+    bit [31:0] stream [$];
+    int        hec_total;
+    int        lengths [3] = '{5, 30, 64};
+    int        lost [4] = '{74, 77, 78, 81};
+    int        next_slot;
+    int        next_error;
+    longint    at;
+
+    power_on();
+    learn_timebase(0, 9);
+    reg_write(part_addr(0, 'h024), 32'h0000_0000);
+    hec_total = 0;
+
+    // Counts
+    clear_counts(0);
+    at = cycle + 20;
+    put_three_headers(0, at, 4);
+    wait_until(at + 14);
+    check_egress_word(0, 3, 32'h4004_02A1);
+    wait_until(at + 40);
+    hec_total++;
+    check_three_counts(1, 4, 0, hec_total);
+
+    // Injector: flip bits of the header of HopID 42, in slot 1 behind the HEC error
+    reg_write(part_addr(0, 'h100), 32'h03FA_A001);
+    reg_write(part_addr(0, 'h104), 32'h0000_FF00);
+    reg_write(part_addr(0, 'h04C), 32'h0000_F000);
+    reg_write(part_addr(0, 'h040), 32'h0000_0003);
+    clear_counts(0);
+    at = cycle + 20;
+    put_three_headers(0, at, 4);
+    wait_until(at + 14);
+    check_egress_word(0, 3, 32'h4004_F2A1);
+    wait_until(at + 15);
+    check_egress_word(0, 3, 32'h2704_02D1);
+    wait_until(at + 40);
+    hec_total++;
+    check_three_counts(1, 4, 1, hec_total);
+    reg_read(part_addr(0, 'h014), data);
+    if (data !== 32'd1)
+      fail($sformatf("INJ_FIRED reads %0d after the injection pass, expected 1", data));
+
+    // Trigger on rule 0, delivered to u_part1, whose injector arms on trig_in.
+    // trig_out in cycle n + 9 sets u_part1's trig_in register in n + 13, so its
+    // header decided in n + 13 does not fire and the one decided in n + 14 does.
+    reg_write(part_addr(0, 'h040), 32'h0000_0000);
+    reg_write(part_addr(0, 'h024), 32'h0000_0001);
+    reg_write(16'h0120, 32'h0000_0002);
+    reg_write(part_addr(1, 'h100), 32'h0000_0F21);
+    reg_write(part_addr(1, 'h04C), 32'h0000_0F00);
+    reg_write(part_addr(1, 'h040), 32'h0000_2003);
+    reg_read(part_addr(0, 'h028), old_time);
+    clear_counts(0);
+    at = cycle + 20;
+    put_three_headers(0, at, 4);
+    words = '{make_header(2, 50, 0), payload_word($urandom), $urandom, $urandom};
+    enables = '{4'hF, 4'hF, 4'h0, 4'h0};
+    put_bonded(1, at + 6, 0, words, enables);
+    words[0] = make_header(2, 51, 0);
+    put_bonded(1, at + 7, 0, words, enables);
+    wait_until(at + 40);
+    hec_total++;
+    reg_read(part_addr(0, 'h028), data);
+    reg_read(part_addr(0, 'h02C), high);
+    if (data !== tb_low(at + 9) || high[15:0] !== tb_high(at + 9) || data === old_time)
+      fail($sformatf("TRIG_OUT_TIME %h_%h (was %h), expected %h_%h from trig_out in cycle n + 9",
+                     high[15:0], data, old_time, tb_high(at + 9), tb_low(at + 9)));
+    reg_read(part_addr(1, 'h030), data);
+    if (data !== tb_low(at + 13))
+      fail($sformatf("u_part1 TRIG_IN_TIME_LO %h, expected %h", data, tb_low(at + 13)));
+    reg_read(part_addr(1, 'h014), data);
+    if (data !== 32'd1)
+      fail($sformatf("u_part1 INJ_FIRED reads %0d, expected 1", data));
+    check_three_counts(1, 4, 0, hec_total);
+    sweep(8'h02, 0, 50, 51);
+    if (cap_words.size() == 4 && (cap_words[1] !== 64'd0 || cap_words[3] !== {32'd1, 32'd0}))
+      fail($sformatf("u_part1 HopIDs 50 and 51 read injected %0d and %0d, expected 0 and 1",
+                     cap_words[1][63:32], cap_words[3][63:32]));
+
+    // Histogram 0 from rule 0 on HopID 42 to rule 1 on HopID 44, one beat apart
+    reg_write(part_addr(0, 'h024), 32'h0000_0000);
+    reg_write(part_addr(0, 'h110), 32'h03FA_C001);
+    reg_write(part_addr(0, 'h114), 32'h0000_FF00);
+    reg_write(part_addr(0, 'h080), 32'h0000_0101);
+    clear_counts(0);
+    at = cycle + 20;
+    put_three_headers(0, at, 4);
+    wait_until(at + 40);
+    hec_total++;
+    check_three_counts(1, 4, 0, hec_total);
+    sweep(8'h01, 1, 0, 31);
+    if (cap_words.size() > 0 && cap_words[0] !== {32'd1, 32'd0})
+      fail($sformatf("histogram 0 bins 1 and 0 read %0d and %0d, expected 1 and 0", cap_words[0][63:32], cap_words[0][31:0]));
+
+    // Longer third packets, every configuration on
+    reg_write(part_addr(0, 'h040), 32'h0000_0003);
+    reg_write(part_addr(0, 'h024), 32'h0000_0001);
+    clear_counts(0);
+    /*verilator unroll_disable*/
+    foreach (lengths[i]) begin
+      at = cycle + 20;
+      put_three_headers(0, at, lengths[i]);
+      wait_until(at + 40);
+      hec_total++;
+    end
+    check_three_counts(3, 99, 3, hec_total);
+    sweep(8'h01, 1, 0, 31);
+
+    // Beats of three events back to back: A is an HEC error, a length-0 header,
+    // its payload and an HEC error; B is a header, its payload, an HEC error
+    // and a header found by the hunt; C is that header's payload, an HEC
+    // error, a length-0 header and its payload. A beat of two packets leads,
+    // so that the first A is in track. Then come A, B, C four times and a last
+    // A, and the first B has one HopID in both slots. The queue holds four
+    // from the seventh A, B or C on, so the HEC errors of HopIDs 74, 77, 78
+    // and 81 find it full and are not counted.
+    clear_counts(0);
+    stream = '{make_header(1, 20, 0), payload_word($urandom), make_header(1, 21, 0), payload_word($urandom)};
+    next_slot = 1;
+    next_error = 64;
+    /*verilator unroll_disable*/
+    for (int period = 0; period < 5; period++) begin
+      stream.push_back(make_header(1, next_error, 4) ^ 32'hA500_0000);
+      stream.push_back(make_header(1, next_slot, 0));
+      stream.push_back(payload_word($urandom));
+      stream.push_back(make_header(1, next_error + 1, 4) ^ 32'hA500_0000);
+      next_slot++;
+      next_error += 2;
+      if (period == 4)
+        break;
+      stream.push_back(make_header(1, next_slot, 0));
+      stream.push_back(payload_word($urandom));
+      stream.push_back(make_header(1, next_error, 4) ^ 32'hA500_0000);
+      stream.push_back(make_header(1, (period == 0) ? next_slot : next_slot + 1, 4));
+      stream.push_back(payload_word($urandom));
+      stream.push_back(make_header(1, next_error + 1, 4) ^ 32'hA500_0000);
+      stream.push_back(make_header(1, next_slot + 2, 0));
+      stream.push_back(payload_word($urandom));
+      next_slot += 3;
+      next_error += 2;
+    end
+    at = cycle + 20;
+    void'(put_words(0, at, stream));
+    wait_until(at + 60);
+    hec_total += 18;
+    reg_read(part_addr(0, 'h00C), data);
+    if (data !== 32'(hec_total))
+      fail($sformatf("HEC_ERRORS reads %0d after the queue overflow, expected %0d", data, hec_total));
+    sweep_start(8'h01, 0, 0, 127);
+    sweep_finish(-1, 4000);
+    /*verilator unroll_disable*/
+    for (int hop = 64; hop < 82; hop++) begin
+      bit [31:0] expected;
+      expected = (hop inside {lost}) ? 0 : 1;
+      if (cap_words.size() == 256 && cap_words[2 * hop + 1] !== {32'd0, expected})
+        fail($sformatf("HopID %0d reads %0d HEC errors, expected %0d", hop, cap_words[2 * hop + 1][31:0], expected));
+    end
+    if (cap_words.size() == 256 && cap_words[4] !== {32'd12, 32'd2})
+      fail($sformatf("HopID 2, in both slots of one beat, reads {%0d, %0d}, expected {12, 2}",
+                     cap_words[4][63:32], cap_words[4][31:0]));
+    $display("u_part0: %0d HEC-error events waited, %0d were lost", model[0].hec_waited, model[0].hec_lost);
+
+    // Random streams with lone HEC errors on every partition. Packets of up
+    // to 4 bytes on even partitions keep the queue full, so their readout
+    // would wait for the end of the traffic. The odd partitions carry longer
+    // packets, and they are read in mid-traffic. Counters are cleared in
+    // mid-traffic on a full queue and on a draining one.
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PARTS; p++) begin
+      gen_defaults(p);
+      gen_mode[p] = GEN_STREAM;
+      gen_hop_hi[p] = 31;
+      gen_len_hi[p] = (p % 2 == 0) ? 4 : 16;
+      gen_lone_hec_pct[p] = (p % 2 == 0) ? 20 + 5 * p : 15;
+      gen_hec_pct[p] = 5;
+      gen_skew[p] = p % 3 - 1;
+      gen_gap_pct[p] = (p == 6) ? 10 : 0;
+      gen_idle_pct[p] = (p == 7) ? 10 : 0;
+    end
+    wait_cycles(200);
+    sweep_start(8'hAA, 0, 0, 3);
+    sweep_finish(-1, 3000);
+    clear_counts(2);
+    clear_counts(5);
+    wait_cycles(200);
+    stop_traffic(60);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PARTS; p++)
+      $display("u_part%0d: %0d HEC-error events waited, %0d were lost", p, model[p].hec_waited, model[p].hec_lost);
+    check_partitions();
+    sweep_start(8'hFF, 0, 0, 31);
+    sweep_finish(-1, 6000);
+  endtask
+
+  task automatic run_one(string name);
     case (name)
       "workload":       test_workload();
       "reset":          test_reset();
@@ -2671,8 +2974,21 @@ module lairg_tm_tb;
       "readout":        test_readout();
       "histogram":      test_histogram();
       "registers":      test_registers();
+      "three_headers":  test_three_headers();
       default:          fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, each from its own power-on
+  task automatic run_test(string names);
+    int from;
+    from = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        run_one(names.substr(from, i - 1));
+        from = i + 1;
+      end
     $display("checked %0d egress beats, %0d register reads, %0d capture words", checked_beats, checked_reads, checked_words);
     $display("FIGURE cycles %0d", cycle);
   endtask

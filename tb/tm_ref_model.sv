@@ -9,6 +9,7 @@ package tm_ref_model;
   localparam int          NUM_HISTS = 8;
   localparam logic [15:0] LFSR_TAPS = 16'hB400;
   localparam logic [7:0]  HEC_COSET = 8'h55;
+  localparam int          HEC_QUEUE = 4;
 
   // ==========================================================================
   // Types and helpers
@@ -128,6 +129,11 @@ package tm_ref_model;
 
     // Counters and status
     counter_event_t events[$];
+    counter_event_t hec_waiting[$];
+    counter_event_t beat_hec_events[$];
+    int        beat_slot_hops[$];
+    longint    hec_waited;
+    longint    hec_lost;
     longint    clear_from;
     bit [2:0]  sticky;
     bit [31:0] deskew_errors;
@@ -172,6 +178,11 @@ package tm_ref_model;
       hunt = 1;
       cur = '{default: 0};
       events.delete();
+      hec_waiting.delete();
+      beat_hec_events.delete();
+      beat_slot_hops.delete();
+      hec_waited = 0;
+      hec_lost = 0;
       clear_from = -(64'sd1 <<< 60);
       sticky = 0;
       deskew_errors = 0;
@@ -448,6 +459,7 @@ package tm_ref_model;
         end
         default: ;
       endcase
+      take_events(cycle);
 
       // Common idle run
       if (!v0 && !v1) begin
@@ -487,6 +499,45 @@ package tm_ref_model;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Counter engines
+    // ------------------------------------------------------------------------
+
+    // Two slots of one HopID are one event
+    function int slot_events();
+      if (beat_slot_hops.size() == 2 && beat_slot_hops[0] == beat_slot_hops[1])
+        return 1;
+      return beat_slot_hops.size();
+    endfunction
+
+    // Engines of the cycle: slot events, the oldest waiting HEC error, then the
+    // beat's HEC errors. A waiting event takes the cycle in which an engine
+    // takes it as its own, for the clear rule and for reads alike.
+    function void take_events(longint n);
+      int free;
+      free = 2 - slot_events();
+      if (free > 0 && hec_waiting.size() > 0) begin
+        counter_event_t ev;
+        ev = hec_waiting.pop_front();
+        ev.cycle = n;
+        events.push_back(ev);
+        free--;
+      end
+      foreach (beat_hec_events[i]) begin
+        if (free > 0) begin
+          events.push_back(beat_hec_events[i]);
+          free--;
+        end else if (hec_waiting.size() < HEC_QUEUE) begin
+          hec_waiting.push_back(beat_hec_events[i]);
+          hec_waited++;
+        end else begin
+          hec_lost++;
+        end
+      end
+      beat_hec_events.delete();
+      beat_slot_hops.delete();
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Bonded beat
     // ------------------------------------------------------------------------
 
@@ -495,7 +546,7 @@ package tm_ref_model;
       bit [3:0]  enables [4];
       longint    word_cycle [4];
       bit [11:0] group_match [3];
-      int        headers;
+      int        slots;
       lane_beat_t lane0;
       lane_beat_t lane1;
 
@@ -509,7 +560,7 @@ package tm_ref_model;
       group_match[0] = 0;
       group_match[1] = 0;
       group_match[2] = 0;
-      headers = 0;
+      slots = 0;
 
       // Pending injector decision of a header in an earlier beat
       if (cur.active && cur.inj_wait && n > cur.beat_cycle + 4) begin
@@ -564,25 +615,25 @@ package tm_ref_model;
         // Header position in track
         if (!hunt && cur.active) begin
           if (hec_ok(words[w])) begin
-            new_header(words[w], n, headers, lane, word_cycle[w], half, group_match);
+            new_header(words[w], n, slots, lane, word_cycle[w], half, group_match);
+            slots++;
           end else begin
             counter_event_t ev;
             sticky[2] = 1;
             hec_errors++;
             ev = '{cycle: n, hop: int'(words[w][10:4]), packets: 0, bytes: 0, injected: 0, hec_errors: 1};
-            events.push_back(ev);
+            beat_hec_events.push_back(ev);
             hunt = 1;
             cur.active = 0;
           end
-          headers++;
           continue;
         end
 
         // Hunt
         if (hec_ok(words[w])) begin
           hunt = 0;
-          new_header(words[w], n, headers, lane, word_cycle[w], half, group_match);
-          headers++;
+          new_header(words[w], n, slots, lane, word_cycle[w], half, group_match);
+          slots++;
         end
       end
 
@@ -618,6 +669,7 @@ package tm_ref_model;
 
       ev = '{cycle: n, hop: int'(header[10:4]), packets: 1, bytes: 4 + int'(header[23:16]), injected: 0, hec_errors: 0};
       events.push_back(ev);
+      beat_slot_hops.push_back(ev.hop);
 
       cur = '{default: 0};
       cur.active = 1;
