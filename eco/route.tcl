@@ -25,7 +25,33 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/cut_con
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $reports/cut_route_drc.rpt -verbose 1
+# The router can stop on a kept net's pin that it finds without an access
+# point (DRT-1231). That net's wires are then destroyed and the route is run
+# again, at most twice, since the stop leaves the database as it was.
+proc route_once {} {
+    global reports
+    detailed_route -output_drc $reports/cut_route_drc.rpt -verbose 1
+}
+
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    if {![catch {tee -variable route_log route_once} message]} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+        error "cut route: $message"
+    }
+    foreach {line pin} $pins {
+        set inst [$block findInst [file dirname $pin]]
+        set net  [[$inst findITerm [file tail $pin]] getNet]
+        puts "cut route: attempt $attempt stopped at $pin, net [$net getName] unrouted"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 puts "cut route: [detailed_route_num_drvs] violations"
 
 # The router keeps the wires that it found and routes only open nets
