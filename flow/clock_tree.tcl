@@ -123,6 +123,51 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# An SRAM's clock buffer draws the most current of its row. Left at the end
+# of a row segment beside the SRAM, 1.7 um of rail from the last strap via,
+# one read 0.53% of static drop on VSS against the partition's 0.5%. Each is
+# moved across the nearest VSS strap that lands on its row segment.
+set site_dbu [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+set vss_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            lappend vss_straps $box
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lassign [centre $box] x y
+    set width [$box getDX]
+    set segment ""
+    foreach row [$block getRows] {
+        set span [$row getBBox]
+        if {[$span yMin] <= $y && $y < [$span yMax] && [$span xMin] <= $x && $x < [$span xMax]} {
+            set segment $span
+        }
+    }
+    set best ""
+    foreach strap $vss_straps {
+        if {[$strap yMin] > $y || [$strap yMax] < $y} continue
+        set left [expr {([$strap xMin] + [$strap xMax] - $width) / 2}]
+        set left [expr {[$segment xMin] + round(double($left - [$segment xMin]) / $site_dbu) * $site_dbu}]
+        if {$left < [$segment xMin] || $left + $width > [$segment xMax]} continue
+        set shift [expr {abs($left - [$box xMin])}]
+        if {$best eq "" || $shift < [lindex $best 0]} {
+            set best [list $shift $left]
+        }
+    }
+    if {$best eq ""} {
+        error "[$inst getName]: no VSS strap on its row segment"
+    }
+    $inst setLocation [lindex $best 1] [$box yMin]
+    puts [format "%s: moved %.3f um onto a VSS strap" [$inst getName] \
+              [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Timing repair on the built tree
 # ----------------------------------------------------------------------------
