@@ -26,31 +26,42 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/cut_con
 # ----------------------------------------------------------------------------
 
 # The router can stop on a kept net's pin that it finds without an access
-# point (DRT-1231). That net's wires are then destroyed and the route is run
-# again, at most twice, since the stop leaves the database as it was.
+# point (DRT-1231). A second route in the same session then left 97 shorts,
+# so the stage ends with status 3 and the pins in route_pins.txt, and make
+# runs it again in a new session with those nets' wires destroyed.
+set block [ord::get_db_block]
+set pin_file $build/route_pins.txt
+if {[file exists $pin_file]} {
+    set handle [open $pin_file]
+    set pins [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach pin $pins {
+        set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+        puts "cut route: $pin without access point before, net [$net getName] unrouted"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 proc route_once {} {
     global reports
     detailed_route -output_drc $reports/cut_route_drc.rpt -verbose 1
 }
 
-set block [ord::get_db_block]
-for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    if {![catch {tee -variable route_log route_once} message]} {
-        break
-    }
+set route_log ""
+if {[catch {tee -variable route_log route_once} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || $attempt == 3 || ![llength $pins]} {
+    if {$message ne "DRT-1231" || ![llength $pins]} {
         error "cut route: $message"
     }
+    set handle [open $pin_file a]
     foreach {line pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        set net  [[$inst findITerm [file tail $pin]] getNet]
-        puts "cut route: attempt $attempt stopped at $pin, net [$net getName] unrouted"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        puts $handle $pin
     }
+    close $handle
+    puts "cut route: stopped at [llength $pins] pins without access point"
+    exit 3
 }
 puts "cut route: [detailed_route_num_drvs] violations"
 

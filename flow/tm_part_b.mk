@@ -60,8 +60,17 @@ $(PART_B_BUILD)/lib/%.lib:
 
 $(PART_B_BUILD)/1_cut.odb: $(PART_B_BUILD)/stamps/cut | $(PART_B_LIBS)
 	$(call run_openroad_b,cut,cut)
+# Status 3: the router stopped on pins without access point, which the next
+# attempt unroutes first (see eco/route.tcl)
 $(PART_B_BUILD)/2_route.odb: $(PART_B_BUILD)/stamps/route
-	$(call run_openroad_b,route,route)
+	@mkdir -p $(PART_B_LOGS)
+	@rm -f $(PART_B_BUILD)/route_pins.txt
+	@for attempt in 1 2 3; do \
+	  echo "$(PART_B): route, attempt $$attempt"; \
+	  status=0; $(OPENROAD_B) eco/route.tcl > $(PART_B_LOGS)/route_$$attempt.log 2>&1 || status=$$?; \
+	  [ $$status = 0 ] && exit 0; \
+	  [ $$status = 3 ] || { tail -20 $(PART_B_LOGS)/route_$$attempt.log; exit 1; }; \
+	done; echo "$(PART_B): route stopped at pins without access point three times"; exit 1
 $(PART_B_BUILD)/2_route.spef: $(PART_B_BUILD)/stamps/extract
 	$(call run_openroad_b,extract,extract,EXTRACT_DB=2_route.odb)
 $(PART_B_BUILD)/3_repair.odb: $(PART_B_BUILD)/stamps/repair
