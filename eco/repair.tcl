@@ -1,8 +1,14 @@
 # ============================================================================
-# repair.tcl : tm_part_b hold and setup repair by buffers and sizing
+# repair.tcl : routed hold and setup repair by buffers and sizing
 # ============================================================================
 
-set stage_input $::env(BUILD)/2_route.odb
+# B repairs its cut route; A repairs its routed database after the swaps,
+# whose wires and extraction are those of the route
+set repair_input  [expr {[info exists ::env(REPAIR_INPUT)]  ? $::env(REPAIR_INPUT)  : "2_route.odb"}]
+set repair_spef   [expr {[info exists ::env(REPAIR_SPEF)]   ? $::env(REPAIR_SPEF)   : "2_route.spef"}]
+set repair_output [expr {[info exists ::env(REPAIR_OUTPUT)] ? $::env(REPAIR_OUTPUT) : "3_repair.odb"}]
+
+set stage_input $::env(BUILD)/$repair_input
 source flow/load.tcl
 set_thread_count $::env(THREADS)
 
@@ -10,7 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/tm_part/flow.sdc
 set_propagated_clock [all_clocks]
 foreach corner [dict keys $corner_tags] {
-    read_spef -corner $corner $::env(BUILD)/2_route.spef
+    read_spef -corner $corner $::env(BUILD)/$repair_spef
 }
 
 set reports $build/reports
@@ -76,7 +82,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # With the extraction read again, each endpoint still under the hold margin
 # gets one buffer at its pin, where setup leaves room for it.
 foreach corner [dict keys $corner_tags] {
-    read_spef -corner $corner $::env(BUILD)/2_route.spef
+    read_spef -corner $corner $::env(BUILD)/$repair_spef
 }
 set hold_buffer BUFx2_ASAP7_75t_L
 set setup_room  100.0
@@ -180,4 +186,4 @@ if {[llength $open]} {
     error "repair route: [llength $open] nets left without wires: [lrange $open 0 9]"
 }
 
-write_db $build/3_repair.odb
+write_db $build/$repair_output

@@ -2,7 +2,7 @@
 # final.tcl : tm_part fill, final database, netlist and SPEF
 # ============================================================================
 
-set stage_input $::env(BUILD)/10_eco.odb
+set stage_input $::env(BUILD)/10_repair.odb
 source flow/load.tcl
 
 set ::clock_tree_built 1

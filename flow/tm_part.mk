@@ -61,7 +61,9 @@ $(PART_BUILD)/stamps/route: $(PART_BUILD)/9_groute.odb flow/detail_route.tcl $(P
 	$(stamp)
 $(PART_BUILD)/stamps/eco: $(PART_BUILD)/10_route.odb flow/eco.tcl flow/eco_apply.tcl $(PART_LOAD)
 	$(stamp)
-$(PART_BUILD)/stamps/final: $(PART_BUILD)/10_eco.odb flow/final.tcl $(PART_LOAD)
+$(PART_BUILD)/stamps/repair: $(PART_BUILD)/10_eco.odb eco/repair.tcl $(PART_LOAD) $(REPAIR_SDC)
+	$(stamp)
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/10_repair.odb flow/final.tcl $(PART_LOAD)
 	$(stamp)
 $(PART_BUILD)/stamps/gds: $(PART_BUILD)/$(PART).def flow/stream_gds.py
 	$(stamp)
@@ -123,6 +125,15 @@ $(PART_BUILD)/10_route.odb: $(PART_BUILD)/stamps/route
 $(PART_BUILD)/10_eco.odb: $(PART_BUILD)/stamps/eco
 	$(call run_openroad,eco)
 	$(call run_openroad,eco_apply)
+
+# Hold and setup repair on the routed database, as in B, with the swap
+# stage's extraction of the route
+$(PART_BUILD)/10_repair.odb: $(PART_BUILD)/stamps/repair
+	@mkdir -p $(PART_LOGS)
+	@echo "$(PART): repair"
+	@start=$$(date +%s); REPAIR_INPUT=10_eco.odb REPAIR_SPEF=eco_before.spef REPAIR_OUTPUT=10_repair.odb THREADS=$(THREADS) \
+	  $(OPENROAD) eco/repair.tcl > $(PART_LOGS)/repair.log 2>&1 || { tail -20 $(PART_LOGS)/repair.log; exit 1; }; \
+	  echo "$(PART): repair done in $$(( $$(date +%s) - start )) s"
 
 # The final stage writes the database, DEF, netlist and SPEF together
 $(PART_BUILD)/11_final.odb $(PART_BUILD)/$(PART).def $(PART_BUILD)/$(PART).v $(PART_BUILD)/$(PART).spef &: $(PART_BUILD)/stamps/final
