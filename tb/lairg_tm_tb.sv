@@ -125,6 +125,7 @@ module lairg_tm_tb;
   bit     part_in_reset = 0;
   bit     in_reset_now = 0;
   longint reset_cycles_seen = 0;
+  longint reset_end = -1;
   longint check_from = -1;
 
   // Top registers in the core domain
@@ -424,6 +425,7 @@ module lairg_tm_tb;
     if (!in_reset_now)
       reset_cycles_seen = 0;
     if (in_reset_now) begin
+      reset_end = cycle;
       reset_cycles_seen++;
       if (check_from < 0)
         check_from = cycle + 1;
@@ -1775,6 +1777,24 @@ module lairg_tm_tb;
   // Payload look-ahead of the injector
   // --------------------------------------------------------------------------
 
+  // Length-0 header of PDF 9 alone in its beat, its payload word alone in the
+  // beat 'delay' cycles later
+  function automatic void put_split_packet(int p, longint at, int skew, int hop, int place, int position, int delay,
+                                           bit [31:0] payload);
+    bit [31:0] words [4];
+    bit [3:0]  enables [4];
+    words = '{$urandom, $urandom, $urandom, $urandom};
+    enables = '{4'h0, 4'h0, 4'h0, 4'h0};
+    words[place] = make_header(9, hop, 0);
+    enables[place] = 4'hF;
+    put_bonded(p, at, skew, words, enables);
+    words = '{$urandom, $urandom, $urandom, $urandom};
+    enables = '{4'h0, 4'h0, 4'h0, 4'h0};
+    words[position] = payload;
+    enables[position] = 4'hF;
+    put_bonded(p, at + delay, skew, words, enables);
+  endfunction
+
   task automatic test_lookahead();
     int        idle [5] = '{0, 1, 3, 5, 0};
     int        skew [5] = '{0, 0, 2, 2, 0};
@@ -2018,6 +2038,48 @@ module lairg_tm_tb;
     end
     sweep_start(8'hFF, 1, 0, 127);
     sweep_finish(-1, 20000);
+
+    // Carried payload words one bit away from rule 5's value, every bit in
+    // turn, each between two words equal to it. Histogram 4 starts and stops
+    // on rule 5, so the equal words complete it into bin 5 only, and a match
+    // on a differing word would split one completion into bins 2 and 3.
+    begin
+      int        lags [4] = '{0, 1, 2, -1};
+      bit [31:0] values [4];
+      longint    at;
+
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++) begin
+        values[p] = $urandom;
+        reg_write(part_addr(p, 'h150), 32'h0000_0F91);
+        reg_write(part_addr(p, 'h158), values[p]);
+        reg_write(part_addr(p, 'h15C), 32'hFFFF_FFFF);
+        reg_write(part_addr(p, 'h090), 32'h0000_0551);
+      end
+
+      start = cycle + 20;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++) begin
+        at = start;
+        /*verilator unroll_disable*/
+        for (int k = 0; k <= 32; k++) begin
+          put_split_packet(p, at, lags[p], 90, k % 3 + 1, (k + p) % 4, 1, values[p]);
+          if (k < 32)
+            put_split_packet(p, at + 2, lags[p], 91, (k + 1) % 3 + 1, (k + p + 2) % 4, 1 + k % 2,
+                             values[p] ^ (32'h1 << ((k + 8 * p) % 32)));
+          at += 5;
+        end
+      end
+      wait_until(start + 5 * 33 + 30);
+
+      sweep(8'h0F, 1, 128, 130);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++)
+        if (cap_words.size() == 12 && {cap_words[3 * p + 2], cap_words[3 * p + 1], cap_words[3 * p]} !== {32'd32, 160'd0})
+          fail($sformatf("u_part%0d histogram 4 bins 5 to 0 read %0d %0d %0d %0d %0d %0d, expected 32 and five 0",
+                         p, cap_words[3 * p + 2][63:32], cap_words[3 * p + 2][31:0], cap_words[3 * p + 1][63:32],
+                         cap_words[3 * p + 1][31:0], cap_words[3 * p][63:32], cap_words[3 * p][31:0]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2346,6 +2408,22 @@ module lairg_tm_tb;
     put_bonded(p, at, 0, words, enables);
   endfunction
 
+  // Four completions of histogram 0 into bins 6 and up, rules set up first
+  task automatic fill_histogram(int p, int spread);
+    longint at;
+    reg_write(part_addr(p, 'h100), 32'h0000_0F11);
+    reg_write(part_addr(p, 'h110), 32'h0000_0F21);
+    reg_write(part_addr(p, 'h080), 32'h0000_0101);
+    at = cycle + 10;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      put_rule_beat(p, at, 1, -1);
+      put_rule_beat(p, at + 6 + 5 * i + spread, 2, -1);
+      at += 8 + 5 * i + spread;
+    end
+    wait_until(at + 20);
+  endtask
+
   task automatic test_histogram();
     int     intervals [10] = '{7, 40, 100, 5, 5, 6, 63, 64, 9, 5};
     int     spans [8] = '{5, 9, 30, 6, 12, 5, 21, 8};
@@ -2548,6 +2626,48 @@ module lairg_tm_tb;
     wait_core_ready();
     sweep_start(8'hFF, 1, 0, 255);
     sweep_finish(-1, 20000);
+
+    // Fresh completions of histogram 0 read whole after that reset
+    reg_write(part_addr(0, 'h100), 32'h0000_0F11);
+    reg_write(part_addr(0, 'h110), 32'h0000_0F21);
+    reg_write(part_addr(0, 'h080), 32'h0000_0101);
+    at = cycle + 10;
+    /*verilator unroll_disable*/
+    foreach (spans[i]) begin
+      put_rule_beat(0, at, 1, -1);
+      put_rule_beat(0, at + spans[i], 2, -1);
+      at += spans[i] + 2;
+    end
+    wait_until(at + 20);
+    sweep(8'h01, 1, 0, 15);
+  endtask
+
+  // Resets of one cycle, from the pin in test mode, while u_part0 reads
+  // histogram 0 from SRAM 0, one at each phase of its five-cycle schedule.
+  // Test mode is held for a while after each reset, because leaving it at
+  // once would hand the reset to the synchroniser and make it longer.
+  task automatic test_reset_pulse();
+    power_on();
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 5; phase++) begin
+      int seen;
+      fill_histogram(0, phase);
+      sweep_start(8'h01, 1, 0, 31);
+      wait_cycles(40);
+      wait_cycles(int'((phase + 5 - (cycle - reset_end) % 5) % 5));
+      test_mode = 1;
+      core_reset_assert();
+      core_reset_release();
+      wait_cycles(2);
+      seen = cap_words.size();
+      wait_cycles(40);
+      test_mode = 0;
+      if (cap_words.size() != seen)
+        fail($sformatf("%0d capture words after a reset of one cycle in mid-readout", cap_words.size() - seen));
+      wait_core_ready();
+    end
+    fill_histogram(0, 5);
+    sweep(8'h01, 1, 0, 31);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2974,6 +3094,7 @@ module lairg_tm_tb;
       "readout":        test_readout();
       "histogram":      test_histogram();
       "registers":      test_registers();
+      "reset_pulse":    test_reset_pulse();
       "three_headers":  test_three_headers();
       default:          fail($sformatf("unknown test %s", name));
     endcase
