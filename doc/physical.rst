@@ -162,7 +162,10 @@ from it to every flip-flop, clock gate and SRAM. Clock wires are estimated
 on M5, whose resistance is 19 ohm/um against the kit's default of 51. The
 SRAM clock pins are taken off the tree while it is built and joined to the
 register tree after, so that the SRAMs are not clocked far ahead of their
-flip-flops. The 34 clock gates (ICGx1 behind ``tm_clock_gate``) take
+flip-flops. Each SRAM has a clock buffer of its own, which is placed across
+the nearest VSS strap of its row segment, because at a segment's end, 1.7 um
+of rail from the last strap via, that buffer read 0.53% of static drop
+against the partition's 0.5%. The 34 clock gates (ICGx1 behind ``tm_clock_gate``) take
 ``scan_en`` as their test enable, so every gated branch runs in shift.
 
 6 Scan
@@ -180,8 +183,8 @@ below gives the chains of the current netlist.
 =======  =========  ==============================
 Chains   Length     Note
 =======  =========  ==============================
-0 to 5   1,117      8,934 flip-flops in all
-6, 7     1,116      lengths differ by at most one
+0 to 4   1,128      9,021 flip-flops in all
+5 to 7   1,127      lengths differ by at most one
 =======  =========  ==============================
 
 7 Port budgets
@@ -290,7 +293,19 @@ pdn           4_pdn.odb             power grid
 gplace        5_gplace.odb          port buffers, global placement
 stitch        6_stitch.odb          chains by location
 place         7_place.odb           repair, detailed placement, setup repair
+cts           8_cts.odb             clock tree, SRAM clock buffers, hold repair
+groute        9_groute.odb          global route, repair
+route         10_route.odb          detailed route
+eco           10_eco.odb            LVT to SLVT swaps on routed paths
+repair        10_repair.odb         routed hold and setup repair, reroute
+final         11_final.odb          fill, database, netlist, SPEF
 ============  ====================  =========================================
+
+The repair stage is the script of B's stage of the same name (section 9.3).
+Every endpoint left under 5 ps of hold at FF on the route's extraction gets a
+buffer at its pin, and only the changed nets are rerouted. The layout of
+commit 2cdedfe read hold -0.19 ps at FF and -0.88 ps at TT on two scan
+paths in sign-off without it.
 
 ``make ci-place`` runs through stitching and fails on an unconstrained
 endpoint, an SDC query that matches nothing, an illegal SRAM, an open
@@ -364,6 +379,11 @@ part-b-gds     tm_part_b.gds         GDS from the DEF
 part-b-views   views/                abstract, Liberty at SS, TT and FF, netlist,
                                      SPEF, pin file
 =============  ====================  =============================================
+
+The detailed route of part-b-route can stop on a kept net's pin that it
+finds without an access point (DRT-1231). The stage then lists the pins and
+ends, and make runs it again in a new session with those nets unrouted, at
+most three times. A second route in the same session had left 97 shorts.
 
 ``make part-b`` runs them all. The logic, the scan chains, the clock tree and
 the place of every cell of A are kept, and the sign-off configuration of B

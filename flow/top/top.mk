@@ -31,7 +31,8 @@ TOP_PART_FILES  := $(TOP_PART_LEF) $(foreach corner,SS FF,$(TOP_PART_VIEWS)/tm_p
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_RESULTS=$(TOP_RESULTS) TOP_THREADS=$(TOP_THREADS) \
           TOP_PART_LEF=$(TOP_PART_LEF) TOP_PART_VIEWS=$(TOP_PART_VIEWS) TOP_PART_CHAINS=$(TOP_PART_CHAINS)
 TOP_ROUTE = env $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -exit
-TOP_LOAD  = flow/top/load.tcl $(TOP_SDC)
+# Every stage after the floorplan times the top with the partition's views
+TOP_LOAD  = flow/top/load.tcl $(TOP_SDC) $(TOP_PART_FILES)
 
 # ----------------------------------------------------------------------------
 # Restart by content

@@ -11,6 +11,7 @@ TOPB_VIEWS    ?= build/tm_part_b/views
 TOPB_PART_LEF ?= $(TOPB_VIEWS)/tm_part.lef
 TOPB_PART_GDS ?= build/tm_part_b/tm_part_b.gds
 TOPB_FILES    := $(TOPB_PART_LEF) $(foreach corner,SS FF,$(TOPB_VIEWS)/tm_part_$(corner).lib)
+TOPB_LOAD     := flow/top/load.tcl $(TOP_SDC) $(TOPB_FILES)
 
 TOPB_ENV   = FLOW_HOME=$(FLOW_HOME) TOP_RESULTS=$(TOPB_RESULTS) TOP_THREADS=$(TOP_THREADS) \
              TOP_PART_LEF=$(TOPB_PART_LEF) TOP_PART_VIEWS=$(TOPB_VIEWS) TOP_PART_CHAINS=$(TOP_PART_CHAINS)
@@ -49,12 +50,12 @@ topb-floorplan:
 	  env TOP_DB=$(TOPB_A_PLACE) TOP_DEF=$(TOPB_RESULTS)/a_place.def openroad -no_init -exit flow/top/write_def.tcl)
 	$(call topb_stage,3_scan,$(TOPB_RESULTS)/a_place.def $(TOPB_FILES) flow/top/floorplan_b.tcl,\
 	  env $(TOPB_ENV) TOP_A_DEF=$(TOPB_RESULTS)/a_place.def openroad -no_init -exit flow/top/floorplan_b.tcl)
-	$(call topb_stage,4_pdn,$(TOPB_RESULTS)/3_scan.odb $(TOP_LOAD) flow/top/rails.tcl flow/top/pdn.tcl flow/top/pdn_b.tcl,\
+	$(call topb_stage,4_pdn,$(TOPB_RESULTS)/3_scan.odb $(TOPB_LOAD) flow/top/rails.tcl flow/top/pdn.tcl flow/top/pdn_b.tcl,\
 	  $(TOPB_ROUTE) flow/top/pdn_b.tcl)
 
 topb-place: topb-floorplan
 	@cp $(TOPB_RESULTS)/4_pdn.odb $(TOPB_RESULTS)/6_stitch.odb
-	$(call topb_stage,7_place,$(TOPB_RESULTS)/6_stitch.odb $(TOP_LOAD) flow/top/detail_place.tcl,\
+	$(call topb_stage,7_place,$(TOPB_RESULTS)/6_stitch.odb $(TOPB_LOAD) flow/top/detail_place.tcl,\
 	  $(TOPB_ROUTE) flow/top/detail_place.tcl)
 
 # ----------------------------------------------------------------------------
@@ -62,27 +63,27 @@ topb-place: topb-floorplan
 # ----------------------------------------------------------------------------
 
 topb-cts: topb-place
-	$(call topb_stage,8_cts,$(TOPB_RESULTS)/7_place.odb $(TOP_LOAD) flow/top/cts.tcl,\
+	$(call topb_stage,8_cts,$(TOPB_RESULTS)/7_place.odb $(TOPB_LOAD) flow/top/cts.tcl,\
 	  $(TOPB_ROUTE) flow/top/cts.tcl)
 
 topb-groute: topb-cts
-	$(call topb_stage,9_groute,$(TOPB_RESULTS)/8_cts.odb $(TOP_LOAD) flow/top/global_route.tcl,\
+	$(call topb_stage,9_groute,$(TOPB_RESULTS)/8_cts.odb $(TOPB_LOAD) flow/top/global_route.tcl,\
 	  $(TOPB_ROUTE) flow/top/global_route.tcl)
 
 topb-route: topb-groute
-	$(call topb_stage,10_route,$(TOPB_RESULTS)/9_groute.odb $(TOP_LOAD) flow/top/detail_route.tcl,\
+	$(call topb_stage,10_route,$(TOPB_RESULTS)/9_groute.odb $(TOPB_LOAD) flow/top/detail_route.tcl,\
 	  env TOP_ROUTE_ITERATIONS=$(TOPB_ROUTE_ITERATIONS) $(TOPB_ROUTE) flow/top/detail_route.tcl)
 
 topb-final: topb-route
-	$(call topb_stage,10_fix,$(TOPB_RESULTS)/10_route.odb $(TOP_LOAD) flow/top/names.tcl flow/top/route_fix.tcl flow/reroute.tcl,\
+	$(call topb_stage,10_fix,$(TOPB_RESULTS)/10_route.odb $(TOPB_LOAD) flow/top/names.tcl flow/top/route_fix.tcl flow/reroute.tcl,\
 	  $(TOPB_ROUTE) flow/top/route_fix.tcl)
-	$(call topb_stage,10_eco,$(TOPB_RESULTS)/10_fix.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl scripts/flat_spef.tcl,\
+	$(call topb_stage,10_eco,$(TOPB_RESULTS)/10_fix.odb $(TOPB_LOAD) flow/top/slvt.tcl flow/top/eco.tcl flow/top/eco_apply.tcl scripts/flat_spef.tcl,\
 	  $(TOPB_ROUTE) flow/top/eco.tcl && $(TOPB_ROUTE) flow/top/eco_apply.tcl)
 	$(call topb_stage,10_links,$(TOPB_RESULTS)/10_eco.odb flow/top/rails.tcl flow/top/free_columns.py flow/top/rail_links.tcl,\
 	  $(TOPB_ROUTE) flow/top/rail_links.tcl)
-	$(call topb_stage,11_final,$(TOPB_RESULTS)/10_links.odb $(TOP_LOAD) flow/top/slvt.tcl flow/top/names.tcl flow/top/final.tcl,\
+	$(call topb_stage,11_final,$(TOPB_RESULTS)/10_links.odb $(TOPB_LOAD) flow/top/slvt.tcl flow/top/names.tcl flow/top/final.tcl,\
 	  $(TOPB_ROUTE) flow/top/final.tcl)
-	$(call topb_stage,11_spef,$(TOPB_RESULTS)/11_final.odb $(TOP_LOAD) flow/top/spef.tcl scripts/flat_spef.tcl,\
+	$(call topb_stage,11_spef,$(TOPB_RESULTS)/11_final.odb $(TOPB_LOAD) flow/top/spef.tcl scripts/flat_spef.tcl,\
 	  $(TOPB_ROUTE) flow/top/spef.tcl)
 
 # ----------------------------------------------------------------------------
