@@ -2039,22 +2039,29 @@ module lairg_tm_tb;
     sweep_start(8'hFF, 1, 0, 127);
     sweep_finish(-1, 20000);
 
-    // Carried payload words one bit away from rule 5's value, every bit in
+    // Carried payload words one bit away from a rule's value, every bit in
     // turn, each between two words equal to it. Histogram 4 starts and stops
-    // on rule 5, so the equal words complete it into bin 5 only, and a match
-    // on a differing word would split one completion into bins 2 and 3.
-    begin
+    // on that rule, so the equal words complete it into bin 5 only, and a match
+    // on a differing word would split one completion into bins 2 and 3. Each
+    // pass gives every partition another rule, so each rule's compare is
+    // walked in u_part0.
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < NUM_RULES; pass++) begin
       int        lags [4] = '{0, 1, 2, -1};
+      int        rules [4];
       bit [31:0] values [4];
       longint    at;
 
       /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++) begin
+        rules[p] = (p + pass) % NUM_RULES;
         values[p] = $urandom;
-        reg_write(part_addr(p, 'h150), 32'h0000_0F91);
-        reg_write(part_addr(p, 'h158), values[p]);
-        reg_write(part_addr(p, 'h15C), 32'hFFFF_FFFF);
-        reg_write(part_addr(p, 'h090), 32'h0000_0551);
+        reg_write(part_addr(p, 'h018), 32'h0000_0002);
+        reg_write(part_addr(p, 'h100 + 16 * rules[p]), 32'h0000_0F91);
+        reg_write(part_addr(p, 'h104 + 16 * rules[p]), 32'h0000_0000);
+        reg_write(part_addr(p, 'h108 + 16 * rules[p]), values[p]);
+        reg_write(part_addr(p, 'h10C + 16 * rules[p]), 32'hFFFF_FFFF);
+        reg_write(part_addr(p, 'h090), 32'h0000_0001 | (rules[p] << 8) | (rules[p] << 4));
       end
 
       start = cycle + 20;
@@ -2074,11 +2081,14 @@ module lairg_tm_tb;
 
       sweep(8'h0F, 1, 128, 130);
       /*verilator unroll_disable*/
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
         if (cap_words.size() == 12 && {cap_words[3 * p + 2], cap_words[3 * p + 1], cap_words[3 * p]} !== {32'd32, 160'd0})
-          fail($sformatf("u_part%0d histogram 4 bins 5 to 0 read %0d %0d %0d %0d %0d %0d, expected 32 and five 0",
-                         p, cap_words[3 * p + 2][63:32], cap_words[3 * p + 2][31:0], cap_words[3 * p + 1][63:32],
-                         cap_words[3 * p + 1][31:0], cap_words[3 * p][63:32], cap_words[3 * p][31:0]));
+          fail($sformatf("u_part%0d rule %0d: histogram 4 bins 5 to 0 read %0d %0d %0d %0d %0d %0d, expected 32 and five 0",
+                         p, rules[p], cap_words[3 * p + 2][63:32], cap_words[3 * p + 2][31:0],
+                         cap_words[3 * p + 1][63:32], cap_words[3 * p + 1][31:0], cap_words[3 * p][63:32],
+                         cap_words[3 * p][31:0]));
+        reg_write(part_addr(p, 'h100 + 16 * rules[p]), 32'h0000_0000);
+      end
     end
   endtask
 
