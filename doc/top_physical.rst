@@ -356,11 +356,11 @@ flip-flop. The table below gives the chains.
 ======  ==================  ========================  ======
 Chains  Partition segments  Top segments              Length
 ======  ==================  ========================  ======
-0 to 2  8 x 1,117           276 core                  9,212
-3       8 x 1,117           124 APB, then 152 core    9,212
-4       8 x 1,117           276 core                  9,212
-5       8 x 1,117           275 core                  9,211
-6, 7    8 x 1,116           283 core                  9,211
+0 to 2  8 x 1,128           275 core                  9,299
+3       8 x 1,128           124 APB, then 151 core    9,299
+4       8 x 1,128           275 core                  9,299
+5       8 x 1,127           283 core                  9,299
+6, 7    8 x 1,127           282 core                  9,298
 ======  ==================  ========================  ======
 
 The core segments are cut from the core flip-flops sorted west to east, and

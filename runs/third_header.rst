@@ -1,0 +1,141 @@
+===========================================================================
+Third header of a bonded beat: RTL change, layout and sign-off
+===========================================================================
+
+1 Cause and change
+==================
+
+After an HEC error the hunt can find a header inside the same beat, so a
+bonded beat can hold three headers, one or two of them with an HEC error.
+The delineator's slot picker kept the first two headers of a beat, whatever
+their HEC, and the third never reached the match rules, the injector, the
+trigger, the histograms or the counters. At most two headers of a beat have
+a correct HEC, so the slots now take the headers with a correct HEC and the
+headers with an HEC error leave the delineator as counter events of their
+own. A beat then brings up to three counter events. The steering gives the
+two engines, in order, the slots' events, the oldest waiting HEC-error
+event and the beat's HEC-error events, and an HEC-error event without an
+engine waits in a queue of four (specification sections 4.1, 4.2 and 7.1 to
+7.4, commit 2cdedfe). Synthesis gave 44,476 cells against 43,761 before.
+
+The testbench's ``three_headers`` (commit 0c283e7) drives the beats of the
+defect on partition 0. On the RTL of commit 795176f it fails with 40
+errors, the first of them:
+
+.. code-block:: text
+
+   ERROR cycle 902: HopID 42 reads {bytes, packets} = {0, 0}, expected {8, 1}
+   ERROR cycle 1445: u_part0 egress word 3 is 400402a1 (valid 1), expected 4004f2a1
+   ERROR cycle 1815: INJ_FIRED reads 0 after the injection pass, expected 1
+   ERROR cycle 2569: TRIG_OUT_TIME 0000_00000113 (was 00000113), expected 00000000_0000094e from trig_out in cycle n + 9
+   ERROR cycle 4374: histogram 0 bins 1 and 0 read 0 and 0, expected 1 and 0
+   ERROR cycle 6872: HopID 65 reads 0 HEC errors, expected 1
+   BENCH FAIL (40 errors)
+
+On the changed RTL it passes, and the other runs pass unchanged. The
+existing random traffic never made a beat with three headers; the test
+adds lone HEC errors to its own random part only.
+
+2 Layout runs
+=============
+
+Every level was laid out again from the changed RTL. The partition needed
+two fixes on the way, each found by a sign-off run and each put into the
+flow as a stage change.
+
+=======================  ==========================  ==========================
+Partition run            Sign-off finding            Fix
+=======================  ==========================  ==========================
+2cdedfe                  static drop VSS 0.530%      SRAM clock buffers placed
+                         (limit 0.5%) at the clock   across a VSS strap of
+                         buffer of u_count1's SRAM   their row segment
+                         B, at a row segment's end   (clock stage)
+07aca27                  hold -0.19 ps at FF and     routed hold and setup
+                         -0.88 ps at TT on two scan  repair after the swaps,
+                         paths (flow read +5.0 ps    with B's repair script
+                         before, -0.2 ps after)
+=======================  ==========================  ==========================
+
+The first sign-off run, on the layout of 2cdedfe, read:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1371 s
+           fail drop/VSS: 0.52971 % (at most 0.5), 3.71 mV at clkbuf_sram_u_stats_u_count1_u_sram_b_u_mem (162.216, 93.96)
+   figures: ... setup_slack_ns=0.007323 hold_slack_ns=0.000106 ...
+
+The row segment of that buffer runs from x = 145.5 to 162.7 um between two
+SRAMs. Its rails reach the M5 straps every 2.7 um up to x = 160.1 um, and
+the buffer sat at 161.8 to 162.7 um. The drop along the segment read 0.05 mV
+in its middle, 1.4 mV at the last via and 3.7 mV at the buffer. The clock
+stage now moves each SRAM's clock buffer across the nearest VSS strap that
+lands on its segment (2.05 um for that buffer, 0.05 to 2.32 um for the
+others).
+
+Until then A's only hold repair was the clock stage's, with a margin of
+10 ps. On the layout after the move (commit 07aca27), the
+flow's own final report read hold -0.2 ps at FF, and a sign-off run of the
+slack check alone read:
+
+.. code-block:: text
+
+   fail hold/func/TT: -0.000883 ns (at least 0), scan_in[3] to stamp_delay[260]_reg/SI
+   fail hold/func/FF: -0.000187 ns (at least 0), u_stats.u_count0.u_pipe.held[6]_reg/QN to rule_pay_mask[111]_reg/SI
+
+A's flow now runs B's routed repair after the swaps (``10_repair.odb``):
+21 cells new or resized, 42 nets rerouted in 977 s, 0 router violations,
+and the flow's final report then read setup +18.9 ps at SS and hold +5.0 ps
+at FF.
+
+B's cut route stopped on the first new A database with DRT-1231 (pin
+``framing_count[2]_reg/SE`` without an access point, a kept net far from
+the cut). A second detailed route in the same session, after that net was
+unrouted, left 97 violations (48 shorts) that 60 iterations did not clear.
+The stage now ends with status 3 and the pins listed, and make runs it
+again in a new session with those nets unrouted.
+
+The top flows kept their placement over the new partition views, because
+only the floorplan's restart key held the views (the floorplan database
+was the same byte for byte). Every top stage's key now holds them.
+
+3 Mutants and a listed miss
+===========================
+
+The first sign-off runs of the changed RTL left three survivors among the
+partition's 50 mutants (29 of 30 and 18 of 20, above the bars):
+
+- the carried payload compare of rule 4, bit 9 stuck at 0. The bench
+  never gave a carried first payload word that differs from a rule's value
+  in one masked bit. The lookahead run now walks every bit of such a word
+  against every rule, one rule a pass in each partition. With sign-off's
+  mutated netlist it fails on this mutant (``u_part3 rule 4: histogram 4
+  bins 5 to 0 read 31 0 1 1 0 0, expected 32 and five 0``) and passes with
+  none (commit 688a492). A first version of the walk used rule 5 alone and
+  missed it.
+- the reset of bank 0's readout register in the histograms, stuck inactive.
+  It differs from the design only in the cycle after a reset of one cycle
+  that falls on a readout take, and the top cannot send a request to the
+  partition early enough after such a reset to see it. No test through the
+  top reaches it. The histogram run now also reads fresh completions after
+  its reset in mid-readout.
+- the reset value of the delineator's hunt state, inverted. Every reset is
+  followed by a break (the deskew is blind until a common idle run) before
+  the first valid beat, and the break sets hunt in both, so no input tells
+  the two apart.
+
+Probing the second survivor with resets of one cycle in test mode during a
+histogram readout found a design weakness: the partition leaves reset one
+cycle after the top, because of the extra register on its reset input, so
+a response that the partition registers at the top's reset edge reaches the
+capture FIFO after the top has left reset. The stray word takes the
+readout's reserved count below zero, and the next sweep then never issues
+a request. ``+test=reset_pulse`` shows it and fails on the current RTL:
+
+.. code-block:: text
+
+   ERROR cycle 1304: 1 capture words after a reset of one cycle in mid-readout
+   BENCH FAIL (1 errors)
+
+It is kept in the testbench as a listed miss, outside the sign-off run
+list, since only test mode allows a reset of one cycle. The RTL is not
+changed for it here.
