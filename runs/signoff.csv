@@ -42,35 +42,35 @@ tm_part,bench_cycles,4440
 tm_part,bench_headers_per_cycle,2
 tm_part,bench_latency_max_cycles,13
 tm_part,bench_latency_min_cycles,13
-tm_part,cell_area_um2,7199.95
+tm_part,cell_area_um2,7320.56
 tm_part,core_area_um2,17915.9
 tm_part,die_area_um2,18215.7
 tm_part,excepted_endpoints,0
 tm_part,exceptions,4
-tm_part,hold_slack_ns,0.002386
+tm_part,hold_slack_ns,0.004586
 tm_part,period_ns,0.941
-tm_part,power_mw,74.412
-tm_part,setup_slack_ns,0.009213
-tm_part,synth_cells,43761
-tm_part,timed_endpoints,37264
-tm_part,wire_length_um,303059
+tm_part,power_mw,74.8878
+tm_part,setup_slack_ns,0.02393
+tm_part,synth_cells,44470
+tm_part,timed_endpoints,37612
+tm_part,wire_length_um,310475
 tm_part_b,bench_beats_per_cycle,1
 tm_part_b,bench_cycles,4440
 tm_part_b,bench_headers_per_cycle,2
 tm_part_b,bench_latency_max_cycles,13
 tm_part_b,bench_latency_min_cycles,13
-tm_part_b,cell_area_um2,7200.68
+tm_part_b,cell_area_um2,7320.71
 tm_part_b,core_area_um2,16796.2
 tm_part_b,die_area_um2,17088.9
 tm_part_b,excepted_endpoints,0
 tm_part_b,exceptions,4
-tm_part_b,hold_slack_ns,0.005124
+tm_part_b,hold_slack_ns,0.001875
 tm_part_b,period_ns,0.941
-tm_part_b,power_mw,74.4127
-tm_part_b,setup_slack_ns,0.009298
-tm_part_b,synth_cells,43761
-tm_part_b,timed_endpoints,37264
-tm_part_b,wire_length_um,301588
+tm_part_b,power_mw,74.8881
+tm_part_b,setup_slack_ns,0.023926
+tm_part_b,synth_cells,44470
+tm_part_b,timed_endpoints,37612
+tm_part_b,wire_length_um,308999
 tm_part_b_eco1,bench_beats_per_cycle,1
 tm_part_b_eco1,bench_cycles,4440
 tm_part_b_eco1,bench_headers_per_cycle,2

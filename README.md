@@ -22,70 +22,57 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-**Release 1.1 is in progress and not signed off.** It adds a one-shot to
-the injector (`INJ_CTRL[15]`, specification section 6.3) to both
-revisions as an ECO on their routed release 1.0.1 databases (physical
-design section 10, `runs/one_shot_eco.rst`). `rtl/`, the testbench and the
-release flow are those of release 1.0.1; the RTL and testbench change are
-patches in `eco/one_shot/`, which make applies to a copy in `build/eco1/src`.
-`make signoff` now builds release 1.1 (the release 1.0.1 layouts, the ECO
-of both partitions, the reassembled tops, sign-off of the four ECO levels
-`tm_part_eco1`, `tm_part_b_eco1`, `lairg_tm_eco1` and `lairg_tm_b_eco1`,
-their own checks and hand-off views); `make signoff-1.0.1` is release
-1.0.1's whole sign-off as before.
+**Release 1.0.2 is being signed off and is not released.** It corrects
+the third header of a bonded beat: after an HEC error a beat can hold
+three headers, and the third was never counted, matched or edited. The
+slots now take the headers with a correct HEC (at most two a beat), and
+each header with an HEC error is a counter event of its own, which waits
+in a queue of four when both engines are taken (specification sections
+4.1, 4.2 and 7.1 to 7.4). Every level was laid out again from the changed
+RTL (`runs/third_header.rst`). The specification and interface also state
+the outcomes listed in their sections 3.1, 5, 6.1, 7.4, 7.5, 8.6 and
+interface sections 5, 8, 9 and 10, and the own flat timing fails whenever
+a SPEF is missing.
 
-What stands at this commit:
+What stands, from `make signoff` of commit ad22008 (layouts) with the
+partition's record run repeated at commit 688a492, whose testbench adds
+the carried payload walk over every rule:
 
-- The specification, interface, reference model and testbench take the
-  one-shot. The patched bench passes its 12 runs on the patched RTL and
-  every one-shot sub-case fails on the release 1.0.1 RTL; coverage of the
-  patched RTL is 99.71% of lines and 99.73% of branches, mutants 29 of 30
-  and 18 of 20, and three faults planted in the one-shot logic are each
-  caught by the bench (sign-off `faults`, 3 of 3). CI runs these checks
-  beside the release ones.
-- The ECO route's output passes sign-off's routing, DRC and LVS on the
-  partition trial, after a repair of the corner-spacing markers that the
-  router left against held wires (`runs/eco_route_signoff.rst`).
-- The gate patch (21 cells, 9 moved pins) is written by
-  `eco/one_shot/gate_patch.py`. On both partitions it passes sign-off with
-  `--record`: **`tm_part_eco1` SIGNOFF PASS (30 checks)** and
-  **`tm_part_b_eco1` SIGNOFF PASS (30 checks)**, on the build of commit
-  5a35c41 (`runs/one_shot_eco.rst`, section 8). `equiv` and `rtl` prove
-  the ECO'd netlists against the patched RTL; the own checks of both ECO
-  levels pass (`make checks-eco1`, `make checks-eco1-b`), with the top's
-  scan chains 6 and 7 at 9,219 flops.
-- Five earlier trials on the routed partitions are recorded there. The
-  first sign-off run, on the third, found a setup miss of 8.85 ps at the
-  one-shot bit's write decode and 16 count registers differing from the
-  patched RTL in `equiv` (slot 0's count term had been taken from a partial
-  compare); the fifth read -0.3 ps at SS through slot 1's block.
-- The reassembled tops are not signed off. A run of sign-off's logic,
-  timing and project groups read setup +24.6 ps (A) and +24.9 ps (B) at
-  SS, hold +17.2 and +10.8 ps at FF, with `equiv`, `rtl`, `levels` and
-  `slack` passing (`runs/one_shot_eco.rst`, section 9).
-- Not run: the whole sign-off of the two tops, `--release` at the four ECO levels, the hand-off
-  views and view checks of the ECO levels, the tops' TT views, and one
-  clean `make signoff` of release 1.1. CI with the release 1.1 checks
-  passed on a clean clone of edd2373 with an empty `HOME` in 897 s, beside
-  the own checks of B's ECO level on 7 cores.
+- `tm_part`: SIGNOFF PASS with `--record`, 28 checks: setup +23.9 ps at
+  SS, hold +4.6 ps at FF, static drop VDD 0.39% and VSS 0.38%, coverage
+  99.62% of lines and 99.46% of branches, mutants 30 of 30 and 18 of 20.
+- `tm_part_b`: SIGNOFF PASS with `--record`, 29 checks: setup +23.9 ps,
+  hold +1.9 ps at FF, drop VDD 0.41% and VSS 0.38%, frozen against A's
+  final database with 0 changes, mutants 30 of 30 and 18 of 20.
+- `lairg_tm` and `lairg_tm_b`: placed and routing on the new partition
+  views; not signed off.
 
-The table below gives the figures of the two ECO'd partitions from their
-sign-off runs with `--record` on the build of commit 5a35c41.
+The layout flow changed in four places on the way, each after a sign-off
+finding (`runs/third_header.rst`, section 2): the SRAMs' clock buffers are
+placed across a VSS strap (the first layout read 0.53% of VSS drop), A's
+routed database gets B's hold and setup repair (the next read hold
+-0.19 ps at FF), B's cut route is run again in a new session when the
+router stops on a pin without access point, and every top stage restarts
+when the partition's views change.
 
-| Target | Specification or change | tm_part_eco1 | tm_part_b_eco1 |
-|---|---|---|---|
-| Setup at SS | slack >= 0 | +7.1 ps | +7.1 ps |
-| Hold at FF | slack >= 0 | +2.4 ps | +4.9 ps |
-| Frozen against release 1.0.1 | ports, pins, pin order, outline, placement, clock tree | pass; 21 cells added, 0 removed, 0 resized, 0 moved; 97 nets rerouted | pass; the same |
-| Equivalence with the patched RTL | `equiv`, `rtl` | pass | pass |
-| Coverage, mutants, faults | 90%; 26 of 30, 14 of 20; one-shot faults caught | pass; 96.7%, 90%; 3 of 3 | the same |
-| Scan chains | 8 equal chains | 8 of 1,117, shift passes; top chains 6 and 7 at 9,219 | 8 of 1,117, shift passes |
-| Flat timing with the ECO'd partitions | slack >= 0 | +7.1 ps setup, +2.4 ps hold | +7.1 ps setup, +5.3 ps hold |
-| Static IR drop | 0.5% | 0.45% | 0.47% |
+Open at this commit:
 
-The release 1.0.1 partition rebuilt on this machine from the current
-checkout, whose partition and top flows equal release 1.0.1's, passed
-`signoff run --release` (29 checks, record 19 of 19).
+- The sign-off of both tops, the own checks of both levels (scan shift,
+  four-state reset, flat timing at SS and FF in both modes, utilization,
+  channels, SLVT, B's pins, loads), the hand-off views and `make
+  view-check`, and `--release` at all four levels.
+- A reset of one cycle in test mode during a histogram readout leaves a
+  stray capture word and stops the next sweep (`+test=reset_pulse`, which
+  fails and is kept out of the sign-off run list; `runs/third_header.rst`,
+  section 3). The RTL is not changed for it.
+- The HEC-error queue loses per-HopID HEC counts only in the overflow case
+  that specification section 7.2 states; no queue depth makes two engines
+  lossless for a stream with an HEC error in every second header.
+
+The one-shot ECO of release 1.1 is deferred. Its two ECO'd partitions
+passed sign-off on the build of commit 5a35c41 (`runs/one_shot_eco.rst`,
+section 8) and its tops were not signed off; its flow runs at commit
+795176f and is not part of the build (see Use).
 
 **Release 1.0.1 is commit a950c81.** `make signoff` of a fresh clone of
 that commit, with an empty `build/` and the locked limits beside the
@@ -267,16 +254,14 @@ database there and is redone when the content of its inputs changes.
 | `make checks-b` | the same checks on revision B, with the pin check against A |
 | `make handoff` | hand-off views of both levels and revisions in `build/handoff/` |
 | `make checks-bad` | each own check on its bad input, which must fail |
-| `make eco-route-trial-part` | on a copy of the final partition: resize a cell, add a buffer, reroute only the changed nets, and compare timing and wires before and after (`eco-route-trial-top` on the top) |
 | `make view-check` | each top's Liberty view against the top's own timing at the capture, lane and APB ports, at SS and FF |
 | `make pictures` | the layout pictures of all four levels in `runs/` from a build |
-| `make eco-route-trial-signoff` | the partition trial of the ECO route taken through hold repair, final database and GDS, for `signoff/eco_route_trial.toml` |
-| `make eco1-src`, `make eco1-synth` | the release 1.1 RTL and testbench as patched copies in `build/eco1/src`, and the patched RTL's netlist |
-| `make eco1-tm_part`, `make eco1-tm_part_b` | the one-shot ECO on a revision's routed partition: gate patch, placement, clock leaf and scan, ECO route, timing before and after, final database, GDS and views |
-| `make eco1-lairg_tm`, `make eco1-lairg_tm_b` | a top reassembled with its ECO'd partition (GDS; the abstract must equal release 1.0.1's) |
-| `make checks-eco1`, `make checks-eco1-b`, `make handoff-eco1` | the own checks and hand-off views of the release 1.1 levels |
-| `make eco1-patch-bad` | the gate patch check on two bad patches, which must fail |
-| `make signoff` | release 1.1: both revisions' release 1.0.1 layouts, the one-shot ECO, `signoff` of the four ECO levels (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), their own checks, hand-off and view checks |
-| `make signoff-1.0.1` | release 1.0.1: A and then B from a clean checkout to GDS, `signoff` of all four, the own checks and the hand-off views |
+| `make signoff` | A and then B from a clean checkout to GDS, `signoff` of all four levels (with `--record`, or the release bars with `SIGNOFF_RELEASE=1`), the own checks, the hand-off views and the view checks |
 
 CI runs `.ci/run`, which calls `make test`.
+
+The one-shot ECO of release 1.1 (physical design section 10) and the ECO
+route trials are not part of the build: `flow/one_shot.mk`,
+`flow/eco_route.mk`, `scripts/signoff_eco1.sh`, `eco/one_shot/` and the
+`*_eco1` and `eco_route_trial` sign-off configurations run at commit 795176f,
+whose Makefile includes them and whose `rtl/` is release 1.0.1's.
