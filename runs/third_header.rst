@@ -139,3 +139,39 @@ a request. ``+test=reset_pulse`` shows it and fails on the current RTL:
 It is kept in the testbench as a listed miss, outside the sign-off run
 list, since only test mode allows a reset of one cycle. The RTL is not
 changed for it here.
+
+4 Tops
+======
+
+Both tops were placed, clocked and globally routed on the new partition
+views by ``make signoff`` of commit ad22008, and were in detailed routing
+when that run was stopped, so neither top was signed off and no own check
+of either level ran. Their global route read setup far below the earlier
+builds (-16.2 to -18.6 ps at this stage):
+
+=====================================  ==============  ==============
+Figure, global route                   lairg_tm        lairg_tm_b
+=====================================  ==============  ==============
+Setup WNS at SS, after repair          -137.7 ps       -122.6 ps
+Hold WNS at FF, after repair           +8.8 ps         +12.0 ps
+Router violations, iteration 0         8,000           7,952
+=====================================  ==============  ==============
+
+The worst paths run from ``cap_ready`` into the capture registers. In A's
+global route stage, setup repair reached -6.8 ps, then the second hold
+repair mended a -3.7 ps miss at ``cap_data[39]`` with delay cells on the
+shared stem of ``cap_ready`` (``hold13480``, HB4xp67, 107 ps at SS), after
+which 72 capture registers missed setup by up to 126 ps and the setup
+repair that follows may not remove hold buffers. The same stage on the
+release 1.0.1 partition views left hold met there before that repair. Why
+the capture registers' hold moved with the new partition views was not
+traced.
+
+5 Not run
+=========
+
+The sign-off of both tops, the own checks of both levels, the hand-off
+views, ``make view-check``, ``--release`` at any level and CI on a clean
+clone of the final commit were not run. CI's own function steps (lock,
+design, bench, coverage and mutants of the partition) passed inside the
+partition's sign-off runs above; the top's were not run.

@@ -22,9 +22,10 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-**Release 1.0.2 is being signed off and is not released.** It corrects
-the third header of a bonded beat: after an HEC error a beat can hold
-three headers, and the third was never counted, matched or edited. The
+**Release 1.0.2 is not signed off: both partitions pass, the tops do
+not yet meet setup.** It corrects the third header of a bonded beat: after
+an HEC error a beat can hold three headers, and the third was never
+counted, matched or edited. The
 slots now take the headers with a correct HEC (at most two a beat), and
 each header with an HEC error is a counter event of its own, which waits
 in a queue of four when both engines are taken (specification sections
@@ -44,8 +45,12 @@ the carried payload walk over every rule:
 - `tm_part_b`: SIGNOFF PASS with `--record`, 29 checks: setup +23.9 ps,
   hold +1.9 ps at FF, drop VDD 0.41% and VSS 0.38%, frozen against A's
   final database with 0 changes, mutants 30 of 30 and 18 of 20.
-- `lairg_tm` and `lairg_tm_b`: placed and routing on the new partition
-  views; not signed off.
+- `lairg_tm` and `lairg_tm_b`: placed, clocked and globally routed on the
+  new partition views, then stopped in detailed routing. Their global
+  route read setup -137.7 ps (A) and -122.6 ps (B) at SS, against -16 to
+  -19 ps in earlier builds: the top's hold repair put a delay cell on the
+  shared stem of `cap_ready`, and 72 capture registers then missed setup
+  (`runs/third_header.rst`, section 4). Neither top is signed off.
 
 The layout flow changed in four places on the way, each after a sign-off
 finding (`runs/third_header.rst`, section 2): the SRAMs' clock buffers are
@@ -57,6 +62,7 @@ when the partition's views change.
 
 Open at this commit:
 
+- The tops' setup after global route (above), whose cause is not traced.
 - The sign-off of both tops, the own checks of both levels (scan shift,
   four-state reset, flat timing at SS and FF in both modes, utilization,
   channels, SLVT, B's pins, loads), the hand-off views and `make
@@ -192,7 +198,8 @@ bench, coverage and mutants pass with it.
 ## Targets and measured results
 
 The table below compares the targets of the specification with the figures
-of release 1.0.1. "record" names the `signoff run --record` of each level on
+of release 1.0.1, whose RTL drops the third header of a beat. Release
+1.0.2's partition figures are in the status above. "record" names the `signoff run --record` of each level on
 the release build of commit a950c81 (`runs/release_a950c81.rst`); the
 clean `make signoff` of a950c81 wrote the same record byte for byte, and
 the `signoff run --release` of each level on its build passed with the
