@@ -171,7 +171,8 @@ traced.
 =========
 
 The sign-off of both tops, the own checks of both levels, the hand-off
-views, ``make view-check``, ``--release`` at any level and CI on a clean
-clone of the final commit were not run. CI's own function steps (lock,
-design, bench, coverage and mutants of the partition) passed inside the
-partition's sign-off runs above; the top's were not run.
+views, ``make view-check`` and ``--release`` at any level were not run.
+The top's function checks (lock, design, bench, coverage and mutants of
+``lairg_tm``, commit 1530f6a) passed, with one surviving mutant, a carry
+bit of a histogram adder in ``u_part6``. CI passed on a clean clone of
+commit 8da0da3 with an empty ``HOME`` in 830 s.

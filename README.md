@@ -51,6 +51,11 @@ the carried payload walk over every rule:
   -19 ps in earlier builds: the top's hold repair put a delay cell on the
   shared stem of `cap_ready`, and 72 capture registers then missed setup
   (`runs/third_header.rst`, section 4). Neither top is signed off.
+- The top's function checks (`signoff run signoff/lairg_tm.toml --only
+  lock,design,bench,coverage,mutants` at commit 1530f6a) pass: coverage
+  99.70% of lines and 99.59% of branches, mutants 29 of 30 and 20 of 20.
+- CI (`.ci/run`, which calls `make test`) passed on a clean clone of
+  commit 8da0da3 with an empty `HOME` in 830 s.
 
 The layout flow changed in four places on the way, each after a sign-off
 finding (`runs/third_header.rst`, section 2): the SRAMs' clock buffers are
