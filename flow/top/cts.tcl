@@ -4,6 +4,7 @@
 
 set stage_input $::env(TOP_RESULTS)/7_place.odb
 source flow/top/load.tcl
+source flow/top/hold_nets.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -588,15 +589,17 @@ repair_timing -setup -setup_margin 0.0
 # of about 110 to 340 ps between the two, and a delay cell at cap_ready
 # pushed all its branches out of it.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set capture_hold_stage cts
+puts "cts: [capture_hold_fix 20.0 60.0 0] capture hold buffers"
 set port_nets [input_port_nets]
 set_dont_touch $port_nets
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+repair_hold -hold_margin 20 -max_buffer_percent 60
 repair_timing -setup -setup_margin 0.0
 
 # Shift paths, lockup latches included, get their own hold repair
 read_mode shift
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+repair_hold -hold_margin 20 -max_buffer_percent 60
 read_mode func
 unset_dont_touch $port_nets
 repair_timing -setup -setup_margin 0.0

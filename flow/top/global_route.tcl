@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 set stage_input $::env(TOP_RESULTS)/8_cts.odb
 source flow/top/load.tcl
+source flow/top/hold_nets.tcl
 
 # Signals on M2 to M7, clocks from M4. M8 and M9 carry only the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -53,12 +54,14 @@ repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 read_mode func
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set capture_hold_stage groute
+puts "groute: [capture_hold_fix 20.0 60.0 1] capture hold buffers"
 set port_nets [input_port_nets]
 set_dont_touch $port_nets
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+repair_hold -hold_margin 20 -max_buffer_percent 60
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 read_mode shift
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+repair_hold -hold_margin 20 -max_buffer_percent 60
 read_mode func
 unset_dont_touch $port_nets
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
@@ -67,10 +70,11 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # took buffers off cap_ready's cone and left the capture registers at
 # -5.4 ps of hold in the first run that cut wires at 100 um. No stage after
 # routing repairs hold, while setup is closed there by cell swaps.
+puts "groute: [capture_hold_fix 20.0 60.0 1] capture hold buffers"
 set_dont_touch $port_nets
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+repair_hold -hold_margin 20 -max_buffer_percent 60
 read_mode shift
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+repair_hold -hold_margin 20 -max_buffer_percent 60
 read_mode func
 unset_dont_touch $port_nets
 detailed_placement

@@ -126,11 +126,11 @@ top-place: top-floorplan
 # ----------------------------------------------------------------------------
 
 top-cts: top-place
-	$(call top_stage,8_cts,$(TOP_RESULTS)/7_place.odb $(TOP_LOAD) flow/top/cts.tcl,\
+	$(call top_stage,8_cts,$(TOP_RESULTS)/7_place.odb $(TOP_LOAD) flow/top/cts.tcl flow/top/hold_nets.tcl,\
 	  $(TOP_ROUTE) flow/top/cts.tcl)
 
 top-route: top-cts
-	$(call top_stage,9_groute,$(TOP_RESULTS)/8_cts.odb $(TOP_LOAD) flow/top/global_route.tcl,\
+	$(call top_stage,9_groute,$(TOP_RESULTS)/8_cts.odb $(TOP_LOAD) flow/top/global_route.tcl flow/top/hold_nets.tcl,\
 	  $(TOP_ROUTE) flow/top/global_route.tcl)
 	$(call top_stage,10_route,$(TOP_RESULTS)/9_groute.odb $(TOP_LOAD) flow/top/detail_route.tcl,\
 	  $(TOP_ROUTE) flow/top/detail_route.tcl)

@@ -63,11 +63,11 @@ topb-place: topb-floorplan
 # ----------------------------------------------------------------------------
 
 topb-cts: topb-place
-	$(call topb_stage,8_cts,$(TOPB_RESULTS)/7_place.odb $(TOPB_LOAD) flow/top/cts.tcl,\
+	$(call topb_stage,8_cts,$(TOPB_RESULTS)/7_place.odb $(TOPB_LOAD) flow/top/cts.tcl flow/top/hold_nets.tcl,\
 	  $(TOPB_ROUTE) flow/top/cts.tcl)
 
 topb-groute: topb-cts
-	$(call topb_stage,9_groute,$(TOPB_RESULTS)/8_cts.odb $(TOPB_LOAD) flow/top/global_route.tcl,\
+	$(call topb_stage,9_groute,$(TOPB_RESULTS)/8_cts.odb $(TOPB_LOAD) flow/top/global_route.tcl flow/top/hold_nets.tcl,\
 	  $(TOPB_ROUTE) flow/top/global_route.tcl)
 
 topb-route: topb-groute
