@@ -51,8 +51,9 @@ proc capture_stems {} {
     }
   }
   puts "capture_stems: [llength $names] of [dict size $seen] nets of cap_ready's cone have setup under $::capture_setup_guard ps"
+  # None in mode shift, which times the cone at 10 ns
   if {![llength $names]} {
-    error "capture_stems: no net kept in cap_ready's cone"
+    return {}
   }
   set nets [get_nets [lmap name $names {string map {[ \\[ ] \\]} $name}]]
   if {[llength $nets] != [llength $names]} {
@@ -65,9 +66,13 @@ proc capture_stems {} {
 # the setup repairs, whose pin swaps stop on a net that is kept.
 proc repair_hold {args} {
   set stems [capture_stems]
-  set_dont_touch $stems
+  if {[llength $stems]} {
+    set_dont_touch $stems
+  }
   repair_timing -hold {*}$args
-  unset_dont_touch $stems
+  if {[llength $stems]} {
+    unset_dont_touch $stems
+  }
 }
 
 # Capture registers' D pins, found from cap_ready through combinational cells
