@@ -330,6 +330,18 @@ delay cell in front of the buffer had delayed every branch for the short one
 to ``cap_valid`` and pushed the capture port's long branches 98 ps past
 their setup window.
 
+Behind the port's buffer, ``cap_ready`` reaches each capture register's
+gates along two branches: a short one, which bounds hold at FF, and a long
+one, which bounds setup at SS. The repair does not keep setup on the nets
+that it delays, and a delay cell on a net that both branches share slowed
+every capture register. The clock and global-route stages therefore mend the
+capture registers first (``flow/top/hold_nets.tcl``): while a capture
+register holds less than 20 ps at FF, a BUFx2 goes in front of the input pin
+of its worst hold path that lies nearest the register and has at least
+60 ps of setup at SS, so that only the short branch slows. The general hold
+repair then runs with every net of the cone under 100 ps of setup kept
+whole.
+
 ``apb_clk`` has its own tree from its north pin to the 124 APB registers and
 the APB segment's lockup latch.
 

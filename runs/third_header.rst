@@ -143,11 +143,13 @@ changed for it here.
 4 Tops
 ======
 
+4.1 First build
+---------------
+
 Both tops were placed, clocked and globally routed on the new partition
 views by ``make signoff`` of commit ad22008, and were in detailed routing
-when that run was stopped, so neither top was signed off and no own check
-of either level ran. Their global route read setup far below the earlier
-builds (-16.2 to -18.6 ps at this stage):
+when that run was stopped. Their global route read setup far below the
+earlier builds (-16.2 to -18.6 ps at this stage):
 
 =====================================  ==============  ==============
 Figure, global route                   lairg_tm        lairg_tm_b
@@ -157,22 +159,117 @@ Hold WNS at FF, after repair           +8.8 ps         +12.0 ps
 Router violations, iteration 0         8,000           7,952
 =====================================  ==============  ==============
 
-The worst paths run from ``cap_ready`` into the capture registers. In A's
-global route stage, setup repair reached -6.8 ps, then the second hold
-repair mended a -3.7 ps miss at ``cap_data[39]`` with delay cells on the
-shared stem of ``cap_ready`` (``hold13480``, HB4xp67, 107 ps at SS), after
-which 72 capture registers missed setup by up to 126 ps and the setup
-repair that follows may not remove hold buffers. The same stage on the
-release 1.0.1 partition views left hold met there before that repair. Why
-the capture registers' hold moved with the new partition views was not
-traced.
+In A's global route stage, setup repair reached -6.8 ps, then the second
+hold repair mended a -3.7 ps miss at ``cap_data[39]`` with a delay cell on
+a net of ``cap_ready``'s cone that every capture register shares
+(``hold13480``, HB4xp67, 107 ps at SS), after which 72 capture registers
+missed setup by up to 126 ps, and the setup repair that follows may not
+remove hold buffers.
 
-5 Not run
+4.2 Cause
+---------
+
+The cause was read on a stand-in run of A (``make top-cts`` with the views
+that the top flow makes from the placed partition, 7 threads, in a folder of
+its own). Behind the port's buffer, ``cap_ready`` reaches each capture
+register's gates along two branches. On that run's clock-stage database,
+before its hold repair, the worst hold path of ``cap_data[59]`` ran
+``input57``, ``_08116_``, two buffers and pin A2 of the AO21 ``_08780_`` to
+the register, -23.3 ps at FF; that A2 pin had 221.6 ps of setup at SS,
+while the register's D pin had 34.4 ps, since the long branch enters the same
+AO21. A delay in front of A2 costs setup nothing; one on the net shared by
+both branches, or on the register's own D net, costs both.
+
+A first change kept every net that leads to more than one capture register
+out of the hold repair. The repair then put its delays on the registers' D
+nets, and on the stand-in run the setup repair after it started from
+-150.0 ps at ``cap_data[55]`` and ended at -16.5 ps, with hold back at
+-3.1 ps: the hold repair does not keep setup on the nets that it delays.
+This change was not committed.
+
+4.3 Change
+----------
+
+``flow/top/hold_nets.tcl`` (commits 3a982e7 and 7dc87c4) mends the capture
+registers before the general hold repair, in the clock stage and twice in
+the global-route stage: while a capture register holds less than 20 ps at
+FF, a BUFx2 goes in front of the input pin of its worst hold path that lies
+nearest the register and has at least 60 ps of setup at SS. The walk along
+the path stops at the launching register or port, so no delay goes into a
+clock tree (in a trial whose walk began at the path's start, each round
+made the capture registers' clock about 19 ps later at SS, and 8 rounds
+left as many registers short as the first). The general
+hold repair then runs with every net of the cone under 100 ps of setup kept
+whole. In mode ``shift`` no net of the cone is under that bound; the first
+build of 3a982e7 stopped there with an error, and 7dc87c4 keeps no net in
+that case.
+
+================================================  ==============  ==============
+Figure (build of 7dc87c4)                          lairg_tm        lairg_tm_b
+================================================  ==============  ==============
+Capture hold buffers, clock stage                  109 (7 rounds)  107 (6 rounds)
+Clock stage after repair: setup SS / hold FF       -1.8 / +20.0    +0.6 / +20.0
+Capture hold buffers, global route                 15 and 0        40 and 0
+Global route after repair: setup SS / hold FF      -14.0 / +17.6   -10.6 / +12.3
+================================================  ==============  ==============
+
+5 Sign-off of the build of 7dc87c4
+==================================
+
+``make signoff`` (``scripts/signoff_all.sh``) was started at commit
+3a982e7 in the working checkout, on a ``build/`` that held the partition's
+stages up to placement from earlier runs (their content keys unchanged).
+The partition, its ECO to B, both partitions' record runs, B's top to global
+route and B's detailed route ran as the script runs them. A's clock stage
+stopped on the shift-mode case of section 4.3; after commit 7dc87c4 A's
+branch was continued by hand with the script's commands (``make
+top-route``, ``make top-gds``, ``signoff run signoff/lairg_tm.toml
+--record -j 6``, then ``make -k checks``). The ``--release`` runs of both
+partitions ran beside the build, each pinned to cores 8 to 14 with ``-j 4``.
+
+.. code-block:: text
+
+   SIGNOFF PASS tm_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tm_part_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tm_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tm_part_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The last two lines are the ``--release`` runs. Both record runs wrote
+``runs/signoff.csv`` byte for byte as committed at 1530f6a: the partition
+layouts of this build equal those of ad22008 in every recorded figure.
+
+A's detailed route ended with 0 router violations after 12 iterations
+(its first took 43 minutes beside B's route and the partition
+runs), and its swap stage swapped 232 cells.
+Its record run began at 04:15. When it was last read it had passed 25
+checks and failed none:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, crossings, bench, coverage,
+         gatesim, placement, power, rtl, grid, macros, parasitics,
+         electrical, slack (36 of 36 items), corners, lvs, ir, exceptions,
+         clocks (16 of 16), constrained, sdc, routing
+
+Sign-off's own timing reports of that run read setup +21.2 ps at SS and
+hold +16.1 ps at FF in mode ``func``, shift setup +229.8 ps at SS, and its
+static analysis a drop of 1.53% on VDD and 1.88% on VSS. Its DRC had
+finished 49 of 395 windows 33 minutes after it began, which at that rate
+needs about four hours more, and its mutants had not run; so A's top has
+no verdict, no record row and no own checks from this build. The flow's
+own final report, with both corners in one session, read hold -9.2 ps at
+FF from ``u_west_quarter/time_out[10]`` into ``u_part2``'s ``tb_time[10]``
+(and -7.1 ps into ``trig_in``), where sign-off's hold check, one corner a
+session, passed. The difference was not traced.
+
+6 Not run
 =========
 
-The sign-off of both tops, the own checks of both levels, the hand-off
-views, ``make view-check`` and ``--release`` at any level were not run.
+B's detailed route was stopped at 05:08 with 2 router violations, to give
+the machine to a CI run, so its sign-off, ``make -k checks-b``, the hand-off views, ``make
+view-check`` of both tops and ``--release`` of both tops did not run.
 The top's function checks (lock, design, bench, coverage and mutants of
 ``lairg_tm``, commit 1530f6a) passed, with one surviving mutant, a carry
-bit of a histogram adder in ``u_part6``. CI passed on a clean clone of
-commit 8da0da3 with an empty ``HOME`` in 830 s.
+bit of a histogram adder in ``u_part6``. CI (``.ci/run``) passed on a clean clone
+of commit 7dc87c4 with an empty ``HOME`` in 1,130 s, beside A's record
+run.

@@ -13,7 +13,7 @@ cross-trigger matrix, the configuration fabric and the counter readout to the
 
 ![Routed partition tm_part](runs/tm_part_layout.png)
 
-The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png`, and the B partition in `runs/tm_part_b_layout.png`: pictures of the release build of commit a950c81 (`make pictures`).
+The routed A top is in `runs/lairg_tm_layout.png` and the B partition in `runs/tm_part_b_layout.png`, pictures of the build of commit 7dc87c4, as is the one above; `runs/lairg_tm_b_layout.png` is still the B top of the release build of commit a950c81 (`make pictures`, whose B top step failed for want of that layout).
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the physical design of the partition and the top in
@@ -22,56 +22,72 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-**Release 1.0.2 is not signed off: both partitions pass, the tops do
-not yet meet setup.** It corrects the third header of a bonded beat: after
+**Release 1.0.2 is not signed off: both partitions pass with `--record`
+and `--release`, the A top's sign-off run had not ended, and the B top was
+not routed to the end.** It corrects the third header of a bonded beat: after
 an HEC error a beat can hold three headers, and the third was never
-counted, matched or edited. The
-slots now take the headers with a correct HEC (at most two a beat), and
-each header with an HEC error is a counter event of its own, which waits
-in a queue of four when both engines are taken (specification sections
-4.1, 4.2 and 7.1 to 7.4). Every level was laid out again from the changed
-RTL (`runs/third_header.rst`). The specification and interface also state
-the outcomes listed in their sections 3.1, 5, 6.1, 7.4, 7.5, 8.6 and
-interface sections 5, 8, 9 and 10, and the own flat timing fails whenever
-a SPEF is missing.
+counted, matched or edited. The slots now take the headers with a correct
+HEC (at most two a beat), and each header with an HEC error is a counter
+event of its own, which waits in a queue of four when both engines are
+taken (specification sections 4.1, 4.2 and 7.1 to 7.4). Every level was
+laid out again from the changed RTL (`runs/third_header.rst`). The
+specification and interface also state the outcomes listed in their
+sections 3.1, 5, 6.1, 7.4, 7.5, 8.6 and interface sections 5, 8, 9 and 10,
+and the own flat timing fails whenever a SPEF is missing.
 
-What stands, from `make signoff` of commit ad22008 (layouts) with the
-partition's record run repeated at commit 688a492, whose testbench adds
-the carried payload walk over every rule:
+What stands, from the build of commit 7dc87c4 (`make signoff` started at
+3a982e7; A's top branch continued by hand with the script's commands after
+the fix of 7dc87c4, `runs/third_header.rst`, section 5):
 
-- `tm_part`: SIGNOFF PASS with `--record`, 28 checks: setup +23.9 ps at
-  SS, hold +4.6 ps at FF, static drop VDD 0.39% and VSS 0.38%, coverage
-  99.62% of lines and 99.46% of branches, mutants 30 of 30 and 18 of 20.
-- `tm_part_b`: SIGNOFF PASS with `--record`, 29 checks: setup +23.9 ps,
-  hold +1.9 ps at FF, drop VDD 0.41% and VSS 0.38%, frozen against A's
-  final database with 0 changes, mutants 30 of 30 and 18 of 20.
-- `lairg_tm` and `lairg_tm_b`: placed, clocked and globally routed on the
-  new partition views, then stopped in detailed routing. Their global
-  route read setup -137.7 ps (A) and -122.6 ps (B) at SS, against -16 to
-  -19 ps in earlier builds: the top's hold repair put a delay cell on the
-  shared stem of `cap_ready`, and 72 capture registers then missed setup
-  (`runs/third_header.rst`, section 4). Neither top is signed off.
+- `tm_part`: SIGNOFF PASS with `--record` (28 checks) and with `--release`
+  (29 checks): setup +23.9 ps at SS, hold +4.6 ps at FF, static drop VDD
+  0.39% and VSS 0.38%, coverage 99.62% of lines and 99.46% of branches,
+  mutants 30 of 30 and 18 of 20. The record run wrote `runs/signoff.csv`
+  byte for byte as at commit 688a492.
+- `tm_part_b`: SIGNOFF PASS with `--record` (29 checks) and with
+  `--release` (30 checks): setup +23.9 ps, hold +1.9 ps at FF, drop VDD
+  0.41% and VSS 0.38%, frozen against A's final database.
+- `lairg_tm`: routed with 0 router markers; its `signoff run --record` had
+  passed 25 checks and failed none when it was last read (setup +21.2 ps
+  at SS and hold +16.1 ps at FF in sign-off's timing reports, shift setup
+  +229.8 ps, static drop VDD 1.53% and VSS 1.88%; LVS, routing, clocks and
+  slack among the passes), with DRC (49 of its 395 windows done 33 minutes
+  after it began, so some four hours more at that rate) and mutants still
+  running. It is not signed off, and no record row was written.
+- `lairg_tm_b`: placed, clocked and globally routed with the same hold
+  change (setup -10.6 ps, hold +12.3 ps after the global route stage); its
+  detailed route was stopped at 2 router violations, so that CI could run
+  on the machine. Not signed off.
 - The top's function checks (`signoff run signoff/lairg_tm.toml --only
   lock,design,bench,coverage,mutants` at commit 1530f6a) pass: coverage
   99.70% of lines and 99.59% of branches, mutants 29 of 30 and 20 of 20.
-- CI (`.ci/run`, which calls `make test`) passed on a clean clone of
-  commit 8da0da3 with an empty `HOME` in 830 s.
+- CI (`.ci/run`, which calls `make test`): passed on a clean clone of
+  commit 7dc87c4 with an empty `HOME` in 1,130 s, beside the A top's
+  sign-off run.
 
-The layout flow changed in four places on the way, each after a sign-off
-finding (`runs/third_header.rst`, section 2): the SRAMs' clock buffers are
-placed across a VSS strap (the first layout read 0.53% of VSS drop), A's
-routed database gets B's hold and setup repair (the next read hold
--0.19 ps at FF), B's cut route is run again in a new session when the
+The top's global route had lost about 120 ps of setup in the first build
+of this release: `cap_ready` reaches each capture register along a short
+branch, which bounds hold at FF, and a long one, which bounds setup at SS,
+and the general hold repair put a 107 ps delay cell on a net that both
+share. The clock and global-route stages now mend the capture registers'
+hold with BUFx2 chains on the short branch alone
+(`flow/top/hold_nets.tcl`; top physical design, section 4).
+
+The layout flow changed in four more places on the way, each after a
+sign-off finding (`runs/third_header.rst`, section 2): the SRAMs' clock
+buffers are placed across a VSS strap (the first layout read 0.53% of VSS
+drop), A's routed database gets B's hold and setup repair (the next read
+hold -0.19 ps at FF), B's cut route is run again in a new session when the
 router stops on a pin without access point, and every top stage restarts
 when the partition's views change.
 
 Open at this commit:
 
-- The tops' setup after global route (above), whose cause is not traced.
-- The sign-off of both tops, the own checks of both levels (scan shift,
-  four-state reset, flat timing at SS and FF in both modes, utilization,
-  channels, SLVT, B's pins, loads), the hand-off views and `make
-  view-check`, and `--release` at all four levels.
+- The B top's detailed route (stopped at 2 violations), sign-off and
+  `make -k checks-b`; the hand-off views, `make view-check` of both tops
+  and `--release` of both tops.
+- The A top's sign-off: its DRC and mutants had not finished, so no
+  SIGNOFF PASS and no record row; `make -k checks` did not run.
 - A reset of one cycle in test mode during a histogram readout leaves a
   stray capture word and stops the next sweep (`+test=reset_pulse`, which
   fails and is kept out of the sign-off run list; `runs/third_header.rst`,
@@ -201,6 +217,28 @@ there instead of the room and finish logic (commit c9ad209). The top's
 bench, coverage and mutants pass with it.
 
 ## Targets and measured results
+
+Release 1.0.2, build of commit 7dc87c4 (`runs/third_header.rst`,
+section 5). "record" and "release" are the `signoff run` of each
+partition; "A top, partial" is the unfinished record run of `lairg_tm`,
+whose DRC and mutants had not ended.
+
+| Target | Specification | A | B | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +23.9 ps; lairg_tm +21.2 ps | tm_part_b +23.9 ps; lairg_tm_b not run | record and release 7dc87c4; A top, partial |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +4.6 ps; lairg_tm +16.1 ps | tm_part_b +1.9 ps | the same |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +229.8 ps | tm_part_b setup +5.44 ns | the same |
+| Slew at SS | at most 320 ps | tm_part 278.9 ps | tm_part_b 278.9 ps | record 7dc87c4 |
+| Clock slew at TT | at most 60 ps | tm_part 55.46 ps | tm_part_b 55.51 ps | record 7dc87c4 |
+| Port skew, core_clk at SS | at most 47.05 ps | tm_part 24.5 ps | tm_part_b 24.6 ps | record 7dc87c4 |
+| Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | record bench |
+| Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | record bench |
+| Outlines (goals) | tm_part 18,216 um2 | 18,216 um2 | 17,089 um2 | record goals |
+| Static IR drop, partition share | 0.5% | VDD 0.39%, VSS 0.38% | VDD 0.41%, VSS 0.38% | record 7dc87c4 |
+| Static IR drop, top share | 2.0% | VDD 1.53%, VSS 1.88% | not run | A top, partial |
+| Coverage | 90% lines and branches | tm_part 99.62%, 99.46%; lairg_tm 99.70%, 99.59% (1530f6a) | the same | record 7dc87c4; function checks 1530f6a |
+| Mutants | 26 of 30, 14 of 20 | tm_part 30 of 30, 18 of 20; lairg_tm 29 of 30, 20 of 20 (1530f6a) | tm_part_b 30 of 30, 18 of 20 | the same |
+| DRC and LVS | no marker | tm_part pass; lairg_tm LVS pass, DRC not finished, 0 router markers | tm_part_b pass | record 7dc87c4; A top, partial |
 
 The table below compares the targets of the specification with the figures
 of release 1.0.1, whose RTL drops the third header of a beat. Release
