@@ -202,7 +202,7 @@ Offset   Name                Access  Reset       Fields
 0x040    INJ_CTRL            RW      0x00004000  [0] enable, [3:1] action, [5:4] fire mode, [11:8] rule,
                                                  [12] flip target (0 header, 1 first payload word),
                                                  [13] arm on trigger, [14] armed (RO),
-                                                 [15] one-shot (release 1.1; reads 0 in release 1.0.1)
+                                                 [15] one-shot (release 1.1; reads 0 and ignores writes in releases 1.0.1 and 1.0.2)
 0x044    INJ_COUNT           RW      0           [15:0] N of the count mode
 0x048    INJ_LFSR            RW      0           [15:0] LFSR state (a write loads it), [31:16] threshold
 0x04C    INJ_FLIP_MASK       RW      0           [31:0] bits flipped in the target word

@@ -541,4 +541,5 @@ and ``lane_tx_be`` in cycle ``n + 13`` equal ``lane_rx_data`` and
 ``lane_rx_be`` of cycle ``n`` whether the beat is valid or not, edits of valid
 beats aside. In ``test_mode`` the reset synchronisers also pass ``core_rst_n``
 and ``apb_presetn`` straight through, so that reset is controlled from the
-pins.
+pins; ``core_rst_n`` must then stay at 0 for at least two ``core_clk``
+cycles.

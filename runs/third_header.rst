@@ -140,6 +140,13 @@ It is kept in the testbench as a listed miss, outside the sign-off run
 list, since only test mode allows a reset of one cycle. The RTL is not
 changed for it here.
 
+Specification section 10 now states that ``core_rst_n`` stays at 0 for at
+least two ``core_clk`` cycles in ``test_mode``, so the reset of one cycle
+that ``+test=reset_pulse`` drives lies below the stated shortest reset. The
+test is not changed: it still fails on this RTL and stays in the testbench,
+outside the sign-off run list. The project's testbench has no test of a
+reset of two cycles in test mode.
+
 4 Tops
 ======
 

@@ -88,10 +88,6 @@ Open at this commit:
   and `--release` of both tops.
 - The A top's sign-off: its DRC and mutants had not finished, so no
   SIGNOFF PASS and no record row; `make -k checks` did not run.
-- A reset of one cycle in test mode during a histogram readout leaves a
-  stray capture word and stops the next sweep (`+test=reset_pulse`, which
-  fails and is kept out of the sign-off run list; `runs/third_header.rst`,
-  section 3). The RTL is not changed for it.
 - The HEC-error queue loses per-HopID HEC counts only in the overflow case
   that specification section 7.2 states; no queue depth makes two engines
   lossless for a stream with an HEC error in every second header.
