@@ -4,20 +4,20 @@ lairg_tm,bench_cycles,4440
 lairg_tm,bench_headers_per_cycle,2
 lairg_tm,bench_latency_max_cycles,13
 lairg_tm,bench_latency_min_cycles,13
-lairg_tm,cell_area_um2,3629.78
+lairg_tm,cell_area_um2,3616.18
 lairg_tm,core_area_um2,185969
 lairg_tm,die_area_um2,186730
 lairg_tm,excepted_endpoints,754
 lairg_tm,exceptions,14
-lairg_tm,hold_slack_ns,0.017162
+lairg_tm,hold_slack_ns,0.016135
 lairg_tm,latency_spread_cycles,0
 lairg_tm,max_delays_ns,0.941
 lairg_tm,period_ns,0.941
-lairg_tm,power_mw,602.569
-lairg_tm,setup_slack_ns,0.025042
+lairg_tm,power_mw,606.377
+lairg_tm,setup_slack_ns,0.021219
 lairg_tm,synth_cells,8734
 lairg_tm,timed_endpoints,15598
-lairg_tm,wire_length_um,546799
+lairg_tm,wire_length_um,546040
 lairg_tm_b,bench_beats_per_cycle,1
 lairg_tm_b,bench_cycles,4440
 lairg_tm_b,bench_headers_per_cycle,2
