@@ -23,20 +23,20 @@ lairg_tm_b,bench_cycles,4440
 lairg_tm_b,bench_headers_per_cycle,2
 lairg_tm_b,bench_latency_max_cycles,13
 lairg_tm_b,bench_latency_min_cycles,13
-lairg_tm_b,cell_area_um2,3609.67
+lairg_tm_b,cell_area_um2,3610.04
 lairg_tm_b,core_area_um2,176842
 lairg_tm_b,die_area_um2,177602
 lairg_tm_b,excepted_endpoints,754
 lairg_tm_b,exceptions,14
-lairg_tm_b,hold_slack_ns,0.010832
+lairg_tm_b,hold_slack_ns,0.009382
 lairg_tm_b,latency_spread_cycles,0
 lairg_tm_b,max_delays_ns,0.941
 lairg_tm_b,period_ns,0.941
-lairg_tm_b,power_mw,602.565
-lairg_tm_b,setup_slack_ns,0.025188
+lairg_tm_b,power_mw,606.361
+lairg_tm_b,setup_slack_ns,0.026304
 lairg_tm_b,synth_cells,8734
 lairg_tm_b,timed_endpoints,15598
-lairg_tm_b,wire_length_um,546272
+lairg_tm_b,wire_length_um,546690
 tm_part,bench_beats_per_cycle,1
 tm_part,bench_cycles,4440
 tm_part,bench_headers_per_cycle,2
