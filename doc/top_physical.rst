@@ -69,18 +69,18 @@ The band height is set by its horizontal routing. The busiest vertical cut
 lies at a quarter point, where the wires to and from the two nearer
 partitions cross. The table below counts them.
 
-=====================  =====
-Signal group           Wires
-=====================  =====
-``tb_time``            48
-``cfg_req_*``          47
-``rdo_req_*``          11
-``trig_in``, ``trig_out`` 4
-``rst_n``              1
-``cfg_rsp_*`` (2 x 33) 66
-``rdo_rsp_*`` (2 x 65) 130
-Total                  307
-=====================  =====
+=========================  =====
+Signal group               Wires
+=========================  =====
+``tb_time``                48
+``cfg_req_*``              47
+``rdo_req_*``              11
+``trig_in``, ``trig_out``  4
+``rst_n``                  1
+``cfg_rsp_*`` (2 x 33)     66
+``rdo_rsp_*`` (2 x 65)     130
+Total                      307
+=========================  =====
 
 The horizontal layers of the band are M4 (20.8 tracks per um) and M6 (15.6
 tracks per um), and M2 is left to the cells. At half of these tracks, 307

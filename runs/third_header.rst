@@ -211,14 +211,14 @@ whole. In mode ``shift`` no net of the cone is under that bound; the first
 build of 3a982e7 stopped there with an error, and 7dc87c4 keeps no net in
 that case.
 
-================================================  ==============  ==============
-Figure (build of 7dc87c4)                          lairg_tm        lairg_tm_b
-================================================  ==============  ==============
-Capture hold buffers, clock stage                  109 (7 rounds)  107 (6 rounds)
-Clock stage after repair: setup SS / hold FF       -1.8 / +20.0    +0.6 / +20.0
-Capture hold buffers, global route                 15 and 0        40 and 0
-Global route after repair: setup SS / hold FF      -14.0 / +17.6   -10.6 / +12.3
-================================================  ==============  ==============
+=============================================  ==============  ==============
+Figure (build of 7dc87c4)                      lairg_tm        lairg_tm_b
+=============================================  ==============  ==============
+Capture hold buffers, clock stage              109 (7 rounds)  107 (6 rounds)
+Clock stage after repair: setup SS / hold FF   -1.8 / +20.0    +0.6 / +20.0
+Capture hold buffers, global route             15 and 0        40 and 0
+Global route after repair: setup SS / hold FF  -14.0 / +17.6   -10.6 / +12.3
+=============================================  ==============  ==============
 
 5 Sign-off of the build of 7dc87c4
 ==================================
@@ -269,14 +269,72 @@ FF from ``u_west_quarter/time_out[10]`` into ``u_part2``'s ``tb_time[10]``
 (and -7.1 ps into ``trig_in``), where sign-off's hold check, one corner a
 session, passed. The difference was not traced.
 
-6 Not run
-=========
+6 Sign-off of the tops
+======================
 
-B's detailed route was stopped at 05:08 with 2 router violations, to give
-the machine to a CI run, so its sign-off, ``make -k checks-b``, the hand-off views, ``make
-view-check`` of both tops and ``--release`` of both tops did not run.
-The top's function checks (lock, design, bench, coverage and mutants of
-``lairg_tm``, commit 1530f6a) passed, with one surviving mutant, a carry
-bit of a histogram adder in ``u_part6``. CI (``.ci/run``) passed on a clean clone
-of commit 7dc87c4 with an empty ``HOME`` in 1,130 s, beside A's record
-run.
+The build folder of section 5 was kept, and every stage key of both tops
+was unchanged at commit 7ba1f0e, whose changes after 7dc87c4 are to
+documents and records only, as are those of the commits below. The runs:
+
+- ``make topb-gds`` at 7ba1f0e on cores 7 to 14: B's detailed route
+  ended with 0 router violations after its 25th optimization iteration,
+  in 6,513 s (2 violations from the 10th iteration to the 24th); the
+  reroute stage found 0 markers, and the swap stage swapped 194 cells.
+- ``signoff run signoff/lairg_tm.toml --record -j 6`` at 7ba1f0e on cores
+  0 to 6: SIGNOFF PASS, 29 checks, in 2 h 24 min.
+- ``make -k checks`` at a7ced96 on cores 11 to 14: every check passed.
+- ``signoff run signoff/lairg_tm_b.toml --record -j 7`` at 0f69934 on
+  cores 7 to 14: SIGNOFF PASS, 30 checks.
+- ``signoff run signoff/lairg_tm.toml --release -j 6`` at a7ced96 on cores
+  0 to 6: SIGNOFF PASS, 30 checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS lairg_tm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS lairg_tm_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS lairg_tm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The third line is A's ``--release`` run, whose record check passed 21 of 21
+items against the row that the first wrote. Figures of the record runs
+(sign-off's report of each):
+
+==========================================  ==================  ==================
+Figure                                      lairg_tm            lairg_tm_b
+==========================================  ==================  ==================
+Setup at SS, mode func                      +21.2 ps            +26.3 ps
+Hold at FF, modes func and shift            +16.1 ps            +9.4 ps
+Shift setup at SS                           +229.8 ps           +226.6 ps
+Slew at SS, worst pin                       269.6 ps            261.7 ps
+Clock slew at TT                            38.52 ps            41.09 ps
+Port skew, core_clk at SS                   34.5 ps             42.0 ps
+Static drop VDD / VSS                       1.53% / 1.88%       1.71% / 1.94%
+Power                                       606.4 mW            606.4 mW
+DRC windows, markers judged                 395 of 1,974, 0     367 of 1,833, 0
+Router violations                           0                   0
+==========================================  ==================  ==================
+
+The one surviving mutant of both tops is the same: a carry-propagate bit
+(bit 76) of a histogram adder in ``u_part6`` held at 0. No test of the
+project's testbench reaches it; none was added, since the testbench is an
+input of every sign-off run above.
+
+``make -k checks`` on A's final databases: scan chains of 1,127 to 1,128
+flip-flops in the partition and 9,298 to 9,299 at the top, every
+flip-flop in a chain and every shift passing; the four-state reset run
+with 0 unknown control outputs; the flat timing (both netlists and SPEF,
+all eight partition instances) read setup +23.9 ps at SS and hold +5.0 ps
+at FF in mode func, and setup +229.8 ps and hold +5.0 ps in mode shift;
+partition utilization 50.68%, outline 173.880 x 104.760 um; channels of
+2.376 um with no cell inside; SLVT 0.61% of the partition's cells and
+1.04% of the top's; no buffer or inverter that drives nothing.
+
+The flow's own final report of A read hold -9.2 ps at FF into
+``u_part2``'s ``tb_time[10]`` (section 5); the flat timing, which reads
+every partition instance's own netlist and SPEF, reads no hold path under
++5.0 ps, and sign-off's hold check passed, so that figure is not a miss
+of the layout. What makes the flow's two-corner report differ was not
+traced.
+
+A's record run took 2 h 24 min: its DRC ran from about 16 minutes in to
+2 h 15 min, at 1.2 windows a minute beside B's detailed route and at up
+to 4.3 a minute once the router's load fell.

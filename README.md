@@ -13,7 +13,7 @@ cross-trigger matrix, the configuration fabric and the counter readout to the
 
 ![Routed partition tm_part](runs/tm_part_layout.png)
 
-The routed A top is in `runs/lairg_tm_layout.png` and the B partition in `runs/tm_part_b_layout.png`, pictures of the build of commit 7dc87c4, as is the one above; `runs/lairg_tm_b_layout.png` is still the B top of the release build of commit a950c81 (`make pictures`, whose B top step failed for want of that layout).
+The routed tops are in `runs/lairg_tm_layout.png` and `runs/lairg_tm_b_layout.png`, and the B partition in `runs/tm_part_b_layout.png`: pictures of the build of commit 7dc87c4 (`make pictures`), as is the one above.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the physical design of the partition and the top in
@@ -22,48 +22,43 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-**Release 1.0.2 is not signed off: both partitions pass with `--record`
-and `--release`, the A top's sign-off run had not ended, and the B top was
-not routed to the end.** It corrects the third header of a bonded beat: after
-an HEC error a beat can hold three headers, and the third was never
-counted, matched or edited. The slots now take the headers with a correct
-HEC (at most two a beat), and each header with an HEC error is a counter
-event of its own, which waits in a queue of four when both engines are
-taken (specification sections 4.1, 4.2 and 7.1 to 7.4). Every level was
-laid out again from the changed RTL (`runs/third_header.rst`). The
-specification and interface also state the outcomes listed in their
-sections 3.1, 5, 6.1, 7.4, 7.5, 8.6 and interface sections 5, 8, 9 and 10,
-and the own flat timing fails whenever a SPEF is missing.
+**Release 1.0.2 is commit 0f69934.** Its layouts are the build of
+commit 7dc87c4; the commits after 7dc87c4 change documents and records
+only, and no stage key of any level changed with them. All four levels
+pass `signoff run --record`; `tm_part`, `tm_part_b` and `lairg_tm` also
+pass `--release`, and B's top `--release` run was still going when this
+was written (`runs/third_header.rst`, sections 5 and 6).
 
-What stands, from the build of commit 7dc87c4 (`make signoff` started at
-3a982e7; A's top branch continued by hand with the script's commands after
-the fix of 7dc87c4, `runs/third_header.rst`, section 5):
+It corrects the third header of a bonded beat: after an HEC error a beat
+can hold three headers, and the third was never counted, matched or
+edited. The slots now take the headers with a correct HEC (at most two a
+beat), and each header with an HEC error is a counter event of its own,
+which waits in a queue of four when both engines are taken (specification
+sections 4.1, 4.2 and 7.1 to 7.4). Every level was laid out again from the
+changed RTL. The specification and interface also state the outcomes
+listed in their sections 3.1, 5, 6.1, 7.4, 7.5, 8.6, 10 (the shortest core
+reset in test mode) and interface sections 5, 8, 9 and 10, and the own
+flat timing fails whenever a SPEF is missing.
 
-- `tm_part`: SIGNOFF PASS with `--record` (28 checks) and with `--release`
-  (29 checks): setup +23.9 ps at SS, hold +4.6 ps at FF, static drop VDD
-  0.39% and VSS 0.38%, coverage 99.62% of lines and 99.46% of branches,
-  mutants 30 of 30 and 18 of 20. The record run wrote `runs/signoff.csv`
-  byte for byte as at commit 688a492.
-- `tm_part_b`: SIGNOFF PASS with `--record` (29 checks) and with
-  `--release` (30 checks): setup +23.9 ps, hold +1.9 ps at FF, drop VDD
-  0.41% and VSS 0.38%, frozen against A's final database.
-- `lairg_tm`: routed with 0 router markers; its `signoff run --record` had
-  passed 25 checks and failed none when it was last read (setup +21.2 ps
-  at SS and hold +16.1 ps at FF in sign-off's timing reports, shift setup
-  +229.8 ps, static drop VDD 1.53% and VSS 1.88%; LVS, routing, clocks and
-  slack among the passes), with DRC (49 of its 395 windows done 33 minutes
-  after it began, so some four hours more at that rate) and mutants still
-  running. It is not signed off, and no record row was written.
-- `lairg_tm_b`: placed, clocked and globally routed with the same hold
-  change (setup -10.6 ps, hold +12.3 ps after the global route stage); its
-  detailed route was stopped at 2 router violations, so that CI could run
-  on the machine. Not signed off.
-- The top's function checks (`signoff run signoff/lairg_tm.toml --only
-  lock,design,bench,coverage,mutants` at commit 1530f6a) pass: coverage
-  99.70% of lines and 99.59% of branches, mutants 29 of 30 and 20 of 20.
-- CI (`.ci/run`, which calls `make test`): passed on a clean clone of
-  commit 7dc87c4 with an empty `HOME` in 1,130 s, beside the A top's
-  sign-off run.
+- `tm_part`: SIGNOFF PASS with `--record` (28 checks) and `--release`
+  (29): setup +23.9 ps at SS, hold +4.6 ps at FF, static drop VDD 0.39%
+  and VSS 0.38%, coverage 99.62% of lines and 99.46% of branches, mutants
+  30 of 30 and 18 of 20.
+- `tm_part_b`: SIGNOFF PASS with `--record` (29) and `--release` (30):
+  setup +23.9 ps, hold +1.9 ps at FF, drop VDD 0.41% and VSS 0.38%,
+  frozen against A's final database.
+- `lairg_tm`: SIGNOFF PASS with `--record` (29) and `--release` (30):
+  setup +21.2 ps at SS, hold +16.1 ps at FF, shift setup +229.8 ps, port
+  skew 34.5 ps (limit 47.05 ps), clock slew 38.52 ps at TT, drop VDD
+  1.53% and VSS 1.88%, DRC and LVS clean, 0 router markers, coverage
+  99.70% and 99.59%, mutants 29 of 30 and 20 of 20.
+- `lairg_tm_b`: SIGNOFF PASS with `--record` (30): setup +26.3 ps, hold
+  +9.4 ps, shift setup +226.6 ps, port skew 42.0 ps, clock slew 41.09 ps
+  at TT, drop VDD 1.71% and VSS 1.94%, DRC and LVS clean, 0 router
+  markers.
+- `make -k checks` passed on A's layouts: flat setup +23.9 ps at SS and
+  hold +5.0 ps at FF, scan shift through all eight chains at both levels.
+- CI (`.ci/run`, which calls `make test`): see the run record, section 6.
 
 The top's global route had lost about 120 ps of setup in the first build
 of this release: `cap_ready` reaches each capture register along a short
@@ -73,21 +68,12 @@ share. The clock and global-route stages now mend the capture registers'
 hold with BUFx2 chains on the short branch alone
 (`flow/top/hold_nets.tcl`; top physical design, section 4).
 
-The layout flow changed in four more places on the way, each after a
-sign-off finding (`runs/third_header.rst`, section 2): the SRAMs' clock
-buffers are placed across a VSS strap (the first layout read 0.53% of VSS
-drop), A's routed database gets B's hold and setup repair (the next read
-hold -0.19 ps at FF), B's cut route is run again in a new session when the
-router stops on a pin without access point, and every top stage restarts
-when the partition's views change.
-
 Open at this commit:
 
-- The B top's detailed route (stopped at 2 violations), sign-off and
-  `make -k checks-b`; the hand-off views, `make view-check` of both tops
-  and `--release` of both tops.
-- The A top's sign-off: its DRC and mutants had not finished, so no
-  SIGNOFF PASS and no record row; `make -k checks` did not run.
+- The B top's `--release` run, `make -k checks-b`, the hand-off views and
+  `make view-check` of both tops (run record, section 6).
+- One mutant survives at both tops: a carry-propagate bit of a histogram
+  adder in `u_part6` held at 0, which no test reaches.
 - The HEC-error queue loses per-HopID HEC counts only in the overflow case
   that specification section 7.2 states; no queue depth makes two engines
   lossless for a stream with an HEC error in every second header.
@@ -215,30 +201,36 @@ bench, coverage and mutants pass with it.
 ## Targets and measured results
 
 Release 1.0.2, build of commit 7dc87c4 (`runs/third_header.rst`,
-section 5). "record" and "release" are the `signoff run` of each
-partition; "A top, partial" is the unfinished record run of `lairg_tm`,
-whose DRC and mutants had not ended.
+sections 5 and 6). "record" names the `signoff run --record` of each
+level, whose figures the `--release` runs of `tm_part`, `tm_part_b` and
+`lairg_tm` read again; "own" names a project check of the same layouts
+(`make -k checks`).
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +23.9 ps; lairg_tm +21.2 ps | tm_part_b +23.9 ps; lairg_tm_b not run | record and release 7dc87c4; A top, partial |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +4.6 ps; lairg_tm +16.1 ps | tm_part_b +1.9 ps | the same |
-| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +229.8 ps | tm_part_b setup +5.44 ns | the same |
-| Slew at SS | at most 320 ps | tm_part 278.9 ps | tm_part_b 278.9 ps | record 7dc87c4 |
-| Clock slew at TT | at most 60 ps | tm_part 55.46 ps | tm_part_b 55.51 ps | record 7dc87c4 |
-| Port skew, core_clk at SS | at most 47.05 ps | tm_part 24.5 ps | tm_part_b 24.6 ps | record 7dc87c4 |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +23.9 ps; lairg_tm +21.2 ps; flat +23.9 ps | tm_part_b +23.9 ps; lairg_tm_b +26.3 ps | record 7dc87c4, own flat |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +4.6 ps; lairg_tm +16.1 ps; flat +5.0 ps | tm_part_b +1.9 ps; lairg_tm_b +9.4 ps | the same |
+| Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +229.8 ps, hold +16.1 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +226.6 ps, hold +9.4 ps | record 7dc87c4 |
+| Slew at SS | at most 320 ps | tm_part 278.9 ps; lairg_tm 269.6 ps | tm_part_b 278.9 ps; lairg_tm_b 261.7 ps | record 7dc87c4 |
+| Clock slew at TT | at most 60 ps | tm_part 55.46 ps; lairg_tm 38.52 ps | tm_part_b 55.51 ps; lairg_tm_b 41.09 ps | record 7dc87c4 |
+| Port skew, core_clk at SS | at most 47.05 ps | tm_part 24.5 ps; lairg_tm 34.5 ps | tm_part_b 24.6 ps; lairg_tm_b 42.0 ps | record 7dc87c4 |
 | Throughput | 1 beat and 2 headers per cycle | 1 beat, 2 headers per cycle | the same | record bench |
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | record bench |
-| Outlines (goals) | tm_part 18,216 um2 | 18,216 um2 | 17,089 um2 | record goals |
+| Partition utilization, routed | 50%, 5:3 | 50.68%, 173.88 x 104.76 um (1.660) | 54.06%, 173.88 x 98.28 um (1.769) | record placement 7dc87c4 |
+| Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | record goals 7dc87c4 |
+| Channels between partitions | at most 10 um | 2.376 um | not run | own channels 7dc87c4 |
+| SLVT share | at most 35% | tm_part 0.61%, lairg_tm 1.04% | not run | own SLVT 7dc87c4 |
 | Static IR drop, partition share | 0.5% | VDD 0.39%, VSS 0.38% | VDD 0.41%, VSS 0.38% | record 7dc87c4 |
-| Static IR drop, top share | 2.0% | VDD 1.53%, VSS 1.88% | not run | A top, partial |
-| Coverage | 90% lines and branches | tm_part 99.62%, 99.46%; lairg_tm 99.70%, 99.59% (1530f6a) | the same | record 7dc87c4; function checks 1530f6a |
-| Mutants | 26 of 30, 14 of 20 | tm_part 30 of 30, 18 of 20; lairg_tm 29 of 30, 20 of 20 (1530f6a) | tm_part_b 30 of 30, 18 of 20 | the same |
-| DRC and LVS | no marker | tm_part pass; lairg_tm LVS pass, DRC not finished, 0 router markers | tm_part_b pass | record 7dc87c4; A top, partial |
+| Static IR drop, top share | 2.0% | VDD 1.53%, VSS 1.88% | VDD 1.71%, VSS 1.94% | record 7dc87c4 |
+| Power, top | | 606.4 mW | 606.4 mW | record 7dc87c4 |
+| DRC and LVS | no marker | pass at both levels, 0 router markers | pass at both levels, 0 router markers | record 7dc87c4 |
+| Coverage | 90% lines and branches | lairg_tm 99.70%, 99.59%; tm_part 99.62%, 99.46% | the same | record 7dc87c4 |
+| Mutants | 26 of 30, 14 of 20 | lairg_tm 29 of 30, 20 of 20; tm_part 30 of 30, 18 of 20 | lairg_tm_b 29 of 30, 20 of 20; tm_part_b 30 of 30, 18 of 20 | record 7dc87c4 |
+| Scan chains | 8 equal chains a level | tm_part 1,127 to 1,128; lairg_tm 9,298 to 9,299, shift passes through all 8 chains | not run | own scan 7dc87c4 |
+| Four-state reset run | no control output unknown | 0 unknown | not run | own xcheck 7dc87c4 |
 
 The table below compares the targets of the specification with the figures
-of release 1.0.1, whose RTL drops the third header of a beat. Release
-1.0.2's partition figures are in the status above. "record" names the `signoff run --record` of each level on
+of release 1.0.1, whose RTL drops the third header of a beat. "record" names the `signoff run --record` of each level on
 the release build of commit a950c81 (`runs/release_a950c81.rst`); the
 clean `make signoff` of a950c81 wrote the same record byte for byte, and
 the `signoff run --release` of each level on its build passed with the
