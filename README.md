@@ -204,12 +204,12 @@ Release 1.0.2, build of commit 7dc87c4 (`runs/third_header.rst`,
 sections 5 and 6). "record" names the `signoff run --record` of each
 level, whose figures the `--release` runs of `tm_part`, `tm_part_b` and
 `lairg_tm` read again; "own" names a project check of the same layouts
-(`make -k checks`).
+(`make -k checks`, `make -k checks-b`).
 
 | Target | Specification | A | B | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +23.9 ps; lairg_tm +21.2 ps; flat +23.9 ps | tm_part_b +23.9 ps; lairg_tm_b +26.3 ps | record 7dc87c4, own flat |
-| Hold at FF with 8 ps | slack >= 0 | tm_part +4.6 ps; lairg_tm +16.1 ps; flat +5.0 ps | tm_part_b +1.9 ps; lairg_tm_b +9.4 ps | the same |
+| Core clock, setup at SS with 5% OCV and 30 ps | 0.941 ns, slack >= 0 | tm_part +23.9 ps; lairg_tm +21.2 ps; flat +23.9 ps | tm_part_b +23.9 ps; lairg_tm_b +26.3 ps; flat +15.3 ps | record 7dc87c4, own flat |
+| Hold at FF with 8 ps | slack >= 0 | tm_part +4.6 ps; lairg_tm +16.1 ps; flat +5.0 ps | tm_part_b +1.9 ps; lairg_tm_b +9.4 ps; flat +5.1 ps | the same |
 | Scan shift at 100 MHz | slack >= 0 | tm_part setup +5.44 ns; lairg_tm setup +229.8 ps, hold +16.1 ps | tm_part_b setup +5.44 ns; lairg_tm_b setup +226.6 ps, hold +9.4 ps | record 7dc87c4 |
 | Slew at SS | at most 320 ps | tm_part 278.9 ps; lairg_tm 269.6 ps | tm_part_b 278.9 ps; lairg_tm_b 261.7 ps | record 7dc87c4 |
 | Clock slew at TT | at most 60 ps | tm_part 55.46 ps; lairg_tm 38.52 ps | tm_part_b 55.51 ps; lairg_tm_b 41.09 ps | record 7dc87c4 |
@@ -218,16 +218,16 @@ level, whose figures the `--release` runs of `tm_part`, `tm_part_b` and
 | Ingress to egress latency | at most 13, equal for every packet | 13 min, 13 max | the same | record bench |
 | Partition utilization, routed | 50%, 5:3 | 50.68%, 173.88 x 104.76 um (1.660) | 54.06%, 173.88 x 98.28 um (1.769) | record placement 7dc87c4 |
 | Outlines (goals) | tm_part 18,216 um2, lairg_tm 186,730 um2 | 18,216 um2; 186,730 um2 | 17,089 um2; 177,602 um2 | record goals 7dc87c4 |
-| Channels between partitions | at most 10 um | 2.376 um | not run | own channels 7dc87c4 |
-| SLVT share | at most 35% | tm_part 0.61%, lairg_tm 1.04% | not run | own SLVT 7dc87c4 |
+| Channels between partitions | at most 10 um | 2.376 um | 2.376 um | own channels 7dc87c4 |
+| SLVT share | at most 35% | tm_part 0.61%, lairg_tm 1.04% | tm_part_b 0.61%, lairg_tm_b 0.87% | own SLVT 7dc87c4 |
 | Static IR drop, partition share | 0.5% | VDD 0.39%, VSS 0.38% | VDD 0.41%, VSS 0.38% | record 7dc87c4 |
 | Static IR drop, top share | 2.0% | VDD 1.53%, VSS 1.88% | VDD 1.71%, VSS 1.94% | record 7dc87c4 |
 | Power, top | | 606.4 mW | 606.4 mW | record 7dc87c4 |
 | DRC and LVS | no marker | pass at both levels, 0 router markers | pass at both levels, 0 router markers | record 7dc87c4 |
 | Coverage | 90% lines and branches | lairg_tm 99.70%, 99.59%; tm_part 99.62%, 99.46% | the same | record 7dc87c4 |
 | Mutants | 26 of 30, 14 of 20 | lairg_tm 29 of 30, 20 of 20; tm_part 30 of 30, 18 of 20 | lairg_tm_b 29 of 30, 20 of 20; tm_part_b 30 of 30, 18 of 20 | record 7dc87c4 |
-| Scan chains | 8 equal chains a level | tm_part 1,127 to 1,128; lairg_tm 9,298 to 9,299, shift passes through all 8 chains | not run | own scan 7dc87c4 |
-| Four-state reset run | no control output unknown | 0 unknown | not run | own xcheck 7dc87c4 |
+| Scan chains | 8 equal chains a level | tm_part 1,127 to 1,128; lairg_tm 9,298 to 9,299, shift passes through all 8 chains | the same, shift passes | own scan 7dc87c4 |
+| Four-state reset run | no control output unknown | 0 unknown | the same RTL, not run again | own xcheck 7dc87c4 |
 
 The table below compares the targets of the specification with the figures
 of release 1.0.1, whose RTL drops the third header of a beat. "record" names the `signoff run --record` of each level on
