@@ -287,15 +287,23 @@ documents and records only, as are those of the commits below. The runs:
   cores 7 to 14: SIGNOFF PASS, 30 checks.
 - ``signoff run signoff/lairg_tm.toml --release -j 6`` at a7ced96 on cores
   0 to 6: SIGNOFF PASS, 30 checks.
+- ``signoff run signoff/lairg_tm_b.toml --release -j 7`` at dadf59d on
+  cores 7 to 14: SIGNOFF PASS, 31 checks.
+- ``make -k checks-b``, then ``make handoff`` and ``make view-check`` of
+  both tops (the commands of ``scripts/signoff_all.sh``), at dadf59d and
+  a7ced96 on cores 11 to 14: every check passed.
+- ``.ci/run`` on a clean clone of dadf59d with an empty ``HOME``, pinned to
+  cores 0 to 6 beside B's ``--release`` run: status 0 in 1,337 s.
 
 .. code-block:: text
 
    SIGNOFF PASS lairg_tm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS lairg_tm_b: 30 passed; not applicable: antenna, rebuilt, faults, record
    SIGNOFF PASS lairg_tm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lairg_tm_b: 31 passed; not applicable: antenna, rebuilt, faults
 
-The third line is A's ``--release`` run, whose record check passed 21 of 21
-items against the row that the first wrote. Figures of the record runs
+The last two lines are the ``--release`` runs, whose record checks passed
+every item against the rows that the record runs wrote. Figures of the record runs
 (sign-off's report of each):
 
 ==========================================  ==================  ==================
@@ -317,6 +325,14 @@ The one surviving mutant of both tops is the same: a carry-propagate bit
 (bit 76) of a histogram adder in ``u_part6`` held at 0. No test of the
 project's testbench reaches it; none was added, since the testbench is an
 input of every sign-off run above.
+
+``make -k checks-b`` on B's: flat setup +15.3 ps at SS and hold +5.1 ps
+at FF in mode func (setup +226.6 ps and hold +5.1 ps in shift), the same
+chain lengths and shifts, channels of 2.376 um, SLVT 0.61% and 0.87%,
+utilization 54.06% on 173.880 x 98.280 um, B's 516 pins against A's (south
+unchanged, north lowered by 6.480 um). ``make view-check`` found every
+input and output check of each top's Liberty view within 5 ps of the top's
+own slack at SS and FF, the largest difference 3.6 ps in A and 3.0 ps in B.
 
 ``make -k checks`` on A's final databases: scan chains of 1,127 to 1,128
 flip-flops in the partition and 9,298 to 9,299 at the top, every

@@ -25,9 +25,10 @@ The specification is in `doc/specification.rst`, the ports and registers in
 **Release 1.0.2 is commit 0f69934.** Its layouts are the build of
 commit 7dc87c4; the commits after 7dc87c4 change documents and records
 only, and no stage key of any level changed with them. All four levels
-pass `signoff run --record`; `tm_part`, `tm_part_b` and `lairg_tm` also
-pass `--release`, and B's top `--release` run was still going when this
-was written (`runs/third_header.rst`, sections 5 and 6).
+give SIGNOFF PASS with `signoff run --record` and with `--release`; `make
+-k checks`, `make -k checks-b`, `make handoff` and `make view-check` of
+both tops pass on the same build (`runs/third_header.rst`, sections 5
+and 6).
 
 It corrects the third header of a bonded beat: after an HEC error a beat
 can hold three headers, and the third was never counted, matched or
@@ -52,13 +53,20 @@ flat timing fails whenever a SPEF is missing.
   skew 34.5 ps (limit 47.05 ps), clock slew 38.52 ps at TT, drop VDD
   1.53% and VSS 1.88%, DRC and LVS clean, 0 router markers, coverage
   99.70% and 99.59%, mutants 29 of 30 and 20 of 20.
-- `lairg_tm_b`: SIGNOFF PASS with `--record` (30): setup +26.3 ps, hold
-  +9.4 ps, shift setup +226.6 ps, port skew 42.0 ps, clock slew 41.09 ps
-  at TT, drop VDD 1.71% and VSS 1.94%, DRC and LVS clean, 0 router
-  markers.
-- `make -k checks` passed on A's layouts: flat setup +23.9 ps at SS and
-  hold +5.0 ps at FF, scan shift through all eight chains at both levels.
-- CI (`.ci/run`, which calls `make test`): see the run record, section 6.
+- `lairg_tm_b`: SIGNOFF PASS with `--record` (30) and `--release` (31):
+  setup +26.3 ps, hold +9.4 ps, shift setup +226.6 ps, port skew
+  42.0 ps, clock slew 41.09 ps at TT, drop VDD 1.71% and VSS 1.94%, DRC
+  and LVS clean, 0 router markers.
+- `make -k checks` and `make -k checks-b` pass: flat setup +23.9 ps (A)
+  and +15.3 ps (B) at SS, hold +5.0 ps and +5.1 ps at FF, scan shift
+  through all eight chains at both levels of both revisions, B's pins
+  against A's.
+- `make handoff` wrote the views of all four levels, and `make
+  view-check` found every port of each top's Liberty view within 3.6 ps
+  (A) and 3.0 ps (B) of the top's own timing.
+- CI (`.ci/run`, which calls `make test`) passed on a clean clone of
+  commit dadf59d with an empty `HOME` in 1,337 s, pinned to 7 cores
+  beside B's `--release` run.
 
 The top's global route had lost about 120 ps of setup in the first build
 of this release: `cap_ready` reaches each capture register along a short
@@ -70,8 +78,6 @@ hold with BUFx2 chains on the short branch alone
 
 Open at this commit:
 
-- The B top's `--release` run, `make -k checks-b`, the hand-off views and
-  `make view-check` of both tops (run record, section 6).
 - One mutant survives at both tops: a carry-propagate bit of a histogram
   adder in `u_part6` held at 0, which no test reaches.
 - The HEC-error queue loses per-HopID HEC counts only in the overflow case
