@@ -68,13 +68,10 @@ flat timing fails whenever a SPEF is missing.
   commit dadf59d with an empty `HOME` in 1,337 s, pinned to 7 cores
   beside B's `--release` run.
 
-The top's global route had lost about 120 ps of setup in the first build
-of this release: `cap_ready` reaches each capture register along a short
-branch, which bounds hold at FF, and a long one, which bounds setup at SS,
-and the general hold repair put a 107 ps delay cell on a net that both
-share. The clock and global-route stages now mend the capture registers'
-hold with BUFx2 chains on the short branch alone
-(`flow/top/hold_nets.tcl`; top physical design, section 4).
+The clock and global-route stages of the tops mend the capture registers'
+hold with BUFx2 chains on the short branch of `cap_ready`'s cone alone,
+never on a net that a setup path shares (`flow/top/hold_nets.tcl`; top
+physical design, section 4).
 
 Open at this commit:
 
